@@ -219,12 +219,10 @@ module ingress
       end
     end
 
-    // Count the entry that the head takes this cycle, which keeps the lane fed at the full rate.
-    // This puts lane_pop on the path to ing*_ready.
-    assign room_one[lane] = stored <= LANE_COUNT_BITS'(LANE_DEPTH - 1)
-                         || (stored == LANE_COUNT_BITS'(LANE_DEPTH) && refill);
-    assign room_two[lane] = stored <= LANE_COUNT_BITS'(LANE_DEPTH - 2)
-                         || (stored == LANE_COUNT_BITS'(LANE_DEPTH - 1) && refill);
+    // Judge the room from the registered count alone. An entry that the head takes this
+    // cycle shows as room one cycle later, which keeps lane_pop off the entry enables.
+    assign room_one[lane] = stored <= LANE_COUNT_BITS'(LANE_DEPTH - 1);
+    assign room_two[lane] = stored <= LANE_COUNT_BITS'(LANE_DEPTH - 2);
     assign pushes = 2'(sends[lane][0]) + 2'(sends[lane][1]);
 
     // write the buffer in place
