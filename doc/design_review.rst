@@ -8,8 +8,7 @@ DR13 to DR18 come from a second review of the fixed plan, and the interface
 document states their outcome.
 
 A test named by its plusarg is a run of the top-level testbench, and the
-reference model's figure comes from its throughput run. A cover marked
-"planned" does not exist yet. This table records coverage only, not results,
+reference model's figure comes from its throughput run. This table records coverage only, not results,
 which are kept in ``runs/``.
 
 .. list-table::
@@ -55,12 +54,12 @@ which are kept in ``runs/``.
      - IR drop was judged on the uniform workload. At 70% of peak power a drop of 2.3% passes, but it is about 4.1% at 1.25 times the peak.
      - High
      - The workload run has a second phase at peak load, and sign-off takes the power window from ``peak_start_ns`` and ``peak_end_ns``.
-     - Sign-off power and IR checks on the window of ``+test=workload``. Shift-load script (planned).
+     - Sign-off power and IR checks on the window of ``+test=workload``. Shift-load script ``scripts/shift_load.tcl``, which adds the shift-mode drop if the shift load is the larger.
    * - DR8
      - Stagger groups formed from flop locations put a clock gate on group 1 and some of its registers in a group 2 chain, so one bit is lost in each shift. The macros and the synchronizer had no clock in shift mode.
      - Medium
      - Groups are built from whole clock-tree clusters, with gates cloned where needed, and chains pass only through registers on their group's clock.
-     - Chain and group check script, shift simulation through every chain on the final netlist, and sign-off's constrained check in shift mode (planned).
+     - Groups built from whole clusters by ``flow/scan_stitch.tcl``. Chain and group check ``scripts/check_scan.tcl`` (asserts each chain's clock), shift simulation ``scripts/scan_shift_sim.py`` through every chain on the final netlist, and sign-off's constrained check in shift mode.
    * - DR9
      - Five 64-to-1 selects, scoring, a five-way compare and the depth and credit update came to about 1,100 ps in LVT at SS against 1,111 ps, and about 1.39 ns in RVT. SLVT would close it but breaks the 25% SLVT limit.
      - High
@@ -70,17 +69,17 @@ which are kept in ``runs/``.
      - About 64 mW over the core is 1.5 W/mm2. With bumps of one rail 71 um apart a stock mesh drops an estimated 2.5 to 3.5%, and eight in-flight banks packed into 111 x 34 um push the north row to 3.5 to 5%, against 2.4%.
      - High
      - The small macros are spread along the whole north edge, and the grid is designed for the target.
-     - Early drop estimate at the floorplan stage (1.65% VDD and 1.91% VSS, runs/place-02.rst), and sign-off's IR check (planned).
+     - Early drop estimate at the floorplan stage (1.65% VDD and 1.91% VSS, runs/place-02.rst), and sign-off's IR check.
    * - DR11
      - With all 14 macros on one tree, clock arrivals spread over about 165 ps and the 1,008 macro inputs need 12 to 15 hold buffers each, 11 to 15% of the cell area with scan hold.
      - Medium
      - Each macro's clock pins hang on the leaf of its driving registers, which are placed at its pin edge.
-     - Hold-buffer area script, and a report of the skew between each macro and its drivers at FF (planned).
+     - Hold-buffer area script ``scripts/hold_buffer_area.tcl``, and the report of each macro's clock arrival against its anchor register, late and early, that ``flow/post_cts.tcl`` prints after the tree.
    * - DR12
      - Four facing pairs of in-flight banks across 111 um leave 11 um channels (7 um of rows after halos) for 160 timed inputs, their hold buffers and 288 nets a pair.
      - Medium
      - The row spans the whole north edge with 18 to 20 um channels.
-     - Congestion map and placement density at global route (planned).
+     - Congestion report and placement density at global route (``make grt``).
    * - DR13
      - Descriptor B of a flow stalls behind the hold register for more than seven cycles while A of the same flow decides at F. When B reaches F the decision has left the seven-cycle history, and B follows the stale entry to a different core.
      - High
@@ -110,4 +109,4 @@ which are kept in ``runs/``.
      - ``rst_n`` falls at an arbitrary time and the asynchronous gate forces a ``ready`` output low just before a neighbour's sampling edge. The neighbour may see a transfer that the block does not, or go metastable.
      - High
      - ``rst_n`` is synchronized on assertion as well as release. The outputs fall from clocked registers at the 4th edge and the logic resets two edges later.
-     - ``+test=reset`` with a reset at each offset from a transfer. Four-state reset simulation and sign-off's constrained check (planned).
+     - ``+test=reset`` with a reset at each offset from a transfer. Four-state reset simulation ``scripts/reset_xsim.py`` and sign-off's constrained check.

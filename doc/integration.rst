@@ -113,6 +113,30 @@ every stage. The chain and stagger-group map delivered with the block gives,
 for each chain, its group, its length and its flops in order. Your pattern
 generator must take the inversions from it.
 
+The map is a JSON file, ``scan_map.json``, written by the flow's scan stitching
+script. Instance names are those of the routed database.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Key
+     - Contents
+   * - ``groups[g].shift_clock``
+     - the shift clock of group ``g`` (``shift_clkg``)
+   * - ``groups[g].clock_mux``, ``groups[g].clock_net``
+     - the group's clock mux instance and its output net
+   * - ``groups[g].flops``
+     - the number of flops in the group
+   * - ``groups[g].members``
+     - the group's flops, clock gates and macros, by instance name
+   * - ``macro_clock_anchors``
+     - for each macro, the register whose clock leaf also clocks the macro
+   * - ``chains[c].group``, ``scan_in``, ``scan_out``
+     - the chain's group and ports (chain ``c`` uses ``scan_in[c]`` and ``scan_out[c]``)
+   * - ``chains[c].cells``
+     - the chain's flops in shift order, from ``scan_in`` to ``scan_out``
+
 Power
 -----
 

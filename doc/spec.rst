@@ -464,23 +464,55 @@ Scan and stagger groups
 -----------------------
 
 Scan is inserted by the flow. Flip-flops are replaced by ``SDFH`` cells after
-floorplanning. After global placement a script forms clusters from the
-clock-tree leaves: a clock gate with its registers, a macro with the registers
-that drive it, and the reset synchronizer. Whole clusters are assigned by
-location to four stagger groups, each holding 25% (within 2%) of the flops. A
-clock gate is cloned where a cluster has to be split.
+floorplanning, and the two reset synchronizer stages stay plain. After the
+first global placement a script forms clusters from the clock-tree leaves: a
+clock gate with its registers, a macro with the registers that drive its inputs
+(followed back through at most four gates), and the reset synchronizer.
+Clusters that share a register are merged, which leaves eleven clusters of more
+than one flop, the largest of 645 flops around a pair of flow-table macros.
+Every other flop is a cluster of its own.
 
-Each group has eight chains, 32 in all, balanced within 2%. A chain is stitched
-by location through registers of its own group only, so no chain crosses
-between groups. In shift mode a path between groups is then a functional path
-only, with a setup window of at least 2.5 ns. ``SDFH`` has only an inverted
-output, so a chain inverts at each stage, and the shift simulation expects it.
-Clock gates are ICG cells behind a wrapper, with their test enable on
-``scan_en``.
+The clusters are sorted by the x coordinate of their centre and cut into four
+stagger groups from west to east. The single ungated flops nearest each cut are
+then moved across it until every group holds exactly a quarter of the flops
+(2,393 of 9,572). No cluster has to be split, so no clock gate is cloned.
 
-The group clock muxes stand near the south pins and are selected by
-``test_mode`` and ``scan_en``. Every sequential element, macros included,
-therefore has a clock in every mode.
+Each group has eight chains, 32 in all. A group's scan flops are sorted by
+height and cut into eight bands of equal count, and each band is threaded in
+rows 4 um high whose direction alternates. A chain therefore passes only
+registers of its own group, and the lengths differ by at most one flop (298 to
+300). In shift mode a path between groups is then a functional path only, with
+a setup window of at least 2.5 ns. ``SDFH`` has only an inverted output, so a
+chain inverts at each stage, and the shift simulation expects it. Each chain
+ends in a buffer at ``scan_out``. Clock gates are ICG cells behind a wrapper,
+with their test enable on ``scan_en``.
+
+Each group clock comes from an ``AO22x2`` cell that passes ``clk`` or the
+group's shift clock, selected by ``test_mode`` and ``scan_en`` through one AND
+and one NAND cell, because the library has no clock mux. The six cells stand
+fixed in the first rows east of the flow-table macros, under the south clock
+pins. Every sequential element, macros included, has a clock in every mode.
+The flow writes the chain and stagger-group map as ``scan_map.json`` (see the
+integration notes).
+
+Clock trees
+-----------
+
+The tree builder makes one tree below each group clock mux and one below each
+clock gate. Before it runs, every macro clock pin is disconnected. After it,
+each macro is hung on the leaf net of its anchor, the ungated driving register
+nearest the macro's clock pin, so that the macro and its drivers see one clock
+arrival. The script then measures the mean late arrival at each group's
+registers and adds ``BUFx4`` delay stages at the roots of the early groups until
+the four means lie within 10 ps, because functional paths cross between groups
+in the func and capture modes. Clock wires are estimated on M5, where the trees
+are routed (M5 to M7), at its 19 ohm/um in place of the platform's default of
+51.
+
+The port budgets count from the mean clock arrival at the registers, which is
+only known once the tree exists. The post-tree script therefore reads the flow
+constraints again with the tree marked as built, and repairs setup and hold
+only after that.
 
 Floorplan
 ---------

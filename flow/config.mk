@@ -68,3 +68,6 @@ export POST_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/place_connect.tcl
 export POST_REPAIR_TIMING_POST_PLACE_TCL = $(FLOW_SCRIPTS)/place_connect.tcl
 export SKIP_REPORT_METRICS = 1
 export TNS_END_PERCENT = 20
+
+# stages after the floorplan
+include $(FLOW_SCRIPTS)/stages.mk

@@ -4,7 +4,7 @@ source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(RESULTS_DIR)/$::env(DROMORE_STAGE_DB)
 read_sdc $::env(DROMORE_SDC)
-source $::env(PLATFORM_DIR)/setRC.tcl
+source $::env(LAYER_PARASITICS_FILE)
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set stage [file rootname $::env(DROMORE_STAGE_DB)]
@@ -34,10 +34,15 @@ puts $summary [format "cells %d, %.0f um2 (taps included); macros %.0f um2" $cel
 puts $summary [format "utilization %.1f%% (cells and macros over the core)" [expr {100 * ($cell_area + $macro_area) / $core_area}]]
 
 # timing at the slow corner
+if {[regexp {^[4-6]_} $stage]} { set_propagated_clock [all_clocks] }
 estimate_parasitics -placement
 set wns [worst_slack -corner WC -max]
 set tns [total_negative_slack -corner WC -max]
 puts $summary [format "setup WNS %.1f ps, TNS %.1f ps" $wns $tns]
+if {[regexp {^[4-6]_} $stage]} {
+  puts $summary [format "hold WNS %.1f ps, TNS %.1f ps at the fast corner (BC)" \
+    [worst_slack -corner BC -min] [total_negative_slack -corner BC -min]]
+}
 close $summary
 report_checks -path_delay max -corner WC -group_path_count 10 -endpoint_path_count 1 \
   -fields {slew cap fanout} -digits 1 > $::env(REPORTS_DIR)/${stage}_${mode}_worst_paths.rpt

@@ -3,8 +3,8 @@ design = "design.json"
 
 [files]
 synth = "build/flow/dromore_synth.v"
-odb = "build/flow/results/6_final.odb"
-gds = "build/flow/results/6_final.gds"
+odb = "build/flow/results/asap7/dromore/base/6_final.odb"
+gds = "build/flow/results/asap7/dromore/base/6_final.gds"
 
 # modes
 [[mode]]
@@ -31,9 +31,9 @@ model = ["rtl/macro_models/fakeregfile_128x64.sv"]
 # scan
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
-ports = ["scan_in*", "scan_out*"]
+ports = ["scan_in*", "scan_out*", "shift_clk*"]
 stage = "layout"
-reason = "scan flops, chains and stagger-group clock muxes are inserted by the flow after synthesis"
+reason = "scan flops, chains and the stagger-group clock muxes that read the shift clocks are inserted by the flow after synthesis"
 
 # reset input
 [[crossing]]
@@ -41,3 +41,11 @@ scheme = "synchroniser"
 from = ["rst_n"]
 modes = ["func"]
 reason = "rst_n is asynchronous to clk and enters through the two-stage reset synchronizer"
+
+# In test mode the tester drives the reset through the synchronizer bypass, and
+# changes it only while the clocks are stopped.
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+modes = ["shift", "capture"]
+reason = "test_mode selects the synchronizer bypass, so the tester drives rst_n as a static input with the clocks stopped"

@@ -1,0 +1,34 @@
+# Dromore settings after floorplan
+
+# parasitics
+export LAYER_PARASITICS_FILE = $(FLOW_SCRIPTS)/set_rc.tcl
+
+# scan stitching after the first global placement
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl
+export DROMORE_SCAN_MAP = $(RESULTS_DIR)/scan_map.json
+
+# clock tree
+# The tree step repairs nothing itself. The post-tree script reads the constraints
+# again against the built tree, so that the port budgets count from the real mean
+# arrival, and repairs setup and hold after that.
+export PRE_CTS_TCL = $(FLOW_SCRIPTS)/pre_cts.tcl
+export POST_CTS_TCL = $(FLOW_SCRIPTS)/post_cts.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export DROMORE_FLOW_SDC = $(PROJECT_DIR)/constraints/flow.sdc
+export CTS_BUF_LIST = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
+export MIN_CLK_ROUTING_LAYER = M5
+
+# routing
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/pre_global_route.tcl
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/place_connect.tcl
+export MAX_REPAIR_ANTENNAS_ITER_GRT = 3
+export MAX_REPAIR_ANTENNAS_ITER_DRT = 3
+
+# finishing
+# The register files have no layout, so the merge must accept empty masters.
+export GDS_ALLOW_EMPTY = fake.*
+
+# The hand-off map is traced again on the final database, because repair clones
+# clock gates after stitching.
+export PRE_FINAL_REPORT_TCL = $(FLOW_SCRIPTS)/scan_map_final.tcl
+export DROMORE_FINAL_SCAN_MAP = $(RESULTS_DIR)/scan_map_final.json
