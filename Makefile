@@ -12,7 +12,8 @@ help:
 	@echo "make ci         what CI runs"
 	@echo "make model      Murphi models of the migration protocol (outside CI)"
 	@echo "make reference  reference model throughput and stress runs"
-	@echo "make signoff    the whole sign-off run"
+	@echo "make signoff    the flow to GDS, the sign-off run and the own scripts"
+	@echo "make handoff    LEF, Liberty, netlist, SPEF, SDC, GDS and the scan map"
 
 include flow/Makefile.fragment
 
@@ -69,5 +70,34 @@ ci-flow: global_place
 	python3 scripts/check_floorplan.py $(FLOW_WORK)/dromore_global_place.odb flow/config.mk flow/pins.tcl
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_WORK)/dromore_global_place.odb --out build/signoff/early -j $(JOBS)
 
-signoff:
-	signoff run $(SIGNOFF_CONFIG) -j $(JOBS)
+# sign-off: the flow to GDS, the sign-off command, then the project's own scripts
+# The own scripts read the power figure of the sign-off run, so they come second,
+# and both verdicts are printed whichever fails.
+.PHONY: own-checks handoff
+
+signoff: final
+	status=0; \
+	signoff run $(SIGNOFF_CONFIG) -j $(JOBS) || status=1; \
+	$(MAKE) --no-print-directory own-checks || status=1; \
+	exit $$status
+
+own-checks:
+	scripts/own_checks.sh
+
+# hand-off views
+# Each Liberty view is written in a session of its own, because with both corners
+# loaded the fast view takes the slow clock to output.
+HANDOFF := build/handoff
+
+handoff: final
+	mkdir -p $(HANDOFF)
+	for corner in WC BC; do \
+	  $(FLOW_MAKE) do-generate_abstract CORNERS=$$corner || exit 1; \
+	  cp $(FLOW_RESULTS)/dromore_$$corner.lib $(HANDOFF)/ || exit 1; \
+	done
+	cp $(FLOW_RESULTS)/dromore.lef $(FLOW_RESULTS)/6_final.gds $(FLOW_RESULTS)/6_final.v \
+	  $(FLOW_RESULTS)/6_final.spef $(FLOW_RESULTS)/6_final.odb $(HANDOFF)/
+	cp constraints/func.sdc constraints/shift.sdc constraints/capture.sdc constraints/electrical.sdc \
+	  constraints/core_ports.sdc $(HANDOFF)/
+	cp $(FLOW_WORK)/scan_map.json $(HANDOFF)/
+	@echo "handoff: views in $(HANDOFF)"
