@@ -91,8 +91,8 @@ proc source_of {net} {
   return "unknown"
 }
 
-# Follow a net through buffers and inverters to the SI pins and scan_out ports that it
-# reaches, each with the number of inverters passed.
+# Follow a net through buffers, inverters and the test_mode gate at scan_out to the SI
+# pins and scan_out ports that it reaches, each with the number of inverters passed.
 proc scan_loads {net} {
   set found {}
   set pending [list [list $net 0]]
@@ -115,10 +115,23 @@ proc scan_loads {net} {
         lappend pending [list [output_net $inst] $inverters]
       } elseif {[is_inverter $master]} {
         lappend pending [list [output_net $inst] [expr {$inverters + 1}]]
+      } elseif {[is_test_gate $inst $iterm]} {
+        lappend pending [list [output_net $inst] $inverters]
       }
     }
   }
   return $found
+}
+
+# Return whether a cell is the AND gate in front of a scan_out port, which passes its
+# other input only while test_mode is high.
+proc is_test_gate {inst iterm} {
+  if {![regexp {^AND2} [[$inst getMaster] getName]]} { return 0 }
+  foreach other [$inst getITerms] {
+    if {$other eq $iterm || ![$other isInputSignal]} continue
+    if {[source_of [$other getNet]] eq "port test_mode"} { return 1 }
+  }
+  return 0
 }
 
 set scan_enable_source "port scan_en"
