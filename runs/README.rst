@@ -1,11 +1,11 @@
 Runs
 ====
 
-Each row is a flow run that decided something. Timing is setup in the func
-mode at the slow corner (WC Liberty, 5% derate, 10% on the macros, 33 ps
-uncertainty), before the clock tree, so hold is not yet measured. Area is the
-standard-cell area with taps. Overflow and DRC counts need global and detailed
-routing, which no run has reached.
+Each row is a flow run that decided something, at the last stage it reached.
+Timing is setup in the func mode at the slow corner (WC Liberty, 5% derate, 10%
+on the macros, 33 ps uncertainty) and hold at the fast corner (BC), as the flow
+estimates them from placement; the sign-off figures come from ``signoff`` on the
+final layout. Area is the standard-cell area with taps.
 
 .. list-table::
    :header-rows: 1
@@ -54,5 +54,28 @@ routing, which no run has reached.
      - not run
      - not run
      - not run
+   * - cts-04
+     - global route, repair stopped
+     - 216.0 x 256.5
+     - 130,113
+     - 14,905
+     - 56.4%
+     - -7.9 (after the tree)
+     - -0.33
+     - -58.8 ps
+     - 0
+     - not run
+   * - route-05 (tree)
+     - clock tree, repaired
+     - 216.0 x 256.5
+     - 125,238
+     - 14,476
+     - 55.7%
+     - -4.8
+     - -0.01
+     - +9.5 ps
+     - not run
+     - not run
 
-Records: ``synth-01-first.rst``, ``place-02.rst``, ``place-03.rst``.
+Records: ``synth-01-first.rst``, ``place-02.rst``, ``place-03.rst``,
+``cts-04.rst``, ``route-05.rst``.

@@ -1,0 +1,65 @@
+Run 5: the frozen RTL through the clock tree and routing
+========================================================
+
+Run 5 is the first run of the frozen RTL (commit 09008e6) with the fixed scan
+and clock scripts. It ran every stage on 8 threads. Two differences from the
+committed scripts were applied by hand to its placed database, because they
+were found after its global placement: the two select cells of the clock muxes
+were renamed (``scan_shift_select_gate``, ``scan_shift_select_n_gate``), and the
+32 port buffers at ``scan_out`` were replaced by the AND gates with
+``test_mode`` that ``flow/scan_stitch.tcl`` now writes. A rebuild from the
+committed files writes both at stitching, so its database differs from run 5's
+only by placement noise.
+
+Placement
+---------
+
+The lane queue change removed the single-cycle path from the lane's issue stage
+to the queue enables, and placement repair closed setup.
+
+.. code-block:: text
+
+   stage 3_place, func mode at the slow corner (WC)
+   cells 118712, 13781 um2 (taps included); macros 16357 um2
+   utilization 54.4% (cells and macros over the core)
+   setup WNS 2.8 ps, TNS 0.0 ps
+
+Clock tree
+----------
+
+The groups' mean clock arrivals at SS came out at 502 to 531 ps, and the
+balancing stages brought them to 523 to 540 ps (a spread of 17 ps). Each macro
+now sits on a copy of its anchor's leaf buffer, 13 to 48 ps after the anchor at
+SS and 5 to 32 ps at FF.
+
+.. code-block:: text
+
+   post-cts: round 0 group latencies 502.2 531.4 502.8 512.5 ps, target 531.4 ps
+   post-cts: round 2 group latencies 523.0 531.4 529.1 539.8 ps, target 531.4 ps
+   post-cts: u_flow_table1/g_bank\[0\].u_ram/u_macro clock 622.4 ps late, 346.7 ps early; anchor -47.6 ps late, -32.0 ps early
+   post-cts: u_inflight/g_bank\[0\].u_ram/u_macro clock 582.4 ps late, 311.5 ps early; anchor -35.8 ps late, -17.1 ps early
+
+With ``scan_en`` out of setup repair, the repair after the tree took 10
+minutes (51 in run 4). It closed setup on the stage F loop and inserted 2,710
+hold buffers, most of them on scan paths between neighbours in a chain.
+
+.. code-block:: text
+
+   stage 4_cts, func mode at the slow corner (WC)
+   cells 125238, 14476 um2 (taps included); macros 16357 um2
+   utilization 55.7% (cells and macros over the core)
+   setup WNS -4.8 ps, TNS -10.2 ps
+   hold WNS 9.5 ps, TNS 0.0 ps at the fast corner (BC)
+
+Global route
+------------
+
+Global routing ended without overflow at 21.9% use of M2 to M7. The repair on
+global-route parasitics closed setup (clock slack +9 ps as the flow reports it)
+and added 152 hold buffers.
+
+.. code-block:: text
+
+   Total          6502889       1425269           21.92%             0 /  0 /  0
+   [INFO RSZ-0032] Inserted 152 hold buffers.
+   [INFO FLW-0009] Clock clk slack 0.009

@@ -4,60 +4,95 @@ Dromore-LBS is a flow-affinity task scheduler for one half of a 128-core server
 SoC. It takes work descriptors from two ingress streams, keeps each flow on the
 core or cache domain that served it last, moves a flow only once its dispatched
 work has completed, and sends placements out on two dispatch streams. It is one
-flat ASAP7 block at 900 MHz with 14 SRAM macros, built with
-OpenROAD-flow-scripts and the project's own hook scripts.
+flat ASAP7 block at 900 MHz with 14 SRAM macros and 32 scan chains in four
+stagger groups, built with OpenROAD-flow-scripts and the project's own hook
+scripts.
 
 ![Placed layout](runs/layout-placed.png)
 
-The design is **not signed off**. It has reached global placement on its own
-floorplan (the trial-netlist stage). Clock trees, routing, GDS and the sign-off
-run in every mode come next.
+The design is **not signed off**. The latest run (run 5, `runs/route-05.rst`) has taken the
+frozen RTL through scan stitching, the clock trees and global routing with
+timing met in the flow's own estimate. Detailed routing, the GDS and the first
+whole sign-off run are the next steps.
+
+**RTL freeze:** the RTL is frozen at commit `09008e6` ("Judge lane queue room
+from the registered count"). A later RTL change needs a reason from a report, a
+review or a failing test, and is recorded in `runs/`.
 
 ## Targets and measured results
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Sustained placements, uniform workload | at least 1.5 a cycle | 1.827 | bench `+test=workload` (signoff `--only bench`) |
+| Sustained placements, uniform workload | at least 1.5 a cycle | 1.785 | bench `+test=workload` on the frozen RTL |
 | Idle ingress-to-dispatch latency | at most 14 cycles | 12 | bench `+test=latency` |
-| Core clock, setup at SS with OCV | 1.111 ns, WNS at placement no worse than -55 ps | -5.1 ps (TNS -0.07 ns) after placement repair | place-03 |
-| Hold at FF, all modes | no violation | not measured yet | needs the clock tree |
-| Shift clock, four copies 2.5 ns apart, 25% (±2%) of the flops each | | not built yet | scan stitching stage |
-| Scan, 32 chains balanced within 2% | | not built yet | scan stitching stage |
-| Utilization, aspect ratio | 56%, 1.0 to 1.3 | 54.6%, 1.19 (core 216.0 x 256.5 um) | place-03, `scripts/check_floorplan.py` |
+| Core clock, setup at SS with OCV | 1.111 ns | flow estimate after global-route repair: clock slack +9 ps; sign-off not run yet | route-05 |
+| Hold at FF, all modes | no violation | flow estimate after the tree: +9.5 ps (func, flow constraints); sign-off not run yet | route-05 |
+| Shift clock, four copies 2.5 ns apart, 25% (±2%) of the flops each | | four groups of 2,393 flops (25.00% each) | route-05, `scripts/check_scan.tcl` on the global route |
+| Scan, 32 chains balanced within 2% | | 298 to 300 cells (0.67%); shift simulation passes on the global-route netlist | route-05, `scripts/check_scan.tcl`, `scripts/scan_shift_sim.py` |
+| Input and output delay | ingress 500 ps, completion 445 ps, dispatch 555 ps, scan 40% | set in the SDC from the mean clock arrival; sign-off not run yet | `constraints/core_ports.sdc` |
+| Utilization, aspect ratio | 56%, 1.0 to 1.3 | 55.7% after the tree, 1.19 (core 216.0 x 256.5 um) | route-05 |
 | Pin edges | ingress west, dispatch east, completion north, test south | met | `scripts/check_floorplan.py` |
-| Layers | signals M1 to M7, power M8 and M9 | met in the settings | `scripts/check_floorplan.py` |
-| Static IR drop | at most 2.4% at the load | 1.91% (VSS, run 2), 1.84% (VDD, run 3), estimates | floorplan-stage estimate at 64 mW |
-| SLVT share | at most 25% of cells | 0.1% of placed cells | `scripts/slvt_share.py` |
-| Hold buffers | under 10% of cell area | not measured yet | needs hold repair |
-| Cell count | about 50,000 (estimate) | 110,919 at synthesis | place-02 |
+| Layers | signals M1 to M7, power M8 and M9 | met in the settings; global route uses M2 to M7 | route-05 |
+| Static IR drop | at most 2.4% at the load | 1.84% VDD, 2.28% VSS at the floorplan stage (estimate at 64 mW) | run 5 floorplan |
+| SLVT share | at most 25% of cells | 0.0% at synthesis | `scripts/slvt_share.py` |
+| Hold buffers | under 10% of cell area | 2,862 hold buffers after global route; area share not measured on a routed database yet | route-05 |
+| Cell count | about 50,000 (estimate) | 110,051 at synthesis, 125,238 after the tree | route-05 |
 
-Figures from the floorplan-stage drop estimate rest on the typical-only SRAM
-models and the plan's load estimate, so they are estimates.
+Figures that involve the SRAMs rest on their typical-only timing views and the
+assigned macro power, so they are estimates.
 
 ## Using the repository
 
 The project needs these tools on the path: `signoff` (the sign-off command of
 this machine, which judges the design), OpenROAD-flow-scripts at
-`$FLOW_HOME`, Yosys with `read_slang`, OpenROAD, Verilator, Icarus Verilog and
-Python 3. `make model` also needs the Debian package `rumur`, which `make
-tools` installs.
+`$FLOW_HOME`, Yosys with `read_slang`, OpenROAD, KLayout, Verilator, Icarus
+Verilog and Python 3. `make model` also needs the Debian package `rumur`, which
+`make tools` installs.
 
 The test command is `make ci`. It runs, in order:
 
 1. `signoff run signoff/dromore.toml --only lock,design,bench,coverage,mutants`,
-2. the flow through global placement (`make global_place`), which stops on an
-   unconstrained endpoint, a constraint that matches nothing, an illegal macro
-   or an unconnected supply,
+2. the flow through global placement (`make global_place`), scan stitching
+   included, which stops on an unconstrained endpoint, a constraint that
+   matches nothing, an illegal macro or an unconnected supply,
 3. `scripts/check_floorplan.py` on the placed database,
-4. `signoff run signoff/dromore.toml --early` on the placed database.
+4. `signoff run signoff/dromore.toml --early` on the placed database, which
+   also judges that every mode is constrained.
 
 | Command | What it does |
 |---|---|
 | `make bench` | the twelve testbench runs on the RTL |
-| `make synth`, `make floorplan`, `make global_place`, `make place` | the flow stages, each saved under `build/flow/` and redone when the content of its inputs changes |
+| `make synth`, `floorplan`, `global_place`, `place`, `cts`, `grt`, `route`, `final` | the flow stages, each saved under `build/flow/` and redone when the content of its inputs changes |
+| `make signoff` | the flow to GDS, `signoff run signoff/dromore.toml`, then the project's own scripts |
+| `make own-checks` | the project's own scripts on the final database |
+| `make handoff` | LEF, Liberty for each corner, netlist, SPEF, SDC, GDS and the scan map in `build/handoff/` |
 | `make model` | the two Murphi models of the migration protocol (outside CI) |
 | `make reference` | the Python reference model's throughput and stress runs |
-| `make signoff` | the whole sign-off run (not useful before routing) |
+
+A flow stage can be judged on its own: `make grt` stops at global routing, with
+the congestion report in `build/flow/grt_summary.txt`.
+
+## The project's own scripts
+
+`signoff` does not trace scan chains, simulate shift, or measure the targets
+below, so `scripts/own_checks.sh` (`make own-checks`) runs these scripts on the
+final database and netlist. Each prints a last line `KEY: PASS` or `KEY: FAIL`,
+and each was seen to fail on a bad input.
+
+| Key | Script | What it checks |
+|---|---|---|
+| `scan_balance` | `scripts/check_scan.tcl` | every chain traced in the database against `scan_map.json`, each chain's cells on its own group's clock, 25% ± 2% of the flops in each group, chain lengths within 2% |
+| `scan_shift` | `scripts/scan_shift_sim.py` | random data shifted through all 32 chains of the final netlist in Icarus Verilog, with the four shift clocks 2.5 ns apart and one inversion a stage |
+| `reset_xsim` | `scripts/reset_xsim.py` | from unknown state through the 8-cycle minimum reset, no ready, valid or `scan_out` output is unknown, and the ready outputs rise after the clear |
+| `floorplan` | `scripts/check_floorplan.py` | utilization, aspect ratio, macro orientation and channels, pin edges, routing layers |
+| `slvt` | `scripts/slvt_share.py` | SLVT cells at most 25% of the cells |
+| `hold_buffer_area` | `scripts/hold_buffer_area.tcl` | hold buffers under 10% of the standard-cell area |
+| `shift_load` | `scripts/shift_load.tcl` | shift power from the shift simulation against the functional peak from the sign-off run, and the shift-mode drop if shift is larger |
+
+The hand-off map `scan_map.json` is written by `flow/scan_map_final.tcl` from
+the final database: for each group its shift clock, clock mux and members, for
+each macro its clock anchor, and for each chain its cells in shift order. The
+integration notes describe its keys.
 
 ## Layout of the repository
 
@@ -65,24 +100,35 @@ The test command is `make ci`. It runs, in order:
 |---|---|
 | `doc/` | specification, interface, integration notes and design review (reStructuredText) |
 | `rtl/` | SystemVerilog, one module per file; `rtl/macro_models/` the SRAM behavioural models |
-| `tb/` | the self-checking top-level testbench |
+| `tb/` | the self-checking top-level testbench, and the benches of the scan shift and reset simulations |
 | `model/` | the Python reference model and the Murphi models |
-| `constraints/` | SDC by mode (func, shift, capture) |
-| `flow/` | flow settings and hook scripts |
-| `scripts/` | the project's own checks (floorplan targets, SLVT share, cell counts) |
+| `constraints/` | SDC by mode (func, shift, capture) and for the flow |
+| `flow/` | flow settings by stage and hook scripts (floorplan, power grid, scan stitching, clock trees, routing) |
+| `scripts/` | the project's own checks |
+| `tests/cases/` | small bad inputs that the own checks must reject |
 | `signoff/` | the sign-off configuration, the locked limits and the pending list |
 | `runs/` | run table, run records and layout pictures |
 
 ## Open items
 
 `signoff/pending` lists each check that is known to fail, with its figure and
-cause. In short:
+cause. It is empty because no whole sign-off run has been made yet. In short:
 
-- The worst placed path (-5.1 ps) runs in one cycle from the lane's issue stage to the ingress lane queue, and the stage F loop has no margin left for the clock tree.
-- Mutants pass (27 of 30 and 19 of 20). Two survivors need both lanes on one
-  core in one cycle, which 32 tree leaves rule out, one changes only the rate
-  at which configuration packets are taken, and one only the order of a
-  placement and a response, which the specification leaves free.
-- Shift mode has no clocks until the stagger-group clock muxes are inserted
-  with the scan chains.
-- The cell count is about twice the plan's estimate (runs/synth-01-first.rst).
+- Detailed routing, GDS and the first `make signoff` are outstanding.
+- CI takes about 58 minutes on a shared machine (function checks about 7,
+  the flow through global placement and its checks the rest), against the aim
+  of 20 minutes.
+- Run 5's database carries two hand edits that the stitching script now makes
+  itself (`runs/route-05.rst`).
+- The RTL's rule for a release that waits for credits differs from the
+  model-checked rule, and the flow-table tag is not stored (`doc/spec.rst`).
+- Mutants pass (26 of 30 and 19 of 20 in CI on the frozen RTL). Two survivors
+  (0 and 24) sit in core_state's correction for two winners on one core, which
+  32 tree leaves rule out; one (4) changes only the rate at which configuration
+  packets are taken; one (101) only the order of a placement and a response,
+  which the specification leaves free. Survivor 30 inverts one bit of the
+  byte select in an in-flight bank's update stage and has no explanation yet:
+  it needs a better test.
+- The cell count is about twice the plan's estimate (`runs/synth-01-first.rst`).
+- Icarus cannot parse the RTL's named struct patterns, so the four-state reset
+  simulation runs on netlists only.
