@@ -108,7 +108,7 @@ Ports
      - Scan chain outputs
 
 In functional operation ``test_mode`` and ``scan_en`` must be low. The shift
-clocks and ``scan_in`` are then ignored, and ``scan_out`` carries no meaning.
+clocks and ``scan_in`` are then ignored, and ``scan_out`` is held at 0.
 
 Ingress word
 ------------

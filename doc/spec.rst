@@ -484,7 +484,8 @@ registers of its own group, and the lengths differ by at most one flop (298 to
 300). In shift mode a path between groups is then a functional path only, with
 a setup window of at least 2.5 ns. ``SDFH`` has only an inverted output, so a
 chain inverts at each stage, and the shift simulation expects it. Each chain
-ends in a buffer at ``scan_out``. Clock gates are ICG cells behind a wrapper,
+ends in an AND gate at ``scan_out`` whose other input is ``test_mode``, so the
+port stays at 0 in functional mode instead of showing an unreset flop. Clock gates are ICG cells behind a wrapper,
 with their test enable on ``scan_en``.
 
 Each group clock comes from an ``AO22x2`` cell that passes ``clk`` or the

@@ -76,6 +76,17 @@ final layout. Area is the standard-cell area with taps.
      - +9.5 ps
      - not run
      - not run
+   * - route-05
+     - global route, repaired; detailed routing in its second pass
+     - 216.0 x 256.5
+     - 125,412
+     - 14,492
+     - 55.7%
+     - +9 (clock slack)
+     - 0
+     - met with 10 ps margin
+     - 0
+     - 38,973 after the first pass
 
 Records: ``synth-01-first.rst``, ``place-02.rst``, ``place-03.rst``,
 ``cts-04.rst``, ``route-05.rst``.

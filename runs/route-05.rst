@@ -54,7 +54,11 @@ hold buffers, most of them on scan paths between neighbours in a chain.
 Global route
 ------------
 
-Global routing ended without overflow at 21.9% use of M2 to M7. The repair on
+Global routing ended without overflow at 21.9% use of M2 to M7. At this stage
+the block has 115,930 standard cells of 14,215 um2, 9,481 tap cells of 277 um2
+and 16,357 um2 of macros in a core of 216.0 x 256.5 um (die 220.32 x 260.82 um),
+55.7% utilization. The 4,183 hold buffers take 308 um2, 2.2% of the
+standard-cell area. The repair on
 global-route parasitics closed setup (clock slack +9 ps as the flow reports it)
 and added 152 hold buffers.
 
@@ -63,3 +67,36 @@ and added 152 hold buffers.
    Total          6502889       1425269           21.92%             0 /  0 /  0
    [INFO RSZ-0032] Inserted 152 hold buffers.
    [INFO FLW-0009] Clock clk slack 0.009
+
+Detailed routing
+----------------
+
+Detailed routing started from the repaired global route on 8 threads. Its first
+pass took 46 minutes and 41 GB, and left 38,973 violations, most of them on M2.
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 38973.
+   Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5
+   EOL                  0   2576      0    545      0    150      0     19
+   Metal Spacing      104    981      0   1988      0    159      0    116
+   Recheck             13   5322      0   3339      0    866      0    185
+   Short                0   3300    121    868     19    214     32    153
+   eolKeepOut           0  14376      0   1804      0    692      0     93
+   Total wire length = 832307 um.
+   Total wire length on LAYER M2 = 170164 um.
+   Total wire length on LAYER M3 = 312075 um.
+
+The global route had no overflow, but it used every layer with the platform's
+single adjustment of 0.25, and it put 20% of the wire on M2, where the cells'
+pins and the rails leave the least room. The picture after the tree
+(``layout-cts-05.png``) shows the other half of the cause: global placement
+packed the cells to its target density of 0.60 in the middle and north of the
+core and left the rows along the west edge and in the south-east nearly empty,
+so the local density where the logic sits is well above the 55.7% average.
+The later passes work through these violations from the start.
+
+Two fixes follow, to be judged together at global route (congestion report and
+wire length by layer) before another detailed route: a placement density near
+the real utilization, so that the cells fill the core, and a higher
+global-route adjustment on M2 and M3 in ``flow/pre_global_route.tcl``.

@@ -8,12 +8,14 @@ flat ASAP7 block at 900 MHz with 14 SRAM macros and 32 scan chains in four
 stagger groups, built with OpenROAD-flow-scripts and the project's own hook
 scripts.
 
-![Placed layout](runs/layout-placed.png)
+![Run 5 after the clock tree](runs/layout-cts-05.png)
 
-The design is **not signed off**. The latest run (run 5, `runs/route-05.rst`) has taken the
-frozen RTL through scan stitching, the clock trees and global routing with
-timing met in the flow's own estimate. Detailed routing, the GDS and the first
-whole sign-off run are the next steps.
+The design is **not signed off**. The latest run (run 5, `runs/route-05.rst`)
+has taken the frozen RTL through scan stitching, the clock trees and global
+routing with setup and hold met in the flow's own estimate. Its detailed routing
+had not finished at this commit: the first pass left 38,973 violations, most of
+them on M2. The GDS and the first whole sign-off run have not been
+made, so no figure below comes from `signoff` on a routed layout.
 
 **RTL freeze:** the RTL is frozen at commit `09008e6` ("Judge lane queue room
 from the registered count"). A later RTL change needs a reason from a report, a
@@ -30,13 +32,13 @@ review or a failing test, and is recorded in `runs/`.
 | Shift clock, four copies 2.5 ns apart, 25% (±2%) of the flops each | | four groups of 2,393 flops (25.00% each) | route-05, `scripts/check_scan.tcl` on the global route |
 | Scan, 32 chains balanced within 2% | | 298 to 300 cells (0.67%); shift simulation passes on the global-route netlist | route-05, `scripts/check_scan.tcl`, `scripts/scan_shift_sim.py` |
 | Input and output delay | ingress 500 ps, completion 445 ps, dispatch 555 ps, scan 40% | set in the SDC from the mean clock arrival; sign-off not run yet | `constraints/core_ports.sdc` |
-| Utilization, aspect ratio | 56%, 1.0 to 1.3 | 55.7% after the tree, 1.19 (core 216.0 x 256.5 um) | route-05 |
+| Utilization, aspect ratio | 56%, 1.0 to 1.3 | 55.7% at global route, 1.19 (core 216.0 x 256.5 um, die 220.32 x 260.82 um; cells 14,215 um2, taps 277 um2, macros 16,357 um2) | route-05 |
 | Pin edges | ingress west, dispatch east, completion north, test south | met | `scripts/check_floorplan.py` |
 | Layers | signals M1 to M7, power M8 and M9 | met in the settings; global route uses M2 to M7 | route-05 |
 | Static IR drop | at most 2.4% at the load | 1.84% VDD, 2.28% VSS at the floorplan stage (estimate at 64 mW) | run 5 floorplan |
 | SLVT share | at most 25% of cells | 0.0% at synthesis | `scripts/slvt_share.py` |
-| Hold buffers | under 10% of cell area | 2,862 hold buffers after global route; area share not measured on a routed database yet | route-05 |
-| Cell count | about 50,000 (estimate) | 110,051 at synthesis, 125,238 after the tree | route-05 |
+| Hold buffers | under 10% of cell area | 4,183 buffers, 308 um2, 2.2% of the standard-cell area at global route (the script itself needs a routed database) | route-05 |
+| Cell count | about 50,000 (estimate) | 110,051 at synthesis; 115,930 cells and 9,482 taps at global route | route-05 |
 
 Figures that involve the SRAMs rest on their typical-only timing views and the
 assigned macro power, so they are estimates.
@@ -114,7 +116,10 @@ integration notes describe its keys.
 `signoff/pending` lists each check that is known to fail, with its figure and
 cause. It is empty because no whole sign-off run has been made yet. In short:
 
-- Detailed routing, GDS and the first `make signoff` are outstanding.
+- Detailed routing, GDS and the first `make signoff` are outstanding. The
+  first detailed-routing pass of run 5 took 46 minutes and 41 GB and left
+  38,973 violations, mostly end-of-line and short faults on M2; the next fix
+  is a higher global-route adjustment on M2 and M3, judged at global route.
 - CI takes about 58 minutes on a shared machine (function checks about 7,
   the flow through global placement and its checks the rest), against the aim
   of 20 minutes.
@@ -126,9 +131,10 @@ cause. It is empty because no whole sign-off run has been made yet. In short:
   (0 and 24) sit in core_state's correction for two winners on one core, which
   32 tree leaves rule out; one (4) changes only the rate at which configuration
   packets are taken; one (101) only the order of a placement and a response,
-  which the specification leaves free. Survivor 30 inverts one bit of the
-  byte select in an in-flight bank's update stage and has no explanation yet:
-  it needs a better test.
+  which the specification leaves free. Survivor 30 inverts bit 0 of the byte
+  select in an in-flight bank's update stage. Every read, write and forward of
+  a count goes through that one select, so the mutant only swaps the bytes in
+  which two neighbouring flows keep their counts, and no port can see it.
 - The cell count is about twice the plan's estimate (`runs/synth-01-first.rst`).
 - Icarus cannot parse the RTL's named struct patterns, so the four-state reset
   simulation runs on netlists only.
