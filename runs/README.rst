@@ -86,7 +86,7 @@ final layout. Area is the standard-cell area with taps.
      - 0
      - met with 10 ps margin
      - 0
-     - 38,973 after the first pass
+     - 38,973 after the first pass, 7,847 after the second
 
 Records: ``synth-01-first.rst``, ``place-02.rst``, ``place-03.rst``,
 ``cts-04.rst``, ``route-05.rst``.

@@ -100,3 +100,19 @@ Two fixes follow, to be judged together at global route (congestion report and
 wire length by layer) before another detailed route: a placement density near
 the real utilization, so that the cells fill the core, and a higher
 global-route adjustment on M2 and M3 in ``flow/pre_global_route.tcl``.
+
+The second pass took 66 minutes (peak 44.5 GB of the machine's 47) and brought
+the count to 7,847, still led by M2.
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 7847.
+   Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5
+   EOL                  0    720      0    171      0     80      0     16
+   Metal Spacing       37    151      0    970      0     48      0     18
+   Short                0    451     13    285      5    102      1     15
+   eolKeepOut           0   3090      0    550      0    400      0     69
+
+Not run on run 5: the remaining routing passes, extraction, the GDS, the
+sign-off run and the own scripts on a final database. The figures above come
+from the flow's own estimates.

@@ -13,7 +13,7 @@ scripts.
 The design is **not signed off**. The latest run (run 5, `runs/route-05.rst`)
 has taken the frozen RTL through scan stitching, the clock trees and global
 routing with setup and hold met in the flow's own estimate. Its detailed routing
-had not finished at this commit: the first pass left 38,973 violations, most of
+had not finished at this commit: the first two passes left 38,973 and 7,847 violations, most of
 them on M2. The GDS and the first whole sign-off run have not been
 made, so no figure below comes from `signoff` on a routed layout.
 
