@@ -59,7 +59,14 @@ export PRE_IO_PLACEMENT_TCL = $(FLOW_SCRIPTS)/pins.tcl
 export PLACE_PINS_ARGS = -min_distance 2 -min_distance_in_tracks
 
 # placement
-export PLACE_DENSITY = 0.60
+# Run 5 placed at a target density of 0.60 while the cells fill about 37% of the
+# area that the macros leave free: they packed to 0.60 in the middle and north of
+# the core, and detailed routing left thousands of M2 end-of-line and short
+# violations there. A target near the real fill, and one site of padding each side
+# of every cell, spread the pins that M2 reaches.
+export PLACE_DENSITY = 0.50
+export CELL_PAD_IN_SITES_GLOBAL_PLACEMENT = 1
+export CELL_PAD_IN_SITES_DETAIL_PLACEMENT = 1
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/place_connect.tcl
