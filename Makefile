@@ -86,13 +86,21 @@ own-checks:
 
 # hand-off views
 # Each Liberty view is written in a session of its own, because with both corners
-# loaded the fast view takes the slow clock to output.
+# loaded the fast view takes the slow clock to output. The views are written from a
+# copy of the final SDC without set_driving_cell: write_timing_model would count the
+# clock port's driving cell into every arc, and the chip's own drivers replace it.
 HANDOFF := build/handoff
+VIEWS_STEM := 6_final_views
 
 handoff: final
 	mkdir -p $(HANDOFF)
+	ln -sfn 6_final.odb $(FLOW_RESULTS)/$(VIEWS_STEM).odb
+	ln -sfn 6_final.spef $(FLOW_RESULTS)/$(VIEWS_STEM).spef
+	grep -v '^set_driving_cell' $(FLOW_RESULTS)/6_final.sdc > $(FLOW_RESULTS)/$(VIEWS_STEM).sdc
+	! grep -q 'set_driving_cell' $(FLOW_RESULTS)/$(VIEWS_STEM).sdc
 	for corner in WC BC; do \
-	  $(FLOW_MAKE) do-generate_abstract CORNERS=$$corner || exit 1; \
+	  $(FLOW_MAKE) do-generate_abstract CORNERS=$$corner ABSTRACT_SOURCE=$(VIEWS_STEM) || exit 1; \
+	  grep -q 'read_spef' $(FLOW_LOGS)/generate_abstract.log || exit 1; \
 	  cp $(FLOW_RESULTS)/dromore_$$corner.lib $(HANDOFF)/ || exit 1; \
 	done
 	cp $(FLOW_RESULTS)/dromore.lef $(FLOW_RESULTS)/6_final.gds $(FLOW_RESULTS)/6_final.v \
