@@ -1,4 +1,4 @@
-include = "signoff/dromore.limits.toml"
+include = ["signoff/dromore.limits.toml", "signoff/power_sources.toml"]
 design = "design.json"
 
 # The flat block has about 125,000 cells, so every tool gets four times its time-out.

@@ -68,6 +68,7 @@ The test command is `make ci`. It runs, in order:
 | `make signoff` | the flow to GDS, `signoff run signoff/dromore.toml`, then the project's own scripts |
 | `make own-checks` | the project's own scripts on the final database |
 | `make handoff` | LEF, Liberty for each corner, netlist, SPEF, SDC, GDS and the scan map in `build/handoff/` |
+| `make power-sources` | rewrites `signoff/power_sources.toml`, sign-off's supply feed points under the bump pads, from the floorplan database (the floorplan stage stops if the committed file differs) |
 | `make model` | the two Murphi models of the migration protocol (outside CI) |
 | `make reference` | the Python reference model's throughput and stress runs |
 
