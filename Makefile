@@ -75,9 +75,12 @@ ci-flow: global_place
 # and both verdicts are printed whichever fails.
 .PHONY: own-checks handoff
 
+# SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv.
+SIGNOFF_FLAGS ?=
+
 signoff: final
 	status=0; \
-	signoff run $(SIGNOFF_CONFIG) -j $(JOBS) || status=1; \
+	signoff run $(SIGNOFF_CONFIG) -j $(JOBS) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	exit $$status
 
