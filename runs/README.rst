@@ -77,7 +77,7 @@ final layout. Area is the standard-cell area with taps.
      - not run
      - not run
    * - route-05
-     - global route, repaired; detailed routing in its second pass
+     - detailed routing, stopped in its third pass
      - 216.0 x 256.5
      - 125,412
      - 14,492
@@ -88,5 +88,17 @@ final layout. Area is the standard-cell area with taps.
      - 0
      - 38,973 after the first pass, 7,847 after the second
 
+   * - route-06
+     - sign-off run on the routed GDS
+     - 216.0 x 256.5
+     - 120,384
+     - 14,644
+     - 56.5%
+     - -4.2 (sign-off, func SS); -2,092 (shift)
+     - -0.01 (func)
+     - -18.5 ps (func FF)
+     - 0
+     - 0 (router), DRC deck PASS
+
 Records: ``synth-01-first.rst``, ``place-02.rst``, ``place-03.rst``,
-``cts-04.rst``, ``route-05.rst``.
+``cts-04.rst``, ``route-05.rst``, ``route-06.rst``.

@@ -116,3 +116,7 @@ the count to 7,847, still led by M2.
 Not run on run 5: the remaining routing passes, extraction, the GDS, the
 sign-off run and the own scripts on a final database. The figures above come
 from the flow's own estimates.
+
+Run 5 ended in its third routing pass, when the session that ran it stopped;
+no routed database was saved. Run 6 (``route-06.rst``) carries the two fixes
+above.

@@ -43,7 +43,8 @@ foreach inst [$block getInsts] {
   set box [$inst getBBox]
   if {[$master isBlock]} {
     puts "MACRO [$inst getName] [$master getName] [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]] [$inst getOrient]"
-  } elseif {![string match FILLER* [$master getName]]} {
+  } elseif {![regexp {^(FILLER|DECAP)} [$master getName]]} {
+    # FILLER and DECAP cells are the flow's fill (FILL_CELLS), placed after routing.
     set cell_area [expr {$cell_area + [um [$master getWidth]] * [um [$master getHeight]]}]
   }
 }
@@ -69,9 +70,19 @@ foreach net [$block getNets] {
     }
     puts "SUPPLY [$net getName] [lsort -unique $layers]"
   } elseif {[$net getWire] ne "NULL"} {
-    foreach box [[$net getWire] getGeometry] {
-      if {![$box isVia]} { puts "WIRE [$net getName] [[$box getTechLayer] getName]" }
+    # The decoder walks the routed wire; each path, junction or short opens a
+    # stretch on the layer that it names.
+    set decoder [odb::dbWireDecoder]
+    $decoder begin [$net getWire]
+    set layers {}
+    while {1} {
+      set opcode [$decoder next]
+      if {$opcode == $odb::dbWireDecoder_END_DECODE} break
+      if {$opcode in [list $odb::dbWireDecoder_PATH $odb::dbWireDecoder_JUNCTION $odb::dbWireDecoder_SHORT $odb::dbWireDecoder_VWIRE]} {
+        lappend layers [[$decoder getLayer] getName]
+      }
     }
+    foreach layer [lsort -unique $layers] { puts "WIRE [$net getName] $layer" }
   }
 }
 """

@@ -33,6 +33,8 @@ if {$peak_mw ne ""} {
   if {[catch {json::json2dict $text} document]} { fail "cannot parse $report: $document" }
   if {![dict exists $document checks power figures power_mw]} { fail "$report has no power_mw figure from the power check" }
   set peak_mw [dict get $document checks power figures power_mw]
+  # A figure is either a number or an object that holds it under 'value'.
+  if {[llength $peak_mw] > 1 && [dict exists $peak_mw value]} { set peak_mw [dict get $peak_mw value] }
   if {![string is double -strict $peak_mw] || $peak_mw <= 0} { fail "power_mw in $report is not a positive number ($peak_mw)" }
   set peak_source $report
   set status [expr {[dict exists $document checks power status] ? [dict get $document checks power status] : "unknown"}]

@@ -27,18 +27,20 @@ review or a failing test, and is recorded in `runs/`.
 |---|---|---|---|
 | Sustained placements, uniform workload | at least 1.5 a cycle | 1.785 | bench `+test=workload` on the frozen RTL |
 | Idle ingress-to-dispatch latency | at most 14 cycles | 12 | bench `+test=latency` |
-| Core clock, setup at SS with OCV | 1.111 ns | flow estimate after global-route repair: clock slack +9 ps; sign-off not run yet | route-05 |
-| Hold at FF, all modes | no violation | flow estimate after the tree: +9.5 ps (func, flow constraints); sign-off not run yet | route-05 |
-| Shift clock, four copies 2.5 ns apart, 25% (±2%) of the flops each | | four groups of 2,393 flops (25.00% each) | route-05, `scripts/check_scan.tcl` on the global route |
-| Scan, 32 chains balanced within 2% | | 298 to 300 cells (0.67%); shift simulation passes on the global-route netlist | route-05, `scripts/check_scan.tcl`, `scripts/scan_shift_sim.py` |
-| Input and output delay | ingress 500 ps, completion 445 ps, dispatch 555 ps, scan 40% | set in the SDC from the mean clock arrival; sign-off not run yet | `constraints/core_ports.sdc` |
-| Utilization, aspect ratio | 56%, 1.0 to 1.3 | 55.7% at global route, 1.19 (core 216.0 x 256.5 um, die 220.32 x 260.82 um; cells 14,215 um2, taps 277 um2, macros 16,357 um2) | route-05 |
+| Core clock, setup at SS with OCV | 1.111 ns | sign-off: func -4.2 ps (5 endpoints), capture the same; shift mode -2.09 ns (listed in `signoff/pending`) | route-06 |
+| Hold at FF, all modes | no violation | sign-off: func -18.5 ps (20 macro write-data endpoints), shift -59 ps (rst_n) | route-06 |
+| Shift clock, four copies 2.5 ns apart, 25% (±2%) of the flops each | | four groups of 2,393 flops (25.00% each) | route-06, `scripts/check_scan.tcl` on the final database |
+| Scan, 32 chains balanced within 2% | | 298 to 300 cells (0.67%); shift simulation passes on the final netlist (316 cycles) | route-06, `scripts/check_scan.tcl`, `scripts/scan_shift_sim.py` |
+| Input and output delay | ingress 500 ps, completion 445 ps, dispatch 555 ps, scan 40% | set in the SDC from the mean clock arrival; sign-off's sdc and clocks checks pass the budgets; output setup in shift mode misses by 1.88 ns | route-06 |
+| Utilization, aspect ratio | 56%, 1.0 to 1.3 | 56.5% routed, 1.19 (core 216.0 x 256.5 um, die 220.32 x 260.82 um; standard cells with taps 14,644 um2, macros 16,357 um2) | route-06, sign-off and `scripts/check_floorplan.py` |
 | Pin edges | ingress west, dispatch east, completion north, test south | met | `scripts/check_floorplan.py` |
-| Layers | signals M1 to M7, power M8 and M9 | met in the settings; global route uses M2 to M7 | route-05 |
-| Static IR drop | at most 2.4% at the load | 1.84% VDD, 2.28% VSS at the floorplan stage (estimate at 64 mW) | run 5 floorplan |
-| SLVT share | at most 25% of cells | 0.0% at synthesis | `scripts/slvt_share.py` |
-| Hold buffers | under 10% of cell area | 4,183 buffers, 308 um2, 2.2% of the standard-cell area at global route (the script itself needs a routed database) | route-05 |
-| Cell count | about 50,000 (estimate) | 110,051 at synthesis; 115,930 cells and 9,482 taps at global route | route-05 |
+| Layers | signals M1 to M7, power M8 and M9 | met: signal wires on M2 to M7, none above; sign-off routing check passes | route-06 |
+| Static IR drop | at most 2.4% at the load | 2.24% (15.7 mV) at 139.9 mW, fed at the bump pads | route-06 sign-off |
+| SLVT share | at most 25% of cells | 2.0% of 120,384 placed cells | route-06, `scripts/slvt_share.py` |
+| Hold buffers | under 10% of cell area | 4,459 buffers, 328 um2, 2.24% of the standard-cell area | route-06, `scripts/hold_buffer_area.tcl` |
+| Cell count | about 50,000 (estimate) | 110,051 at synthesis; 120,384 placed cells with 9,481 taps in the final database | route-06 |
+| Shift load against peak functional load | shift-mode drop if larger | not measured: `scripts/shift_load.tcl` stops before a verdict (listed in `signoff/pending`); peak functional power 139.9 mW | route-06 |
+| Sign-off | SIGNOFF PASS | SIGNOFF FAIL: 25 checks pass; slack, clocks (clock slew at TT) and electrical (slew) fail, each listed in `signoff/pending` | route-06, `make signoff` from a clean checkout |
 
 Figures that involve the SRAMs rest on their typical-only timing views and the
 assigned macro power, so they are estimates.
