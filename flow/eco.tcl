@@ -1,0 +1,200 @@
+# Post-route repair on the routed database
+#
+# Runs after detailed routing and fill, on a copy of the router's database, and
+# writes 5_route.odb again for the final stage. Timing is read with parasitics that
+# OpenRCX extracts from the routed wires, at the slow and the fast corner. The steps:
+#   1. constant nets that an inverter or buffer drives from a tie cell get tie cells
+#      of their own at each load, since such a net can't be buffered
+#   2. repair_design for slew, capacitance and fanout
+#   3. repair_timing for setup, then hold, with margins (ECO_SETUP_MARGIN and
+#      ECO_HOLD_MARGIN, in ps) for the parasitics of new wires, which are estimated
+#   4. only new and resized cells are legalized; every net whose pins changed or moved
+#      loses its wires, and global and detailed routing route those nets again
+#   5. fill and supply connections as before
+# The stage stops if routing leaves violations or unrouted nets.
+
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 5_route.odb 5_route.sdc
+set ::block [ord::get_db_block]
+set ::db [ord::get_db]
+set dbu [$::block getDbUnitsPerMicron]
+set_propagated_clock [all_clocks]
+if {[env_var_exists_and_non_empty DONT_USE_CELLS]} { set_dont_use $::env(DONT_USE_CELLS) }
+
+set setup_margin [expr {[info exists ::env(ECO_SETUP_MARGIN)] ? $::env(ECO_SETUP_MARGIN) : 10}]
+set hold_margin [expr {[info exists ::env(ECO_HOLD_MARGIN)] ? $::env(ECO_HOLD_MARGIN) : 10}]
+
+proc eco_report {label} {
+  puts "eco: $label"
+  report_worst_slack -max -digits 1
+  report_worst_slack -min -digits 1
+  report_tns -digits 1
+  report_check_types -max_slew -max_capacitance -max_fanout -violators -format end -digits 1
+}
+
+# parasitics from the routed wires, for both corners
+proc eco_extract {name} {
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  set spef $::env(RESULTS_DIR)/5_4_eco_$name.spef
+  write_spef $spef
+  foreach corner $::env(CORNERS) { read_spef -corner $corner $spef }
+}
+define_process_corner -ext_model_index 0 X
+eco_extract before
+eco_report "before repair, extracted parasitics"
+
+# remember every cell's master and place, so that changes can be found later
+array set before_master {}
+array set before_place {}
+foreach inst [$::block getInsts] {
+  set before_master([$inst getName]) [[$inst getMaster] getName]
+  set before_place([$inst getName]) [concat [$inst getLocation] [$inst getOrient]]
+}
+set rerouted_nets {}
+
+remove_fillers
+source [file join [file dirname [info script]] pre_global_route.tcl]
+global_route -start_incremental
+
+# 1. constant nets driven through an inverter or buffer from a tie cell
+# Liberty gives these drivers a slew, and two of them drive 256 loads each.
+set tie_high [lindex $::env(TIEHI_CELL_AND_PORT) 0]
+set tie_low [lindex $::env(TIELO_CELL_AND_PORT) 0]
+set ties_made {}
+foreach inst [$::block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {![regexp {^(INV|BUF)} $master]} continue
+  set input [$inst findITerm A]
+  set output [$inst findITerm Y]
+  if {$input eq "NULL" || $output eq "NULL" || [$input getNet] eq "NULL" || [$output getNet] eq "NULL"} continue
+  set source_net [$input getNet]
+  set tie ""
+  foreach iterm [$source_net getITerms] {
+    if {[$iterm isOutputSignal] && [string match TIE* [[[$iterm getInst] getMaster] getName]]} { set tie [$iterm getInst] }
+  }
+  if {$tie eq ""} continue
+  set high [string match TIEHI* [[$tie getMaster] getName]]
+  if {[string match INV* $master]} { set high [expr {!$high}] }
+  set constant_net [$output getNet]
+  set new_master [$::db findMaster [expr {$high ? $tie_high : $tie_low}]]
+  set new_tie [odb::dbInst_create $::block $new_master [$inst getName]_tie]
+  $new_tie setLocation {*}[$inst getLocation]
+  $new_tie setOrient [$inst getOrient]
+  $new_tie setPlacementStatus PLACED
+  set loads [expr {[llength [$constant_net getITerms]] - 1}]
+  $output disconnect
+  $input disconnect
+  [$new_tie findITerm [expr {$high ? [lindex $::env(TIEHI_CELL_AND_PORT) 1] : [lindex $::env(TIELO_CELL_AND_PORT) 1]}]] connect $constant_net
+  puts "eco: [$inst getName] ($master of [$tie getName]) replaced by tie [expr {$high ? "high" : "low"}] on [$constant_net getName], $loads loads"
+  lappend rerouted_nets $constant_net $source_net
+  odb::dbInst_destroy $inst
+  lappend ties_made [expr {$high ? "high" : "low"}]
+}
+foreach kind [lsort -unique $ties_made] {
+  set cell [expr {$kind eq "high" ? $tie_high : $tie_low}]
+  set port [expr {$kind eq "high" ? [lindex $::env(TIEHI_CELL_AND_PORT) 1] : [lindex $::env(TIELO_CELL_AND_PORT) 1]}]
+  set library [get_name [get_property [lindex [get_lib_cell $cell] 0] library]]
+  repair_tie_fanout -separation $::env(TIE_SEPARATION) $library/$cell/$port
+}
+# tie cells left without loads
+foreach inst [$::block getInsts] {
+  if {![string match TIE* [[$inst getMaster] getName]]} continue
+  set used 0
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [llength [[$iterm getNet] getITerms]] > 1} { set used 1 }
+  }
+  if {!$used} {
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+        set net [$iterm getNet]
+        $iterm disconnect
+        if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+        if {[llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0} { odb::dbNet_destroy $net }
+      }
+    }
+    puts "eco: removed unused tie [$inst getName]"
+    odb::dbInst_destroy $inst
+  }
+}
+
+# 2. slew, capacitance and fanout
+repair_design -verbose
+
+# 3. setup, then hold
+# Pin swaps, cloning and buffer removal are left out, so that every change shows as
+# a new or resized cell.
+set repair_args [list -skip_pin_swap -skip_gate_cloning -skip_buffer_removal -verbose]
+repair_timing -setup -setup_margin $setup_margin {*}$repair_args
+repair_timing -hold -setup_margin $setup_margin -hold_margin $hold_margin {*}$repair_args
+
+# 4. legalize only what changed
+set changed {}
+foreach inst [$::block getInsts] {
+  set name [$inst getName]
+  if {![info exists before_master($name)] || $before_master($name) ne [[$inst getMaster] getName]} {
+    lappend changed $inst
+  }
+}
+set locked {}
+foreach inst [$::block getInsts] {
+  if {[$inst getPlacementStatus] ne "PLACED"} continue
+  set name [$inst getName]
+  if {[info exists before_master($name)] && $before_master($name) eq [[$inst getMaster] getName]} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+puts "eco: [llength $changed] new or resized cells; [llength $locked] cells held in place"
+detailed_placement
+foreach inst $locked { $inst setPlacementStatus PLACED }
+check_placement -verbose
+
+# nets whose pins changed or moved
+foreach inst [$::block getInsts] {
+  set name [$inst getName]
+  if {[info exists before_place($name)] && $before_place($name) eq [concat [$inst getLocation] [$inst getOrient]] &&
+      $before_master($name) eq [[$inst getMaster] getName]} continue
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} { lappend rerouted_nets $net }
+  }
+}
+set destroyed 0
+foreach net [lsort -unique $rerouted_nets] {
+  if {[catch {$net getName}]} continue
+  set wire [$net getWire]
+  if {$wire ne "NULL"} { odb::dbWire_destroy $wire; incr destroyed }
+}
+puts "eco: [llength [lsort -unique $rerouted_nets]] nets to route again, $destroyed with wires removed"
+global_connect
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/5_4_eco_congestion.rpt
+
+set route_args [list -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -output_maze $::env(RESULTS_DIR)/eco_maze.log -verbose 1]
+if {[env_var_exists_and_non_empty dbProcessNode]} { lappend route_args -db_process_node $::env(dbProcessNode) }
+if {[env_var_exists_and_non_empty VIA_IN_PIN_MIN_LAYER]} { lappend route_args -via_in_pin_bottom_layer $::env(VIA_IN_PIN_MIN_LAYER) }
+if {[env_var_exists_and_non_empty VIA_IN_PIN_MAX_LAYER]} { lappend route_args -via_in_pin_top_layer $::env(VIA_IN_PIN_MAX_LAYER) }
+detailed_route {*}$route_args
+for {set round 0} {$round < 2 && [check_antennas]} {incr round} {
+  repair_antennas
+  detailed_route {*}$route_args
+}
+check_antennas -report_file $::env(REPORTS_DIR)/5_4_eco_antennas.log
+
+# 5. fill and supplies
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement -verbose
+if {![design_is_routed]} { error "eco: the design has unrouted nets" }
+
+eco_extract after
+eco_report "after repair, extracted parasitics"
+write_db $::env(RESULTS_DIR)/5_route.odb
+
+# The router writes its remaining violations to the report; any one fails the stage.
+set file [open $::env(REPORTS_DIR)/5_4_eco_drc.rpt]
+set violations [regexp -all -line {^\s*violation type} [read $file]]
+close $file
+if {$violations > 0} { error "eco: detailed routing left $violations violations" }
+set done [open $::env(RESULTS_DIR)/5_4_eco.done w]
+puts $done "post-route repair done"
+close $done
