@@ -66,7 +66,7 @@ ci: ci-function ci-flow
 ci-function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/ci-function -j $(JOBS)
 
-ci-flow: global_place power-sources-check
+ci-flow: global_place power-sources-check shift-ports-check-placed
 	python3 scripts/check_floorplan.py $(FLOW_WORK)/dromore_global_place.odb flow/config.mk flow/pins.tcl
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_WORK)/dromore_global_place.odb --out build/signoff/early -j $(JOBS)
 
@@ -78,7 +78,7 @@ ci-flow: global_place power-sources-check
 # SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv.
 SIGNOFF_FLAGS ?=
 
-signoff: final power-sources-check
+signoff: final power-sources-check shift-ports-check
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j $(JOBS) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \

@@ -106,7 +106,10 @@ copies that rise 2.5 ns apart, in the order 0 to 3, so that only a quarter of
 the flops switch at once. Capture runs on ``clk`` at 1.111 ns. Hold
 ``test_mode`` high during the whole test, and use ``scan_en`` to choose between
 shift and capture. In test mode the reset synchronizer is bypassed and
-``rst_n`` acts directly.
+``rst_n`` acts directly; change it only while the clocks are stopped. In shift
+mode each functional port is driven or strobed against one group's shift clock,
+as ``constraints/shift_port_groups.tcl`` lists, with 40% of the period for the
+tester on either side.
 
 The scan flops have only an inverted output, so each chain inverts the data at
 every stage. The chain and stagger-group map delivered with the block gives,

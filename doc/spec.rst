@@ -843,6 +843,19 @@ setup uncertainty.
      - 5,967
      - Tester drives and strobes
 
+In shift mode the tester drives or strobes each functional port against the
+shift clock of one stagger group. Timed against the clock of the group before a
+register's own, a port would have only the 2.5 ns between the two edges for its
+4 ns budget. Each port therefore takes the group clock that leaves the widest
+window to every register that it reaches through logic; every port has one that
+leaves at least half a period. ``scripts/shift_port_groups.py`` chooses the
+clocks from the flat netlist and the scan map and writes
+``constraints/shift_port_groups.tcl``, which the shift-mode constraints read. The
+flow writes the file again from the global placement and from the final
+database, and stops if the committed one differs. ``rst_n`` changes only while
+the clocks are stopped in test mode, as in capture mode, so in shift mode it has
+a one-period bound and no hold check.
+
 The dispatch budget is the tightest, because the core queues are far from the
 block. The 523 ps inside covers the clock to output of the dispatch register
 (about 65 ps at SS) and the wire to the east pins, which are at most a few

@@ -5,12 +5,13 @@
 # OpenRCX extracts from the routed wires, at the slow and the fast corner. The steps:
 #   1. constant nets that an inverter or buffer drives from a tie cell get tie cells
 #      of their own at each load, since such a net can't be buffered
-#   2. repair_design for slew, capacitance and fanout
-#   3. repair_timing for setup, then hold, with margins (ECO_SETUP_MARGIN and
+#   2. clock pins whose slew is over the limit get a buffer near them
+#   3. repair_design for slew, capacitance and fanout
+#   4. repair_timing for setup, then hold, with margins (ECO_SETUP_MARGIN and
 #      ECO_HOLD_MARGIN, in ps) for the parasitics of new wires, which are estimated
-#   4. only new and resized cells are legalized; every net whose pins changed or moved
+#   5. only new and resized cells are legalized; every net whose pins changed or moved
 #      loses its wires, and global and detailed routing route those nets again
-#   5. fill and supply connections as before
+#   6. fill and supply connections as before
 # The stage stops if routing leaves violations or unrouted nets.
 
 source $::env(SCRIPTS_DIR)/load.tcl
@@ -61,6 +62,7 @@ global_route -start_incremental
 set tie_high [lindex $::env(TIEHI_CELL_AND_PORT) 0]
 set tie_low [lindex $::env(TIELO_CELL_AND_PORT) 0]
 set ties_made {}
+set old_ties {}
 foreach inst [$::block getInsts] {
   set master [[$inst getMaster] getName]
   if {![regexp {^(INV|BUF)} $master]} continue
@@ -89,6 +91,7 @@ foreach inst [$::block getInsts] {
   lappend rerouted_nets $constant_net $source_net
   odb::dbInst_destroy $inst
   lappend ties_made [expr {$high ? "high" : "low"}]
+  lappend old_ties [$tie getName]
 }
 foreach kind [lsort -unique $ties_made] {
   set cell [expr {$kind eq "high" ? $tie_high : $tie_low}]
@@ -96,12 +99,15 @@ foreach kind [lsort -unique $ties_made] {
   set library [get_name [get_property [lindex [get_lib_cell $cell] 0] library]]
   repair_tie_fanout -separation $::env(TIE_SEPARATION) $library/$cell/$port
 }
-# tie cells left without loads
-foreach inst [$::block getInsts] {
-  if {![string match TIE* [[$inst getMaster] getName]]} continue
+# the old tie cells, once they drive nothing
+foreach name [lsort -unique $old_ties] {
+  set inst [$::block findInst $name]
+  if {$inst eq "NULL"} continue
   set used 0
   foreach iterm [$inst getITerms] {
-    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [llength [[$iterm getNet] getITerms]] > 1} { set used 1 }
+    if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+    set net [$iterm getNet]
+    if {[llength [$net getITerms]] > 1 || [llength [$net getBTerms]] > 0} { set used 1 }
   }
   if {!$used} {
     foreach iterm [$inst getITerms] {
@@ -117,17 +123,68 @@ foreach inst [$::block getInsts] {
   }
 }
 
-# 2. slew, capacitance and fanout
+# 2. clock pins far from their leaf buffer
+# Clock pin slew is mostly wire, so it hardly changes with the corner. Each group of
+# sinks of one clock net that switch slower than ECO_CLOCK_SLEW (ps, at the slow
+# corner) within ECO_CLOCK_RADIUS um of each other gets a buffer of its own at their
+# centre, driven from the same net.
+set clock_slew_limit [expr {[info exists ::env(ECO_CLOCK_SLEW)] ? $::env(ECO_CLOCK_SLEW) : 50}]
+set clock_radius [expr {([info exists ::env(ECO_CLOCK_RADIUS)] ? $::env(ECO_CLOCK_RADIUS) : 15) * $dbu}]
+set clock_buffer [lindex [get_lib_cells */BUFx8_ASAP7_75t_L] 0]
+set slow_sinks {}
+foreach pin [all_registers -clock_pins] {
+  set slew [get_property $pin slew_max]
+  if {$slew eq "" || $slew <= $clock_slew_limit} continue
+  set iterm [sta::sta_to_db_iterm $pin]
+  dict lappend slow_sinks [[$iterm getNet] getName] [list $pin {*}[lrange [$iterm getAvgXY] 1 2]]
+}
+set clock_buffers 0
+dict for {net_name sinks} $slow_sinks {
+  # greedy clusters: the first sink left and every other sink within the radius of it
+  set left [lsort -integer -index 1 $sinks]
+  while {[llength $left]} {
+    lassign [lindex $left 0] _ x0 y0
+    set cluster {}
+    set rest {}
+    foreach sink $left {
+      lassign $sink _ x y
+      if {hypot($x - $x0, $y - $y0) <= $clock_radius} { lappend cluster $sink } else { lappend rest $sink }
+    }
+    set left $rest
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach sink $cluster {
+      set sum_x [expr {$sum_x + [lindex $sink 1]}]
+      set sum_y [expr {$sum_y + [lindex $sink 2]}]
+    }
+    set n [llength $cluster]
+    set location [list [expr {$sum_x / $n / $dbu}] [expr {$sum_y / $n / $dbu}]]
+    set net [get_nets -of_objects [lindex $cluster 0 0]]
+    insert_buffer -net $net -load_pins [lmap sink $cluster { lindex $sink 0 }] -buffer_cell $clock_buffer \
+      -location $location -buffer_name eco_clock_buffer_$clock_buffers -net_name eco_clock_net_$clock_buffers
+    set new_net [$::block findNet eco_clock_net_$clock_buffers]
+    if {$new_net ne "NULL"} {
+      $new_net setSigType CLOCK
+      lappend rerouted_nets $new_net
+    }
+    lappend rerouted_nets [$::block findNet $net_name]
+    puts "eco: clock buffer $clock_buffers on $net_name for $n sinks at $location um"
+    incr clock_buffers
+  }
+}
+puts "eco: $clock_buffers clock buffers for [llength [dict keys $slow_sinks]] clock nets with sinks over $clock_slew_limit ps"
+
+# 3. slew, capacitance and fanout
 repair_design -verbose
 
-# 3. setup, then hold
+# 4. setup, then hold
 # Pin swaps, cloning and buffer removal are left out, so that every change shows as
 # a new or resized cell.
 set repair_args [list -skip_pin_swap -skip_gate_cloning -skip_buffer_removal -verbose]
 repair_timing -setup -setup_margin $setup_margin {*}$repair_args
 repair_timing -hold -setup_margin $setup_margin -hold_margin $hold_margin {*}$repair_args
 
-# 4. legalize only what changed
+# 5. legalize only what changed
 set changed {}
 foreach inst [$::block getInsts] {
   set name [$inst getName]
@@ -180,7 +237,7 @@ for {set round 0} {$round < 2 && [check_antennas]} {incr round} {
 }
 check_antennas -report_file $::env(REPORTS_DIR)/5_4_eco_antennas.log
 
-# 5. fill and supplies
+# 6. fill and supplies
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement -verbose

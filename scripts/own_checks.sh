@@ -54,10 +54,12 @@ run_check hold_buffer_area hold_buffer_area env DROMORE_ODB="$odb" \
   openroad -exit -no_init -threads 4 scripts/hold_buffer_area.tcl
 
 # shift load against the functional peak
-window_from=$(grep -o "shift_window_start_ns=[0-9.]*" "$work/scan_shift.log" | cut -d= -f2)
-window_to=$(grep -o "shift_window_end_ns=[0-9.]*" "$work/scan_shift.log" | cut -d= -f2)
-if [ -z "$window_from" ] || [ -z "$window_to" ]; then
-  echo "shift_load: FAIL the shift simulation gave no activity window" | tee -a "$summary"
+# The simulation prints the window once at the start of a line; an indented copy
+# inside its summary does not count, and any other count of lines fails the check.
+window_from=$(grep -oE "^shift_window_start_ns=[0-9.]+" "$work/scan_shift.log" | cut -d= -f2)
+window_to=$(grep -oE "^shift_window_start_ns=[0-9.]+, shift_window_end_ns=[0-9.]+" "$work/scan_shift.log" | sed 's/.*shift_window_end_ns=//')
+if [ -z "$window_from" ] || [ -z "$window_to" ] || [ "$(echo "$window_from" | wc -l)" -ne 1 ] || [ "$(echo "$window_to" | wc -l)" -ne 1 ]; then
+  echo "shift_load: FAIL the shift simulation gave no single activity window" | tee -a "$summary"
   failed=1
 else
   run_check shift_load shift_load env DROMORE_ODB="$odb" DROMORE_SPEF="$spef" DROMORE_VCD="$work/shift/shift.vcd" \
