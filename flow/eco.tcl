@@ -135,38 +135,43 @@ set slow_sinks {}
 foreach pin [all_registers -clock_pins] {
   set slew [get_property $pin slew_max]
   if {$slew eq "" || $slew <= $clock_slew_limit} continue
-  set iterm [sta::sta_to_db_iterm $pin]
-  dict lappend slow_sinks [[$iterm getNet] getName] [list $pin {*}[lrange [$iterm getAvgXY] 1 2]]
+  set inst [sta::sta_to_db_inst [$pin instance]]
+  regexp {/([^/]+)$} [get_full_name $pin] -> pin_name
+  set iterm [$inst findITerm $pin_name]
+  if {$iterm eq "NULL"} { error "eco: no pin $pin_name on [$inst getName]" }
+  set box [$inst getBBox]
+  dict lappend slow_sinks [[$iterm getNet] getName] \
+    [list $pin $iterm [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 set clock_buffers 0
 dict for {net_name sinks} $slow_sinks {
   # greedy clusters: the first sink left and every other sink within the radius of it
-  set left [lsort -integer -index 1 $sinks]
+  set left [lsort -integer -index 2 $sinks]
   while {[llength $left]} {
-    lassign [lindex $left 0] _ x0 y0
+    lassign [lindex $left 0] _ _ x0 y0
     set cluster {}
     set rest {}
     foreach sink $left {
-      lassign $sink _ x y
+      lassign $sink _ _ x y
       if {hypot($x - $x0, $y - $y0) <= $clock_radius} { lappend cluster $sink } else { lappend rest $sink }
     }
     set left $rest
     set sum_x 0.0
     set sum_y 0.0
     foreach sink $cluster {
-      set sum_x [expr {$sum_x + [lindex $sink 1]}]
-      set sum_y [expr {$sum_y + [lindex $sink 2]}]
+      set sum_x [expr {$sum_x + [lindex $sink 2]}]
+      set sum_y [expr {$sum_y + [lindex $sink 3]}]
     }
     set n [llength $cluster]
     set location [list [expr {$sum_x / $n / $dbu}] [expr {$sum_y / $n / $dbu}]]
     set net [get_nets -of_objects [lindex $cluster 0 0]]
     insert_buffer -net $net -load_pins [lmap sink $cluster { lindex $sink 0 }] -buffer_cell $clock_buffer \
       -location $location -buffer_name eco_clock_buffer_$clock_buffers -net_name eco_clock_net_$clock_buffers
-    set new_net [$::block findNet eco_clock_net_$clock_buffers]
-    if {$new_net ne "NULL"} {
-      $new_net setSigType CLOCK
-      lappend rerouted_nets $new_net
-    }
+    # insert_buffer may add a number to the net name, so the new net is read from a sink
+    set new_net [[lindex $cluster 0 1] getNet]
+    if {[$new_net getName] eq $net_name} { error "eco: insert_buffer left $net_name unchanged" }
+    $new_net setSigType CLOCK
+    lappend rerouted_nets $new_net
     lappend rerouted_nets [$::block findNet $net_name]
     puts "eco: clock buffer $clock_buffers on $net_name for $n sinks at $location um"
     incr clock_buffers
