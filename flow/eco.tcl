@@ -9,8 +9,8 @@
 #   3. repair_design for slew, capacitance and fanout
 #   4. repair_timing for setup, then hold, with margins (ECO_SETUP_MARGIN and
 #      ECO_HOLD_MARGIN, in ps) for the parasitics of new wires, which are estimated
-#   5. only new and resized cells are legalized; every net whose pins changed or moved
-#      loses its wires, and global and detailed routing route those nets again
+#   5. only new and resized cells are legalized; then global and detailed routing
+#      route every signal net again, as the route stage does
 #   6. fill and supply connections as before
 # The stage stops if routing leaves violations or unrouted nets.
 
@@ -54,8 +54,6 @@ foreach inst [$::block getInsts] {
 set rerouted_nets {}
 
 remove_fillers
-source [file join [file dirname [info script]] pre_global_route.tcl]
-global_route -start_incremental
 
 # 1. constant nets driven through an inverter or buffer from a tie cell
 # Liberty gives these drivers a slew, and two of them drive 256 loads each.
@@ -221,15 +219,28 @@ foreach inst [$::block getInsts] {
     if {$net ne "NULL" && ![$net isSpecial]} { lappend rerouted_nets $net }
   }
 }
+puts "eco: [llength [lsort -unique $rerouted_nets]] nets changed pins or moved"
+
+# route every signal net again
+# Routing only the changed nets on top of the kept wires (incremental global route,
+# then detailed route) went wrong on this block: the router's first pass grew past
+# two million violations and 47 GB. The stage therefore routes all signal nets
+# again, as the route stage does, on the repaired placement.
 set destroyed 0
-foreach net [lsort -unique $rerouted_nets] {
-  if {[catch {$net getName}]} continue
+foreach net [$::block getNets] {
+  if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
   set wire [$net getWire]
   if {$wire ne "NULL"} { odb::dbWire_destroy $wire; incr destroyed }
 }
-puts "eco: [llength [lsort -unique $rerouted_nets]] nets to route again, $destroyed with wires removed"
+puts "eco: wires of $destroyed signal nets removed"
 global_connect
-global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/5_4_eco_congestion.rpt
+source [file join [file dirname [info script]] pre_global_route.tcl]
+set access_args {}
+if {[env_var_exists_and_non_empty dbProcessNode]} { lappend access_args -db_process_node $::env(dbProcessNode) }
+if {[env_var_exists_and_non_empty VIA_IN_PIN_MIN_LAYER]} { lappend access_args -via_in_pin_bottom_layer $::env(VIA_IN_PIN_MIN_LAYER) }
+if {[env_var_exists_and_non_empty VIA_IN_PIN_MAX_LAYER]} { lappend access_args -via_in_pin_top_layer $::env(VIA_IN_PIN_MAX_LAYER) }
+pin_access {*}$access_args
+global_route -congestion_report_file $::env(REPORTS_DIR)/5_4_eco_congestion.rpt {*}$::env(GLOBAL_ROUTE_ARGS)
 
 set route_args [list -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -output_maze $::env(RESULTS_DIR)/eco_maze.log -verbose 1]
 if {[env_var_exists_and_non_empty dbProcessNode]} { lappend route_args -db_process_node $::env(dbProcessNode) }
