@@ -109,6 +109,6 @@ handoff: final
 	cp $(FLOW_RESULTS)/dromore.lef $(FLOW_RESULTS)/6_final.gds $(FLOW_RESULTS)/6_final.v \
 	  $(FLOW_RESULTS)/6_final.spef $(FLOW_RESULTS)/6_final.odb $(HANDOFF)/
 	cp constraints/func.sdc constraints/shift.sdc constraints/capture.sdc constraints/electrical.sdc \
-	  constraints/core_ports.sdc $(HANDOFF)/
+	  constraints/core_ports.sdc constraints/shift_port_groups.tcl $(HANDOFF)/
 	cp $(FLOW_WORK)/scan_map.json $(HANDOFF)/
 	@echo "handoff: views in $(HANDOFF)"

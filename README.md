@@ -8,14 +8,11 @@ flat ASAP7 block at 900 MHz with 14 SRAM macros and 32 scan chains in four
 stagger groups, built with OpenROAD-flow-scripts and the project's own hook
 scripts.
 
-![Run 5 after the clock tree](runs/layout-cts-05.png)
+![Run 7, routed](runs/layout-routed-07.png)
 
-The design is **not signed off**. The latest run (run 5, `runs/route-05.rst`)
-has taken the frozen RTL through scan stitching, the clock trees and global
-routing with setup and hold met in the flow's own estimate. Its detailed routing
-had not finished at this commit: the first two passes left 38,973 and 7,847 violations, most of
-them on M2. The GDS and the first whole sign-off run have not been
-made, so no figure below comes from `signoff` on a routed layout.
+The design is **not signed off**. The latest run (run 7, `runs/route-07.rst`)
+takes run 6's routed database through the post-route repair stage
+(`flow/eco.tcl`), the final stage and the whole `make signoff`. @VERDICT@
 
 **RTL freeze:** the RTL is frozen at commit `09008e6` ("Judge lane queue room
 from the registered count"). A later RTL change needs a reason from a report, a
@@ -59,18 +56,20 @@ The test command is `make ci`. It runs, in order:
 2. the flow through global placement (`make global_place`), scan stitching
    included, which stops on an unconstrained endpoint, a constraint that
    matches nothing, an illegal macro or an unconnected supply,
-3. `scripts/check_floorplan.py` on the placed database,
+3. `scripts/check_floorplan.py` on the placed database, and the checks that
+   the committed feed points and shift port groups are the placed design's,
 4. `signoff run signoff/dromore.toml --early` on the placed database, which
    also judges that every mode is constrained.
 
 | Command | What it does |
 |---|---|
 | `make bench` | the twelve testbench runs on the RTL |
-| `make synth`, `floorplan`, `global_place`, `place`, `cts`, `grt`, `route`, `final` | the flow stages, each saved under `build/flow/` and redone when the content of its inputs changes |
+| `make synth`, `floorplan`, `global_place`, `place`, `cts`, `grt`, `route`, `eco`, `final` | the flow stages, each saved under `build/flow/` and redone when the content of its inputs changes; `eco` is the post-route repair (`flow/eco.tcl`) |
 | `make signoff` | the flow to GDS, `signoff run signoff/dromore.toml`, then the project's own scripts |
 | `make own-checks` | the project's own scripts on the final database |
 | `make handoff` | LEF, Liberty for each corner, netlist, SPEF, SDC, GDS and the scan map in `build/handoff/` |
-| `make power-sources` | rewrites `signoff/power_sources.toml`, sign-off's supply feed points under the bump pads, from the floorplan database (the floorplan stage stops if the committed file differs) |
+| `make power-sources` | rewrites `signoff/power_sources.toml`, sign-off's supply feed points under the bump pads, from the floorplan database (`make signoff` and CI stop if the committed file differs) |
+| `make shift-ports` | rewrites `constraints/shift_port_groups.tcl`, the shift clock of each functional port in shift mode, from the final netlist and scan map (CI checks it against the placed netlist, `make signoff` against the final one) |
 | `make model` | the two Murphi models of the migration protocol (outside CI) |
 | `make reference` | the Python reference model's throughput and stress runs |
 
@@ -117,17 +116,19 @@ integration notes describe its keys.
 ## Open items
 
 `signoff/pending` lists each check that is known to fail, with its figure and
-cause. It is empty because no whole sign-off run has been made yet. In short:
+cause. In short:
 
-- Detailed routing, GDS and the first `make signoff` are outstanding. The
-  first detailed-routing pass of run 5 took 46 minutes and 41 GB and left
-  38,973 violations, mostly end-of-line and short faults on M2; the next fix
-  is a higher global-route adjustment on M2 and M3, judged at global route.
-- CI takes about 58 minutes on a shared machine (function checks about 7,
-  the flow through global placement and its checks the rest), against the aim
-  of 20 minutes.
-- Run 5's database carries two hand edits that the stitching script now makes
-  itself (`runs/route-05.rst`).
+@PENDING_SUMMARY@
+- The post-route repair judges its changes on the routed wires, but then routes
+  every signal net again, because routing only the changed nets over the kept
+  wires did not converge on this block. The new wires moved the slack by about
+  10 ps (`runs/route-07.rst`). A repair round that keeps the wires, with the
+  router's incremental mode made to work, is the next step.
+- Two constant nets of 256 and 259 loads came out of synthesis as an inverter
+  on a tie cell; the repair stage replaces them, but synthesis still makes them.
+- CI takes about 40 minutes (function checks about 7, the flow through global
+  placement and its checks the rest), against the aim of 20 minutes.
+- `make handoff` has not run end to end on a final database.
 - The RTL's rule for a release that waits for credits differs from the
   model-checked rule, and the flow-table tag is not stored (`doc/spec.rst`).
 - Mutants pass (26 of 30 and 19 of 20 in CI on the frozen RTL). Two survivors
