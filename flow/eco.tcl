@@ -259,9 +259,12 @@ global_connect
 check_placement -verbose
 if {![design_is_routed]} { error "eco: the design has unrouted nets" }
 
+# extract_parasitics drops the router's patch shapes from the wires, so the
+# database is written before the extraction that reports the result. Run 7 wrote
+# it after, and its GDS lost 11 shapes and broke the DRC deck where patches were.
+write_db $::env(RESULTS_DIR)/5_route.odb
 eco_extract after
 eco_report "after repair, extracted parasitics"
-write_db $::env(RESULTS_DIR)/5_route.odb
 
 # The router writes its remaining violations to the report; any one fails the stage.
 set file [open $::env(REPORTS_DIR)/5_4_eco_drc.rpt]

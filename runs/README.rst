@@ -100,5 +100,17 @@ final layout. Area is the standard-cell area with taps.
      - 0
      - 0 (router), DRC deck PASS
 
+   * - route-07
+     - sign-off run after the post-route repair of run 6
+     - 216.0 x 256.5
+     - 121,492
+     - 14,723
+     - 56.6%
+     - -14.5 (sign-off, func SS); shift met
+     - -0.05 (func)
+     - -15.8 ps (func FF)
+     - 0
+     - 0 (router); routing, DRC and LVS fail on patch shapes lost when the repair stage wrote its database
+
 Records: ``synth-01-first.rst``, ``place-02.rst``, ``place-03.rst``,
-``cts-04.rst``, ``route-05.rst``, ``route-06.rst``.
+``cts-04.rst``, ``route-05.rst``, ``route-06.rst``, ``route-07.rst``.

@@ -4,16 +4,16 @@ dromore,bench_idle_latency_cycles,12
 dromore,bench_peak_end_ns,10738.6
 dromore,bench_peak_start_ns,7402.58
 dromore,bench_placements_per_cycle,1.785
-dromore,cell_area_um2,14644
+dromore,cell_area_um2,14722.5
 dromore,core_area_um2,55404
 dromore,die_area_um2,57463.9
-dromore,excepted_endpoints,8
-dromore,exceptions,10
-dromore,hold_slack_ns,-0.059427
-dromore,max_delays_ns,1.111
+dromore,excepted_endpoints,12
+dromore,exceptions,12
+dromore,hold_slack_ns,-0.015795
+dromore,max_delays_ns,11.111
 dromore,period_ns,1.111
-dromore,power_mw,139.855
-dromore,setup_slack_ns,-2.09201
+dromore,power_mw,140.089
+dromore,setup_slack_ns,-0.014488
 dromore,synth_cells,110051
 dromore,timed_endpoints,60710
-dromore,wire_length_um,1.04344e+06
+dromore,wire_length_um,1.04379e+06

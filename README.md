@@ -12,7 +12,12 @@ scripts.
 
 The design is **not signed off**. The latest run (run 7, `runs/route-07.rst`)
 takes run 6's routed database through the post-route repair stage
-(`flow/eco.tcl`), the final stage and the whole `make signoff`. @VERDICT@
+(`flow/eco.tcl`), the final stage and the whole `make signoff`. Sign-off gives SIGNOFF FAIL.
+Shift-mode port timing and clock-pin slew now pass, and slew is over on 9 pins
+instead of 700. Setup misses by 14.5 ps and hold by 15.8 ps, after the repair
+stage routed every net again. The routing, DRC and LVS checks fail because the
+stage wrote its database after an extraction that drops the router's patch
+shapes. The stage now writes it first, but no run has tested that fix yet.
 
 **RTL freeze:** the RTL is frozen at commit `09008e6` ("Judge lane queue room
 from the registered count"). A later RTL change needs a reason from a report, a
@@ -24,20 +29,20 @@ review or a failing test, and is recorded in `runs/`.
 |---|---|---|---|
 | Sustained placements, uniform workload | at least 1.5 a cycle | 1.785 | bench `+test=workload` on the frozen RTL |
 | Idle ingress-to-dispatch latency | at most 14 cycles | 12 | bench `+test=latency` |
-| Core clock, setup at SS with OCV | 1.111 ns | sign-off: func -4.2 ps (5 endpoints), capture the same; shift mode -2.09 ns (listed in `signoff/pending`) | route-06 |
-| Hold at FF, all modes | no violation | sign-off: func -18.5 ps (20 macro write-data endpoints), shift -59 ps (rst_n) | route-06 |
-| Shift clock, four copies 2.5 ns apart, 25% (±2%) of the flops each | | four groups of 2,393 flops (25.00% each) | route-06, `scripts/check_scan.tcl` on the final database |
-| Scan, 32 chains balanced within 2% | | 298 to 300 cells (0.67%); shift simulation passes on the final netlist (316 cycles) | route-06, `scripts/check_scan.tcl`, `scripts/scan_shift_sim.py` |
-| Input and output delay | ingress 500 ps, completion 445 ps, dispatch 555 ps, scan 40% | set in the SDC from the mean clock arrival; sign-off's sdc and clocks checks pass the budgets; output setup in shift mode misses by 1.88 ns | route-06 |
-| Utilization, aspect ratio | 56%, 1.0 to 1.3 | 56.5% routed, 1.19 (core 216.0 x 256.5 um, die 220.32 x 260.82 um; standard cells with taps 14,644 um2, macros 16,357 um2) | route-06, sign-off and `scripts/check_floorplan.py` |
+| Core clock, setup at SS with OCV | 1.111 ns | sign-off: func -14.5 ps (7 endpoints), capture the same (listed in `signoff/pending`); shift mode met | route-07 |
+| Hold at FF, all modes | no violation | sign-off: func and capture -15.8 ps (46 endpoints, mostly SRAM inputs), shift -8.6 ps (30 SRAM address pins); -1.3 ps at TT on one scan path (listed) | route-07 |
+| Shift clock, four copies 2.5 ns apart, 25% (±2%) of the flops each | | four groups of 2,393 flops (25.00% each) | route-07, `scripts/check_scan.tcl` on the final database |
+| Scan, 32 chains balanced within 2% | | 298 to 300 cells (0.67%); shift simulation passes on the final netlist (316 cycles) | route-07, `scripts/check_scan.tcl`, `scripts/scan_shift_sim.py` |
+| Input and output delay | ingress 500 ps, completion 445 ps, dispatch 555 ps, scan 40% | set in the SDC from the mean clock arrival, and in shift mode against each port's stagger-group clock; sign-off's sdc and clocks checks pass the budgets, and shift-mode input and output setup are met | route-07 |
+| Utilization, aspect ratio | 56%, 1.0 to 1.3 | 56.6% routed, 1.19 (core 216.0 x 256.5 um, die 220.32 x 260.82 um; standard cells with taps 14,723 um2, macros 16,357 um2) | route-07, sign-off and `scripts/check_floorplan.py` |
 | Pin edges | ingress west, dispatch east, completion north, test south | met | `scripts/check_floorplan.py` |
-| Layers | signals M1 to M7, power M8 and M9 | met: signal wires on M2 to M7, none above; sign-off routing check passes | route-06 |
-| Static IR drop | at most 2.4% at the load | 2.24% (15.7 mV) at 139.9 mW, fed at the bump pads | route-06 sign-off |
-| SLVT share | at most 25% of cells | 2.0% of 120,384 placed cells | route-06, `scripts/slvt_share.py` |
-| Hold buffers | under 10% of cell area | 4,459 buffers, 328 um2, 2.24% of the standard-cell area | route-06, `scripts/hold_buffer_area.tcl` |
-| Cell count | about 50,000 (estimate) | 110,051 at synthesis; 120,384 placed cells with 9,481 taps in the final database | route-06 |
-| Shift load against peak functional load | shift-mode drop if larger | not measured: `scripts/shift_load.tcl` stops before a verdict (listed in `signoff/pending`); peak functional power 139.9 mW | route-06 |
-| Sign-off | SIGNOFF PASS | SIGNOFF FAIL: 25 checks pass; slack, clocks (clock slew at TT) and electrical (slew) fail, each listed in `signoff/pending` | route-06, `make signoff` from a clean checkout |
+| Layers | signals M1 to M7, power M8 and M9 | signal wires on M2 to M7, none above (route-06, whose routing check passed); route-07's routing check fails on lost patch shapes (listed) | route-06, route-07 |
+| Static IR drop | at most 2.4% at the load | 2.13% (14.9 mV) at 140.1 mW, fed at the bump pads | route-07 sign-off |
+| SLVT share | at most 25% of cells | 2.1% of 121,492 placed cells | route-07, `scripts/slvt_share.py` |
+| Hold buffers | under 10% of cell area | 4,924 buffers, 362 um2, 2.46% of the standard-cell area | route-07, `scripts/hold_buffer_area.tcl` |
+| Cell count | about 50,000 (estimate) | 110,051 at synthesis; 121,492 placed cells in the final database | route-07 sign-off |
+| Shift load against peak functional load | shift-mode drop if larger | 17.8 mW in shift over the simulated shift window against 140.1 mW at the functional peak, so the functional load sets the drop limit (`scripts/shift_load.tcl`) | route-07 |
+| Sign-off | SIGNOFF PASS | SIGNOFF FAIL: 22 checks pass; slack, routing, drc and lvs fail, clocks fails only on its stale pending row, electrical is open; each miss is listed in `signoff/pending` | route-07 |
 
 Figures that involve the SRAMs rest on their typical-only timing views and the
 assigned macro power, so they are estimates.
@@ -93,6 +98,13 @@ and each was seen to fail on a bad input.
 | `hold_buffer_area` | `scripts/hold_buffer_area.tcl` | hold buffers under 10% of the standard-cell area |
 | `shift_load` | `scripts/shift_load.tcl` | shift power from the shift simulation against the functional peak from the sign-off run, and the shift-mode drop if shift is larger |
 
+Two committed files are generated, each with its generator and a check that
+writes it again and compares: `signoff/power_sources.toml` (sign-off's supply
+feed points, `scripts/power_sources.tcl`) and `constraints/shift_port_groups.tcl`
+(the shift clock of each functional port, `scripts/shift_port_groups.py`). The
+port-group check was seen to stop on a scan map without the reset synchronizer
+and to differ on one with `u_inflight`'s registers moved a group.
+
 The hand-off map `scan_map.json` is written by `flow/scan_map_final.tcl` from
 the final database: for each group its shift clock, clock mux and members, for
 each macro its clock anchor, and for each chain its cells in shift order. The
@@ -118,7 +130,14 @@ integration notes describe its keys.
 `signoff/pending` lists each check that is known to fail, with its figure and
 cause. In short:
 
-@PENDING_SUMMARY@
+- Slack (run 7): setup -14.5 ps at SS on 7 endpoints in functional and capture
+  mode; hold -15.8 ps at FF on 46 endpoints, mostly at SRAM inputs, and -8.6 ps
+  in shift mode; -1.3 ps at TT on one scan path.
+- Electrical: 9 pins over the 320 ps slew limit at SS, worst 369 ps.
+- Routing, DRC and LVS of run 7: the repair stage's database lost the router's
+  patch shapes (see above); fixed in `flow/eco.tcl`, not yet run.
+- `signoff/pending` no longer lists clock slew, which passes; sign-off's clocks
+  check fails only because run 7 still carried that row.
 - The post-route repair judges its changes on the routed wires, but then routes
   every signal net again, because routing only the changed nets over the kept
   wires did not converge on this block. The new wires moved the slack by about
@@ -128,7 +147,8 @@ cause. In short:
   on a tie cell; the repair stage replaces them, but synthesis still makes them.
 - CI takes about 40 minutes (function checks about 7, the flow through global
   placement and its checks the rest), against the aim of 20 minutes.
-- `make handoff` has not run end to end on a final database.
+- `make handoff` ran end to end once, on run 7's final database, at commit
+  `fa23dba`; its views carry run 7's timing misses.
 - The RTL's rule for a release that waits for credits differs from the
   model-checked rule, and the flow-table tag is not stored (`doc/spec.rst`).
 - Mutants pass (26 of 30 and 19 of 20 in CI on the frozen RTL). Two survivors
