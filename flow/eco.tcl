@@ -12,7 +12,8 @@
 #   5. only new and resized cells are legalized; then global and detailed routing
 #      route every signal net again, as the route stage does
 #   6. fill and supply connections as before
-# The stage stops if routing leaves violations or unrouted nets.
+# Steps 2 to 5 run only where sign-off would fail the routed block; otherwise the
+# routed wires stand. The stage stops if routing leaves violations or unrouted nets.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_route.odb 5_route.sdc
@@ -20,6 +21,10 @@ set ::block [ord::get_db_block]
 set ::db [ord::get_db]
 set dbu [$::block getDbUnitsPerMicron]
 set_propagated_clock [all_clocks]
+# The flow's extra hold margin at the macros is taken off, so that the stage reads
+# the timing that sign-off reads; the stage's own margins follow below.
+set ::macro_hold_extra 0
+source [file join [file dirname [info script]] macro_hold_margin.tcl]
 if {[env_var_exists_and_non_empty DONT_USE_CELLS]} { set_dont_use $::env(DONT_USE_CELLS) }
 
 set setup_margin [expr {[info exists ::env(ECO_SETUP_MARGIN)] ? $::env(ECO_SETUP_MARGIN) : 10}]
@@ -126,58 +131,31 @@ foreach name [lsort -unique $old_ties] {
 # sinks of one clock net that switch slower than ECO_CLOCK_SLEW (ps, at the slow
 # corner) within ECO_CLOCK_RADIUS um of each other gets a buffer of its own at their
 # centre, driven from the same net.
-set clock_slew_limit [expr {[info exists ::env(ECO_CLOCK_SLEW)] ? $::env(ECO_CLOCK_SLEW) : 50}]
-set clock_radius [expr {([info exists ::env(ECO_CLOCK_RADIUS)] ? $::env(ECO_CLOCK_RADIUS) : 15) * $dbu}]
-set clock_buffer [lindex [get_lib_cells */BUFx8_ASAP7_75t_L] 0]
-set slow_sinks {}
+source [file join [file dirname [info script]] clock_sinks.tcl]
+
+# The stage repairs only a block that sign-off would fail: a setup or hold miss, a
+# slew, capacitance or fanout violation, a constant left on an inverter, or a
+# clock pin over 60 ps (ECO_CLOCK_FAIL) at the slow corner; the clock pin limit
+# at the typical corner is 60 ps, and clock-pin slew is nearly all wire. Any
+# repair means routing the block again.
+set clock_fail_limit [expr {[info exists ::env(ECO_CLOCK_FAIL)] ? $::env(ECO_CLOCK_FAIL) : 60}]
+set clock_fails 0
 foreach pin [all_registers -clock_pins] {
   set slew [get_property $pin slew_max]
-  if {$slew eq "" || $slew <= $clock_slew_limit} continue
-  set inst [sta::sta_to_db_inst [$pin instance]]
-  regexp {/([^/]+)$} [get_full_name $pin] -> pin_name
-  set iterm [$inst findITerm $pin_name]
-  if {$iterm eq "NULL"} { error "eco: no pin $pin_name on [$inst getName]" }
-  set box [$inst getBBox]
-  dict lappend slow_sinks [[$iterm getNet] getName] \
-    [list $pin $iterm [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+  if {$slew ne "" && $slew > $clock_fail_limit} { incr clock_fails }
 }
-set clock_buffers 0
-dict for {net_name sinks} $slow_sinks {
-  # greedy clusters: the first sink left and every other sink within the radius of it
-  set left [lsort -integer -index 2 $sinks]
-  while {[llength $left]} {
-    lassign [lindex $left 0] _ _ x0 y0
-    set cluster {}
-    set rest {}
-    foreach sink $left {
-      lassign $sink _ _ x y
-      if {hypot($x - $x0, $y - $y0) <= $clock_radius} { lappend cluster $sink } else { lappend rest $sink }
-    }
-    set left $rest
-    set sum_x 0.0
-    set sum_y 0.0
-    foreach sink $cluster {
-      set sum_x [expr {$sum_x + [lindex $sink 2]}]
-      set sum_y [expr {$sum_y + [lindex $sink 3]}]
-    }
-    set n [llength $cluster]
-    set location [list [expr {$sum_x / $n / $dbu}] [expr {$sum_y / $n / $dbu}]]
-    set net [get_nets -of_objects [lindex $cluster 0 0]]
-    insert_buffer -net $net -load_pins [lmap sink $cluster { lindex $sink 0 }] -buffer_cell $clock_buffer \
-      -location $location -buffer_name eco_clock_buffer_$clock_buffers -net_name eco_clock_net_$clock_buffers
-    # insert_buffer may add a number to the net name, so the new net is read from a sink
-    set new_net [[lindex $cluster 0 1] getNet]
-    if {[$new_net getName] eq $net_name} { error "eco: insert_buffer left $net_name unchanged" }
-    $new_net setSigType CLOCK
-    lappend rerouted_nets $new_net
-    lappend rerouted_nets [$::block findNet $net_name]
-    puts "eco: clock buffer $clock_buffers on $net_name for $n sinks at $location um"
-    incr clock_buffers
-  }
+set repair [expr {[sta::worst_slack_cmd max] < 0 || [sta::worst_slack_cmd min] < 0 ||
+  [sta::max_slew_violation_count] > 0 || [sta::max_capacitance_violation_count] > 0 ||
+  [sta::max_fanout_violation_count] > 0 || [llength $ties_made] > 0 || $clock_fails > 0}]
+puts "eco: [expr {$repair ? "repair" : "no repair"}]; $clock_fails clock pins over $clock_fail_limit ps"
+if {$repair} {
+  buffer_slow_clock_sinks [expr {[info exists ::env(ECO_CLOCK_SLEW)] ? $::env(ECO_CLOCK_SLEW) : 50}] \
+    [expr {[info exists ::env(ECO_CLOCK_RADIUS)] ? $::env(ECO_CLOCK_RADIUS) : 15}] eco split_clock_nets slow_clock_pins
+  lappend rerouted_nets {*}$split_clock_nets
 }
-puts "eco: $clock_buffers clock buffers for [llength [dict keys $slow_sinks]] clock nets with sinks over $clock_slew_limit ps"
 
 # 3. slew, capacitance and fanout
+if {$repair} {
 repair_design -verbose
 
 # 4. setup, then hold
@@ -186,6 +164,7 @@ repair_design -verbose
 set repair_args [list -skip_pin_swap -skip_gate_cloning -skip_buffer_removal -verbose]
 repair_timing -setup -setup_margin $setup_margin {*}$repair_args
 repair_timing -hold -setup_margin $setup_margin -hold_margin $hold_margin {*}$repair_args
+}
 
 # 5. legalize only what changed
 set changed {}
@@ -221,6 +200,12 @@ foreach inst [$::block getInsts] {
 }
 puts "eco: [llength [lsort -unique $rerouted_nets]] nets changed pins or moved"
 
+# Nothing to route again when no cell changed.
+set unchanged [expr {![llength $changed] && ![llength $rerouted_nets]}]
+if {$unchanged} {
+  puts "eco: no cell changed; the routed wires stand"
+} else {
+
 # route every signal net again
 # Routing only the changed nets on top of the kept wires (incremental global route,
 # then detailed route) went wrong on this block: the router's first pass grew past
@@ -252,6 +237,7 @@ for {set round 0} {$round < 2 && [check_antennas]} {incr round} {
   detailed_route {*}$route_args
 }
 check_antennas -report_file $::env(REPORTS_DIR)/5_4_eco_antennas.log
+}
 
 # 6. fill and supplies
 filler_placement $::env(FILL_CELLS)
@@ -263,14 +249,18 @@ if {![design_is_routed]} { error "eco: the design has unrouted nets" }
 # database is written before the extraction that reports the result. Run 7 wrote
 # it after, and its GDS lost 11 shapes and broke the DRC deck where patches were.
 write_db $::env(RESULTS_DIR)/5_route.odb
-eco_extract after
-eco_report "after repair, extracted parasitics"
+if {$unchanged} {
+  puts "eco: after repair, unchanged"
+} else {
+  eco_extract after
+  eco_report "after repair, extracted parasitics"
 
-# The router writes its remaining violations to the report; any one fails the stage.
-set file [open $::env(REPORTS_DIR)/5_4_eco_drc.rpt]
-set violations [regexp -all -line {^\s*violation type} [read $file]]
-close $file
-if {$violations > 0} { error "eco: detailed routing left $violations violations" }
+  # The router writes its remaining violations to the report; any one fails the stage.
+  set file [open $::env(REPORTS_DIR)/5_4_eco_drc.rpt]
+  set violations [regexp -all -line {^\s*violation type} [read $file]]
+  close $file
+  if {$violations > 0} { error "eco: detailed routing left $violations violations" }
+}
 set done [open $::env(RESULTS_DIR)/5_4_eco.done w]
 puts $done "post-route repair done"
 close $done

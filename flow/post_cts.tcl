@@ -80,6 +80,20 @@ foreach inst [$block getInsts] {
 detailed_placement
 puts "post-cts: [llength $macros] macros hung on copies of their anchors' leaf buffers"
 
+# clock pins far from their leaf buffer
+# The tree builder leaves some leaf nets long, mostly under the flow-table clock
+# gates, and their sinks' slew is nearly all wire, so it hardly changes with the
+# corner (run 6: 153 ps on 223 pins against the limit of 60 at the typical corner).
+# Each group of sinks of one clock net whose slew at the slow corner, with
+# estimated wires, is over CLOCK_SINK_SLEW ps within CLOCK_SINK_RADIUS um of each
+# other gets a buffer at its centre, driven from the same net. Run 7 did this after
+# routing with 50 ps and 15 um, and clock-pin slew then passed sign-off.
+source [file join [file dirname [info script]] clock_sinks.tcl]
+estimate_parasitics -placement
+buffer_slow_clock_sinks [expr {[info exists ::env(CLOCK_SINK_SLEW)] ? $::env(CLOCK_SINK_SLEW) : 50}] \
+  [expr {[info exists ::env(CLOCK_SINK_RADIUS)] ? $::env(CLOCK_SINK_RADIUS) : 15}] post_cts split_clock_nets slow_clock_pins
+detailed_placement
+
 # collect the registers of each stagger group
 for {set group 0} {$group < 4} {incr group} { set ::group_flops($group) {} }
 foreach inst [$block getInsts] {
@@ -155,6 +169,7 @@ set_propagated_clock [all_clocks]
 # analysis. Their hold stays timed. Timed at the core clock, their 10,000-pin trees
 # missed the clock gates' enable checks by 350 ps and stalled the repair.
 set_false_path -setup -from [get_ports {scan_en test_mode}]
+source [file join [file dirname [info script]] macro_hold_margin.tcl]
 estimate_parasitics -placement
 
 # repair setup and hold

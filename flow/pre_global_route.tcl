@@ -13,3 +13,6 @@ set_global_routing_layer_adjustment M2 0.60
 set_global_routing_layer_adjustment M3 0.45
 set_global_routing_layer_adjustment M4 0.20
 set_global_routing_layer_adjustment M5-M7 0.15
+
+# the flow's extra hold margin at the macros, in case the written constraints lost it
+source [file join [file dirname [info script]] macro_hold_margin.tcl]

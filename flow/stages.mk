@@ -32,3 +32,12 @@ export GDS_ALLOW_EMPTY = fake.*
 # clock gates after stitching.
 export PRE_FINAL_REPORT_TCL = $(FLOW_SCRIPTS)/scan_map_final.tcl
 export DROMORE_FINAL_SCAN_MAP = $(RESULTS_DIR)/scan_map_final.json
+
+# repair margins after the floorplan
+# Run 6 repaired setup with no margin and missed it at sign-off by 4.2 ps on
+# extracted wires; run 7's reroute cost about 10 ps. Setup repair from placement on
+# keeps 10 ps, and the slew repair 10% below each pin's limit. This setting
+# replaces the 0 of config.mk, which synthesis and the floorplan still read
+# (neither repairs timing).
+export SETUP_SLACK_MARGIN = 10
+export SLEW_MARGIN = 10
