@@ -2,15 +2,18 @@
 #
 # Runs after detailed routing and fill, on a copy of the router's database, and
 # writes 5_route.odb again for the final stage. Timing is read with parasitics that
-# OpenRCX extracts from the routed wires, at the slow and the fast corner. The steps:
+# OpenRCX extracted from the routed wires in flow/eco_extract.tcl, at the slow and
+# the fast corner. The steps:
 #   1. constant nets that an inverter or buffer drives from a tie cell get tie cells
 #      of their own at each load, since such a net can't be buffered
 #   2. clock pins whose slew is over the limit get a buffer near them
 #   3. repair_design for slew, capacitance and fanout
 #   4. repair_timing for setup, then hold, with margins (ECO_SETUP_MARGIN and
 #      ECO_HOLD_MARGIN, in ps) for the parasitics of new wires, which are estimated
-#   5. only new and resized cells are legalized; then global and detailed routing
-#      route every signal net again, as the route stage does
+#   5. only new and resized cells are legalized; then the nets whose pins changed
+#      or moved lose their wires and are routed again over the kept wires
+#      (ECO_REROUTE=changed, the default), or every signal net is routed again as
+#      in the route stage (ECO_REROUTE=all)
 #   6. fill and supply connections as before
 # Steps 2 to 5 run only where sign-off would fail the routed block; otherwise the
 # routed wires stand. The stage stops if routing leaves violations or unrouted nets.
@@ -20,33 +23,23 @@ load_design 5_route.odb 5_route.sdc
 set ::block [ord::get_db_block]
 set ::db [ord::get_db]
 set dbu [$::block getDbUnitsPerMicron]
-set_propagated_clock [all_clocks]
-# The flow's extra hold margin at the macros is taken off, so that the stage reads
-# the timing that sign-off reads; the stage's own margins follow below.
-set ::macro_hold_extra 0
-source [file join [file dirname [info script]] macro_hold_margin.tcl]
+source [file join [file dirname [info script]] eco_common.tcl]
 if {[env_var_exists_and_non_empty DONT_USE_CELLS]} { set_dont_use $::env(DONT_USE_CELLS) }
 
 set setup_margin [expr {[info exists ::env(ECO_SETUP_MARGIN)] ? $::env(ECO_SETUP_MARGIN) : 10}]
 set hold_margin [expr {[info exists ::env(ECO_HOLD_MARGIN)] ? $::env(ECO_HOLD_MARGIN) : 10}]
+# ECO_REROUTE: "changed" routes only the nets whose pins changed or moved, over the
+# kept wires; "all" removes every signal wire and routes the block again.
+set reroute [expr {[info exists ::env(ECO_REROUTE)] ? $::env(ECO_REROUTE) : "changed"}]
+if {$reroute ni {changed all}} { error "eco: ECO_REROUTE is $reroute, not changed or all" }
 
-proc eco_report {label} {
-  puts "eco: $label"
-  report_worst_slack -max -digits 1
-  report_worst_slack -min -digits 1
-  report_tns -digits 1
-  report_check_types -max_slew -max_capacitance -max_fanout -violators -format end -digits 1
-}
-
-# parasitics from the routed wires, for both corners
-proc eco_extract {name} {
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
-  set spef $::env(RESULTS_DIR)/5_4_eco_$name.spef
-  write_spef $spef
-  foreach corner $::env(CORNERS) { read_spef -corner $corner $spef }
-}
-define_process_corner -ext_model_index 0 X
-eco_extract before
+# parasitics from the routed wires, extracted by flow/eco_extract.tcl in a session of
+# its own, since extract_parasitics drops the router's patch shapes from the wires.
+# The placement estimate comes first so that the resizer estimates the nets that it
+# changes from placement; left to choose, it took the global router's routes, which
+# this session has not built, and crashed on a test block.
+estimate_parasitics -placement
+foreach corner $::env(CORNERS) { read_spef -corner $corner $::env(RESULTS_DIR)/5_4_eco_before.spef }
 eco_report "before repair, extracted parasitics"
 
 # remember every cell's master and place, so that changes can be found later
@@ -58,6 +51,10 @@ foreach inst [$::block getInsts] {
 }
 set rerouted_nets {}
 
+# The global router loads its routes from the database and from here on keeps track
+# of the nets that the edits touch. The resizer removes the wires of each net that
+# it changes; the other wires stay.
+if {$reroute eq "changed"} { global_route -start_incremental }
 remove_fillers
 
 # 1. constant nets driven through an inverter or buffer from a tie cell
@@ -162,7 +159,10 @@ repair_design -verbose
 # Pin swaps, cloning and buffer removal are left out, so that every change shows as
 # a new or resized cell.
 set repair_args [list -skip_pin_swap -skip_gate_cloning -skip_buffer_removal -verbose]
-repair_timing -setup -setup_margin $setup_margin {*}$repair_args
+# Setup repair only sizes cells and swaps threshold voltages: its buffering move
+# builds trees from the global router's routes, which this session has not built,
+# and crashed on a test block (in grt::GlobalRouter::getPinGridPositions).
+repair_timing -setup -setup_margin $setup_margin -sequence "sizeup,vt_swap" {*}$repair_args
 repair_timing -hold -setup_margin $setup_margin -hold_margin $hold_margin {*}$repair_args
 }
 
@@ -202,41 +202,48 @@ puts "eco: [llength [lsort -unique $rerouted_nets]] nets changed pins or moved"
 
 # Nothing to route again when no cell changed.
 set unchanged [expr {![llength $changed] && ![llength $rerouted_nets]}]
-if {$unchanged} {
-  puts "eco: no cell changed; the routed wires stand"
-} else {
-
-# route every signal net again
-# Routing only the changed nets on top of the kept wires (incremental global route,
-# then detailed route) went wrong on this block: the router's first pass grew past
-# two million violations and 47 GB. The stage therefore routes all signal nets
-# again, as the route stage does, on the repaired placement.
-set destroyed 0
-foreach net [$::block getNets] {
-  if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
-  set wire [$net getWire]
-  if {$wire ne "NULL"} { odb::dbWire_destroy $wire; incr destroyed }
-}
-puts "eco: wires of $destroyed signal nets removed"
-global_connect
-source [file join [file dirname [info script]] pre_global_route.tcl]
-set access_args {}
-if {[env_var_exists_and_non_empty dbProcessNode]} { lappend access_args -db_process_node $::env(dbProcessNode) }
-if {[env_var_exists_and_non_empty VIA_IN_PIN_MIN_LAYER]} { lappend access_args -via_in_pin_bottom_layer $::env(VIA_IN_PIN_MIN_LAYER) }
-if {[env_var_exists_and_non_empty VIA_IN_PIN_MAX_LAYER]} { lappend access_args -via_in_pin_top_layer $::env(VIA_IN_PIN_MAX_LAYER) }
-pin_access {*}$access_args
-global_route -congestion_report_file $::env(REPORTS_DIR)/5_4_eco_congestion.rpt {*}$::env(GLOBAL_ROUTE_ARGS)
-
 set route_args [list -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -output_maze $::env(RESULTS_DIR)/eco_maze.log -verbose 1]
 if {[env_var_exists_and_non_empty dbProcessNode]} { lappend route_args -db_process_node $::env(dbProcessNode) }
 if {[env_var_exists_and_non_empty VIA_IN_PIN_MIN_LAYER]} { lappend route_args -via_in_pin_bottom_layer $::env(VIA_IN_PIN_MIN_LAYER) }
 if {[env_var_exists_and_non_empty VIA_IN_PIN_MAX_LAYER]} { lappend route_args -via_in_pin_top_layer $::env(VIA_IN_PIN_MAX_LAYER) }
-detailed_route {*}$route_args
-for {set round 0} {$round < 2 && [check_antennas]} {incr round} {
-  repair_antennas
+if {$unchanged} {
+  puts "eco: no cell changed; the routed wires stand"
+  if {$reroute eq "changed"} { global_route -end_incremental }
+} elseif {$reroute eq "changed"} {
+  # route the changed nets over the kept wires
+  set destroyed 0
+  foreach net [lsort -unique $rerouted_nets] {
+    if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire]; incr destroyed }
+  }
+  puts "eco: wires of $destroyed changed nets removed"
+  global_connect
+  global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/5_4_eco_congestion.rpt
+  detailed_route {*}$route_args
+} else {
+  # route every signal net again, as the route stage does
+  set destroyed 0
+  foreach net [$::block getNets] {
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+    set wire [$net getWire]
+    if {$wire ne "NULL"} { odb::dbWire_destroy $wire; incr destroyed }
+  }
+  puts "eco: wires of $destroyed signal nets removed"
+  global_connect
+  source [file join [file dirname [info script]] pre_global_route.tcl]
+  set access_args {}
+  if {[env_var_exists_and_non_empty dbProcessNode]} { lappend access_args -db_process_node $::env(dbProcessNode) }
+  if {[env_var_exists_and_non_empty VIA_IN_PIN_MIN_LAYER]} { lappend access_args -via_in_pin_bottom_layer $::env(VIA_IN_PIN_MIN_LAYER) }
+  if {[env_var_exists_and_non_empty VIA_IN_PIN_MAX_LAYER]} { lappend access_args -via_in_pin_top_layer $::env(VIA_IN_PIN_MAX_LAYER) }
+  pin_access {*}$access_args
+  global_route -congestion_report_file $::env(REPORTS_DIR)/5_4_eco_congestion.rpt {*}$::env(GLOBAL_ROUTE_ARGS)
   detailed_route {*}$route_args
 }
-check_antennas -report_file $::env(REPORTS_DIR)/5_4_eco_antennas.log
+if {!$unchanged} {
+  for {set round 0} {$round < 2 && [check_antennas]} {incr round} {
+    repair_antennas
+    detailed_route {*}$route_args
+  }
+  check_antennas -report_file $::env(REPORTS_DIR)/5_4_eco_antennas.log
 }
 
 # 6. fill and supplies
@@ -245,22 +252,15 @@ global_connect
 check_placement -verbose
 if {![design_is_routed]} { error "eco: the design has unrouted nets" }
 
-# extract_parasitics drops the router's patch shapes from the wires, so the
-# database is written before the extraction that reports the result. Run 7 wrote
-# it after, and its GDS lost 11 shapes and broke the DRC deck where patches were.
 write_db $::env(RESULTS_DIR)/5_route.odb
-if {$unchanged} {
-  puts "eco: after repair, unchanged"
-} else {
-  eco_extract after
-  eco_report "after repair, extracted parasitics"
 
-  # The router writes its remaining violations to the report; any one fails the stage.
+# The router writes its remaining violations to the report; any one fails the stage.
+if {!$unchanged} {
   set file [open $::env(REPORTS_DIR)/5_4_eco_drc.rpt]
   set violations [regexp -all -line {^\s*violation type} [read $file]]
   close $file
   if {$violations > 0} { error "eco: detailed routing left $violations violations" }
 }
 set done [open $::env(RESULTS_DIR)/5_4_eco.done w]
-puts $done "post-route repair done"
+puts $done [expr {$unchanged ? "unchanged" : "repaired"}]
 close $done

@@ -1,0 +1,16 @@
+# Extraction of the routed wires for the post-route repair
+#
+# Extracts 5_route.odb with OpenRCX, writes RESULTS_DIR/5_4_eco_ECO_SPEF.spef and
+# reports the timing with it at the slow and the fast corner. The session writes no
+# database: extract_parasitics drops the router's patch shapes from the wires
+# (run 7's GDS lost them so), so the repair reads the SPEF in a session of its own.
+
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 5_route.odb 5_route.sdc
+source [file join [file dirname [info script]] eco_common.tcl]
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+set spef $::env(RESULTS_DIR)/5_4_eco_$::env(ECO_SPEF).spef
+write_spef $spef
+foreach corner $::env(CORNERS) { read_spef -corner $corner $spef }
+eco_report "$::env(ECO_SPEF) repair, extracted parasitics"
