@@ -92,6 +92,8 @@ own-checks:
 # loaded the fast view takes the slow clock to output. The views are written from a
 # copy of the final SDC without set_driving_cell: write_timing_model would count the
 # clock port's driving cell into every arc, and the chip's own drivers replace it.
+# The copy also leaves out the flow's extra hold uncertainty at the macro clock pins
+# (flow/macro_hold_margin.tcl), which is a repair margin, not a constraint.
 HANDOFF := build/handoff
 VIEWS_STEM := 6_final_views
 
@@ -99,8 +101,8 @@ handoff: final
 	mkdir -p $(HANDOFF)
 	ln -sfn 6_final.odb $(FLOW_RESULTS)/$(VIEWS_STEM).odb
 	ln -sfn 6_final.spef $(FLOW_RESULTS)/$(VIEWS_STEM).spef
-	grep -v '^set_driving_cell' $(FLOW_RESULTS)/6_final.sdc > $(FLOW_RESULTS)/$(VIEWS_STEM).sdc
-	! grep -q 'set_driving_cell' $(FLOW_RESULTS)/$(VIEWS_STEM).sdc
+	grep -v '^set_driving_cell\|^set_clock_uncertainty .*get_pins' $(FLOW_RESULTS)/6_final.sdc > $(FLOW_RESULTS)/$(VIEWS_STEM).sdc
+	! grep -q 'set_driving_cell\|^set_clock_uncertainty .*get_pins' $(FLOW_RESULTS)/$(VIEWS_STEM).sdc
 	for corner in WC BC; do \
 	  $(FLOW_MAKE) do-generate_abstract CORNERS=$$corner ABSTRACT_SOURCE=$(VIEWS_STEM) || exit 1; \
 	  grep -q 'read_spef' $(FLOW_LOGS)/generate_abstract.log || exit 1; \
