@@ -200,6 +200,32 @@ foreach inst [$::block getInsts] {
 }
 puts "eco: [llength [lsort -unique $rerouted_nets]] nets changed pins or moved"
 
+# Detailed routing that stops on a pin without an access point (DRT-1231) is run
+# again with that pin's net unrouted as well. Run 8's repair stopped so after two
+# passes, on a scan input whose net the repair had not touched.
+proc eco_detailed_route {route_args} {
+  for {set attempt 0} {$attempt < 4} {incr attempt} {
+    # The error carries only its code; the pin's name is in the router's messages.
+    utl::teeStringBegin
+    set failed [catch {detailed_route {*}$route_args} message]
+    set text [utl::teeStringEnd]
+    if {!$failed} { return }
+    if {$message ne "DRT-1231" || ![regexp {Pin (\S+) does not have access point} $text -> pin_name]} {
+      error $message
+    }
+    set slash [string last / $pin_name]
+    set inst [$::block findInst [string range $pin_name 0 [expr {$slash - 1}]]]
+    if {$inst eq "NULL"} { error "eco: no instance for pin $pin_name after: $message" }
+    set iterm [$inst findITerm [string range $pin_name [expr {$slash + 1}] end]]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} { error "eco: no net on pin $pin_name after: $message" }
+    set net [$iterm getNet]
+    if {[$net getWire] eq "NULL"} { error "eco: $pin_name has no access point and its net [$net getName] no wire: $message" }
+    odb::dbWire_destroy [$net getWire]
+    puts "eco: $pin_name had no access point; the wire of [$net getName] is removed and routing runs again"
+  }
+  error "eco: detailed routing stopped on pins without access points four times"
+}
+
 # Nothing to route again when no cell changed.
 set unchanged [expr {![llength $changed] && ![llength $rerouted_nets]}]
 set route_args [list -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -output_maze $::env(RESULTS_DIR)/eco_maze.log -verbose 1]
@@ -218,7 +244,7 @@ if {$unchanged} {
   puts "eco: wires of $destroyed changed nets removed"
   global_connect
   global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/5_4_eco_congestion.rpt
-  detailed_route {*}$route_args
+  eco_detailed_route $route_args
 } else {
   # route every signal net again, as the route stage does
   set destroyed 0
@@ -241,7 +267,7 @@ if {$unchanged} {
 if {!$unchanged} {
   for {set round 0} {$round < 2 && [check_antennas]} {incr round} {
     repair_antennas
-    detailed_route {*}$route_args
+    eco_detailed_route $route_args
   }
   check_antennas -report_file $::env(REPORTS_DIR)/5_4_eco_antennas.log
 }
