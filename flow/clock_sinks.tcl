@@ -1,12 +1,27 @@
 # Buffers for clock pins far from their leaf buffer
 #
 # Clock-pin slew on a long leaf wire is nearly all wire, so it hardly changes with
-# the corner. buffer_slow_clock_sinks finds the register clock pins whose slew at
-# the slow corner is over limit_ps with the parasitics loaded now, groups the pins
+# the corner. buffer_slow_clock_sinks finds the register and clock-gate clock pins
+# whose slew at the slow corner is over limit_ps with the parasitics loaded now,
+# groups the pins
 # of each clock net that lie within radius_um of the leftmost one left, and puts a
 # BUFx8 at each group's centre, driven from the same net. The new nets are marked
 # as clock nets. It returns the number of buffers and, through the variables that
 # nets_var and pins_var name, the clock nets that it split and the slow pin count.
+
+# The clock pins of the registers and of the clock gates. Run 8 left four clock
+# gates of one flow-table bank at 465 ps of slew on the extracted wires, on a
+# branch of the group tree 100 um from its buffer, since the search took only
+# the registers' pins.
+proc clock_sink_pins {} {
+  set pins [all_registers -clock_pins]
+  foreach cell [get_cells -hierarchical -filter {ref_name =~ ICG*}] {
+    foreach pin [get_pins -of_objects $cell] {
+      if {[get_property $pin lib_pin_name] eq "CLK"} { lappend pins $pin }
+    }
+  }
+  return $pins
+}
 
 proc buffer_slow_clock_sinks {limit_ps radius_um prefix nets_var pins_var} {
   upvar 1 $nets_var split_nets $pins_var slow_pins
@@ -16,7 +31,7 @@ proc buffer_slow_clock_sinks {limit_ps radius_um prefix nets_var pins_var} {
   set buffer_cell [lindex [get_lib_cells */BUFx8_ASAP7_75t_L] 0]
   set slow_sinks {}
   set slow_pins 0
-  foreach pin [all_registers -clock_pins] {
+  foreach pin [clock_sink_pins] {
     set slew [get_property $pin slew_max]
     if {$slew eq "" || $slew <= $limit_ps} continue
     set inst [sta::sta_to_db_inst [$pin instance]]

@@ -137,7 +137,7 @@ source [file join [file dirname [info script]] clock_sinks.tcl]
 # repair means routing the block again.
 set clock_fail_limit [expr {[info exists ::env(ECO_CLOCK_FAIL)] ? $::env(ECO_CLOCK_FAIL) : 60}]
 set clock_fails 0
-foreach pin [all_registers -clock_pins] {
+foreach pin [clock_sink_pins] {
   set slew [get_property $pin slew_max]
   if {$slew ne "" && $slew > $clock_fail_limit} { incr clock_fails }
 }
