@@ -112,5 +112,18 @@ final layout. Area is the standard-cell area with taps.
      - 0
      - 0 (router); routing, DRC and LVS fail on patch shapes lost when the repair stage wrote its database
 
+   * - route-08
+     - sign-off run on the routed GDS, every stage from a clean checkout, post-route repair skipped
+     - 216.0 x 256.5
+     - 125,561
+     - 15,021
+     - 56.6%
+     - -5.3 (sign-off, func SS); shift met
+     - -0.02 (func)
+     - -50.4 ps (func FF)
+     - 0
+     - 0 (router); routing, DRC and LVS pass
+
 Records: ``synth-01-first.rst``, ``place-02.rst``, ``place-03.rst``,
-``cts-04.rst``, ``route-05.rst``, ``route-06.rst``, ``route-07.rst``.
+``cts-04.rst``, ``route-05.rst``, ``route-06.rst``, ``route-07.rst``,
+``route-08.rst``.

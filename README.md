@@ -8,16 +8,21 @@ flat ASAP7 block at 900 MHz with 14 SRAM macros and 32 scan chains in four
 stagger groups, built with OpenROAD-flow-scripts and the project's own hook
 scripts.
 
-![Run 7, routed](runs/layout-routed-07.png)
+![Run 8, routed](runs/layout-routed-08.png)
 
-The design is **not signed off**. The latest run (run 7, `runs/route-07.rst`)
-takes run 6's routed database through the post-route repair stage
-(`flow/eco.tcl`), the final stage and the whole `make signoff`. Sign-off gives SIGNOFF FAIL.
-Shift-mode port timing and clock-pin slew now pass, and slew is over on 9 pins
-instead of 700. Setup misses by 14.5 ps and hold by 15.8 ps, after the repair
-stage routed every net again. The routing, DRC and LVS checks fail because the
-stage wrote its database after an extraction that drops the router's patch
-shapes. The stage now writes it first, but no run has tested that fix yet.
+The design is **not signed off**. The latest run (run 8, `runs/route-08.rst`)
+builds every stage from a clean checkout and runs the whole `make signoff`.
+The post-route repair stopped in detailed routing, so the routed database went
+to sign-off without it (`FLOW_ECO=skip`). Sign-off gives SIGNOFF FAIL:
+
+- Routing, DRC and LVS pass again.
+- Setup misses by 5.3 ps on one path from SRAM to SRAM.
+- Hold misses by up to 50.4 ps at FF, on 10 endpoints. The worst paths end at
+  registers behind four flow-table clock gates, whose clock pins see 465 ps of
+  slew on a long branch of a group tree.
+- The same clock gates lead the slew misses and set the one port-skew miss.
+- The post-tree clock-sink step now takes clock-gate pins too, but no run has
+  tested that yet.
 
 **RTL freeze:** the RTL is frozen at commit `09008e6` ("Judge lane queue room
 from the registered count"). A later RTL change needs a reason from a report, a
@@ -29,20 +34,20 @@ review or a failing test, and is recorded in `runs/`.
 |---|---|---|---|
 | Sustained placements, uniform workload | at least 1.5 a cycle | 1.785 | bench `+test=workload` on the frozen RTL |
 | Idle ingress-to-dispatch latency | at most 14 cycles | 12 | bench `+test=latency` |
-| Core clock, setup at SS with OCV | 1.111 ns | sign-off: func -14.5 ps (7 endpoints), capture the same (listed in `signoff/pending`); shift mode met | route-07 |
-| Hold at FF, all modes | no violation | sign-off: func and capture -15.8 ps (46 endpoints, mostly SRAM inputs), shift -8.6 ps (30 SRAM address pins); -1.3 ps at TT on one scan path (listed) | route-07 |
-| Shift clock, four copies 2.5 ns apart, 25% (±2%) of the flops each | | four groups of 2,393 flops (25.00% each) | route-07, `scripts/check_scan.tcl` on the final database |
-| Scan, 32 chains balanced within 2% | | 298 to 300 cells (0.67%); shift simulation passes on the final netlist (316 cycles) | route-07, `scripts/check_scan.tcl`, `scripts/scan_shift_sim.py` |
-| Input and output delay | ingress 500 ps, completion 445 ps, dispatch 555 ps, scan 40% | set in the SDC from the mean clock arrival, and in shift mode against each port's stagger-group clock; sign-off's sdc and clocks checks pass the budgets, and shift-mode input and output setup are met | route-07 |
-| Utilization, aspect ratio | 56%, 1.0 to 1.3 | 56.6% routed, 1.19 (core 216.0 x 256.5 um, die 220.32 x 260.82 um; standard cells with taps 14,723 um2, macros 16,357 um2) | route-07, sign-off and `scripts/check_floorplan.py` |
+| Core clock, setup at SS with OCV | 1.111 ns | sign-off: func -5.3 ps (6 endpoints, SRAM to SRAM), capture the same (listed in `signoff/pending`); shift mode met | route-08 |
+| Hold at FF, all modes | no violation | sign-off: func, capture and shift -50.4 ps (10, 10 and 9 endpoints; the worst behind four flow-table clock gates with slow clock pins); -10.0 ps at TT (3 endpoints) and -7.9 ps at SS (one scan input port path) (listed) | route-08 |
+| Shift clock, four copies 2.5 ns apart, 25% (±2%) of the flops each | | four groups of 2,393 flops (25.00% each) | route-08, `scripts/check_scan.tcl` on the final database |
+| Scan, 32 chains balanced within 2% | | 298 to 300 cells (0.67%); shift simulation passes on the final netlist (316 cycles) | route-08, `scripts/check_scan.tcl`, `scripts/scan_shift_sim.py` |
+| Input and output delay | ingress 500 ps, completion 445 ps, dispatch 555 ps, scan 40% | set in the SDC from the mean clock arrival, and in shift mode against each port's stagger-group clock; sign-off's sdc check passes, and shift-mode input and output setup are met; the clocks check fails port skew in capture mode on one register behind the slow clock gates, 108 ps after the mean (limit 55.6 ps) | route-08 |
+| Utilization, aspect ratio | 56%, 1.0 to 1.3 | 56.6% routed, 1.19 (core 216.0 x 256.5 um, die 220.32 x 260.82 um; standard cells with taps 15,021 um2, macros 16,357 um2) | route-08, sign-off and `scripts/check_floorplan.py` |
 | Pin edges | ingress west, dispatch east, completion north, test south | met | `scripts/check_floorplan.py` |
-| Layers | signals M1 to M7, power M8 and M9 | signal wires on M2 to M7, none above (route-06, whose routing check passed); route-07's routing check fails on lost patch shapes (listed) | route-06, route-07 |
-| Static IR drop | at most 2.4% at the load | 2.13% (14.9 mV) at 140.1 mW, fed at the bump pads | route-07 sign-off |
-| SLVT share | at most 25% of cells | 2.1% of 121,492 placed cells | route-07, `scripts/slvt_share.py` |
-| Hold buffers | under 10% of cell area | 4,924 buffers, 362 um2, 2.46% of the standard-cell area | route-07, `scripts/hold_buffer_area.tcl` |
-| Cell count | about 50,000 (estimate) | 110,051 at synthesis; 121,492 placed cells in the final database | route-07 sign-off |
-| Shift load against peak functional load | shift-mode drop if larger | 17.8 mW in shift over the simulated shift window against 140.1 mW at the functional peak, so the functional load sets the drop limit (`scripts/shift_load.tcl`) | route-07 |
-| Sign-off | SIGNOFF PASS | SIGNOFF FAIL: 22 checks pass; slack, routing, drc and lvs fail, clocks fails only on its stale pending row, electrical is open; each miss is listed in `signoff/pending` | route-07 |
+| Layers | signals M1 to M7, power M8 and M9 | signal wires on M2 to M7 (1,077,451 um), none above; routing check passes | route-08 |
+| Static IR drop | at most 2.4% at the load | 2.14% (15.0 mV) at 140.8 mW, fed at the bump pads | route-08 sign-off |
+| SLVT share | at most 25% of cells | 3.0% of 125,561 cells | route-08, `scripts/slvt_share.py` |
+| Hold buffers | under 10% of cell area | 9,460 buffers, 693 um2, 4.61% of the standard-cell area | route-08, `scripts/hold_buffer_area.tcl` |
+| Cell count | about 50,000 (estimate) | 110,051 at synthesis; 125,561 cells in the final database | route-08 sign-off, `scripts/slvt_share.py` |
+| Shift load against peak functional load | shift-mode drop if larger | 18.2 mW in shift over the simulated shift window against 140.8 mW at the functional peak, so the functional load sets the drop limit (`scripts/shift_load.tcl`) | route-08 |
+| Sign-off | SIGNOFF PASS | SIGNOFF FAIL: 22 checks pass; slack and clocks fail, electrical is open; routing, drc and lvs fail only on run 7's pending rows, which nothing fails any more and which are gone; each miss is listed in `signoff/pending` | route-08 |
 
 Figures that involve the SRAMs rest on their typical-only timing views and the
 assigned macro power, so they are estimates.
@@ -69,7 +74,7 @@ The test command is `make ci`. It runs, in order:
 | Command | What it does |
 |---|---|
 | `make bench` | the twelve testbench runs on the RTL |
-| `make synth`, `floorplan`, `global_place`, `place`, `cts`, `grt`, `route`, `eco`, `final` | the flow stages, each saved under `build/flow/` and redone when the content of its inputs changes; `eco` is the post-route repair (`flow/eco.tcl`) |
+| `make synth`, `floorplan`, `global_place`, `place`, `cts`, `grt`, `route`, `eco`, `final` | the flow stages, each saved under `build/flow/` and redone when the content of its inputs changes, on 12 threads (global placement, and with it the scan stitching and the shift port groups, repeats exactly only at one thread count); `eco` is the post-route repair (`flow/eco.tcl`), and `FLOW_ECO=skip` passes the routed database on without it |
 | `make signoff` | the flow to GDS, `signoff run signoff/dromore.toml`, then the project's own scripts |
 | `make own-checks` | the project's own scripts on the final database |
 | `make handoff` | LEF, Liberty for each corner, netlist, SPEF, SDC, GDS and the scan map in `build/handoff/` |
@@ -130,21 +135,21 @@ integration notes describe its keys.
 `signoff/pending` lists each check that is known to fail, with its figure and
 cause. In short:
 
-- Slack (run 7): setup -14.5 ps at SS on 7 endpoints in functional and capture
-  mode; hold -15.8 ps at FF on 46 endpoints, mostly at SRAM inputs, and -8.6 ps
-  in shift mode; -1.3 ps at TT on one scan path.
-- Electrical: 9 pins over the 320 ps slew limit at SS, worst 369 ps.
-- Routing, DRC and LVS of run 7: the repair stage's database lost the router's
-  patch shapes (see above); fixed in `flow/eco.tcl`, not yet run.
-- `signoff/pending` no longer lists clock slew, which passes; sign-off's clocks
-  check fails only because run 7 still carried that row.
-- The post-route repair judges its changes on the routed wires, but then routes
-  every signal net again, because routing only the changed nets over the kept
-  wires did not converge on this block. The new wires moved the slack by about
-  10 ps (`runs/route-07.rst`). A repair round that keeps the wires, with the
-  router's incremental mode made to work, is the next step.
-- Two constant nets of 256 and 259 loads came out of synthesis as an inverter
-  on a tie cell; the repair stage replaces them, but synthesis still makes them.
+- Slack (run 8): setup -5.3 ps at SS on 6 endpoints, SRAM to SRAM; hold
+  -50.4 ps at FF on 10 endpoints (9 in shift mode), -10.0 ps at TT on 3,
+  -7.9 ps at SS on one scan input port path.
+- Electrical: 14 pins over the 320 ps slew limit at SS, worst 465.5 ps at the
+  clock pins of four flow-table clock gates.
+- Clocks: port skew in capture mode, one register behind the same clock gates.
+- The post-route repair (`flow/eco.tcl`) extracts in a session of its own and
+  routes only the nets that its changes touch, over the kept wires. On run 8
+  it stopped in its second routing pass with DRT-1231 (a pin without an access
+  point, on a net that it had not touched). The stage now removes that net's
+  wire and routes again, but no run has tested that on this block, and run 8
+  went to sign-off without the repair (`FLOW_ECO=skip`).
+- Two constant nets of 256 and 259 loads come out of synthesis as an inverter
+  on a tie cell; the floorplan stage (`flow/post_floorplan.tcl`) replaces each
+  with a tie cell, but synthesis still makes them.
 - CI takes about 40 minutes (function checks about 7, the flow through global
   placement and its checks the rest), against the aim of 20 minutes.
 - `make handoff` ran end to end once, on run 7's final database, at commit
