@@ -137,7 +137,7 @@ Each unit is one module, and the cell counts are estimates.
      - Bank control, write buffers, forwarding, tag compare (one per lane)
      - 6,000
    * - ``core_state``
-     - Depth and credits of the 64 cores, shared load score, credit turn
+     - Depth and credits of the 64 cores, shared load score, credit turn above 32 leaves
      - 8,000
    * - ``score_lane``
      - Leaf scores and comparator tree (one per lane)
@@ -258,13 +258,20 @@ Credits and the credit turn
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 A core is eligible for a new choice when it is enabled and has enough credits.
-A registered turn bit in ``core_state`` decides how many are enough. The lane
-that holds the turn needs one credit and the other lane needs two, so both
-lanes can take the same core in one cycle without overdrawing it. The turn
-passes to the other lane every cycle, unless the holder has a descriptor at F
-that it can neither dispatch nor park. A lane that waits for a credit keeps the
-turn until it gets one, and neither lane can starve on a core with a single
-credit.
+With 32 tree leaves a core is chosen by one lane only. Each lane searches its
+own half of the cores, and a flow's last core and its migration target come
+from the decisions of the flow's own lane, starting from a flow table that is
+cleared after reset. A lane therefore needs one credit, and ``core_state``
+updates each core for at most one winner a cycle.
+
+Above 32 leaves the two searches overlap, and both lanes can choose one core in
+the same cycle. ``core_state`` then also builds the update for two winners and a
+registered turn bit, which decides how many credits are enough. The lane that
+holds the turn needs one credit and the other lane needs two, so both lanes can
+take the same core in one cycle without overdrawing it. The turn passes to the
+other lane every cycle, unless the holder has a descriptor at F that it can
+neither dispatch nor park. A lane that waits for a credit keeps the turn until
+it gets one, and neither lane can starve on a core with a single credit.
 
 After reset every core has zero credits. A configuration write of a core's
 queue size loads its credits with that size. Software must write it only once

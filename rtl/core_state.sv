@@ -1,6 +1,8 @@
 // Per-core depth and credits
 
-module core_state (
+module core_state #(
+  parameter int TREE_LEAVES = 64
+) (
   input  logic                   clk,
   input  logic                   reset_root,
   // Only the weights and the enables are read here.
@@ -12,7 +14,10 @@ module core_state (
   input  logic [5:0]             core_write_size,
   input  logic [1:0]             win_valid,
   input  logic [1:0][5:0]        win_core,
+  // The turn reads the stuck flags only where the lanes search shared cores.
+  /* verilator lint_off UNUSEDSIGNAL */
   input  logic [1:0]             lane_stuck,
+  /* verilator lint_on UNUSEDSIGNAL */
   input  logic [1:0]             completion_valid,
   input  logic [1:0][5:0]        completion_core,
   input  logic [1:0][3:0]        completion_count,
@@ -29,6 +34,12 @@ module core_state (
 );
 
   import dromore_pkg::*;
+
+  // Lane 0 searches the lowest TREE_LEAVES cores and lane 1 the highest. A flow's
+  // last core and its migration target come from its own lane's decisions, so with
+  // 32 leaves or fewer no core can win in both lanes in one cycle, and the
+  // two-winner candidates and the credit turn are built only above that.
+  localparam bit SHARED_CORES = TREE_LEAVES > CORES / 2;
 
   // clamp a signed depth sum to 0..255
   function automatic logic [DEPTH_BITS-1:0] clamp_depth(input logic signed [9:0] value);
@@ -117,13 +128,10 @@ module core_state (
     // AND-OR level then sits between the selects and the flops.
     (* keep *) logic        win_none;
     (* keep *) logic        win_single;
-    (* keep *) logic        win_both;
     (* keep *) logic [DEPTH_BITS-1:0]  depth_none;
     (* keep *) logic [DEPTH_BITS-1:0]  depth_one;
-    (* keep *) logic [DEPTH_BITS-1:0]  depth_two;
     (* keep *) logic [CREDIT_BITS-1:0] credits_none;
     (* keep *) logic [CREDIT_BITS-1:0] credits_one;
-    (* keep *) logic [CREDIT_BITS-1:0] credits_two;
 
     // pick this core's returns
     assign completed_one = completion_hit[0][core] ? {1'b0, completion_count[0]} : 5'd0;
@@ -135,28 +143,44 @@ module core_state (
     assign depth_sum = $signed({2'b00, depth[core]}) - $signed({5'b00000, completed});
     assign credit_sum = $signed({2'b00, credits[core]}) + $signed({3'b000, returned});
 
-    // precompute zero, one and two dispatches
+    // precompute zero and one dispatches
     // Each candidate is clamped on its own because the bounds apply to the net
     // change of the cycle, not to each term in turn.
     assign depth_none = reset ? '0 : clamp_depth(depth_sum);
     assign depth_one = clamp_depth(depth_sum + 10'sd1);
-    assign depth_two = clamp_depth(depth_sum + 10'sd2);
 
     assign credits_none = reset ? '0 : (write_hit[core] ? core_write_size : clamp_credits(credit_sum));
     assign credits_one = write_hit[core] ? core_write_size : clamp_credits(credit_sum - 8'sd1);
-    assign credits_two = write_hit[core] ? core_write_size : clamp_credits(credit_sum - 8'sd2);
 
     // select by the late winners
     assign win_none = !(win_hit[0][core] || win_hit[1][core]);
-    assign win_single = win_hit[0][core] ^ win_hit[1][core];
-    assign win_both = win_hit[0][core] && win_hit[1][core];
 
-    assign depth_next = ({DEPTH_BITS{win_none}} & depth_none)
-                      | ({DEPTH_BITS{win_single}} & depth_one)
-                      | ({DEPTH_BITS{win_both}} & depth_two);
-    assign credits_next = ({CREDIT_BITS{win_none}} & credits_none)
-                        | ({CREDIT_BITS{win_single}} & credits_one)
-                        | ({CREDIT_BITS{win_both}} & credits_two);
+    if (SHARED_CORES) begin : g_shared
+      (* keep *) logic                   win_both;
+      (* keep *) logic [DEPTH_BITS-1:0]  depth_two;
+      (* keep *) logic [CREDIT_BITS-1:0] credits_two;
+
+      // precompute two dispatches
+      assign depth_two = clamp_depth(depth_sum + 10'sd2);
+      assign credits_two = write_hit[core] ? core_write_size : clamp_credits(credit_sum - 8'sd2);
+
+      assign win_single = win_hit[0][core] ^ win_hit[1][core];
+      assign win_both = win_hit[0][core] && win_hit[1][core];
+
+      assign depth_next = ({DEPTH_BITS{win_none}} & depth_none)
+                        | ({DEPTH_BITS{win_single}} & depth_one)
+                        | ({DEPTH_BITS{win_both}} & depth_two);
+      assign credits_next = ({CREDIT_BITS{win_none}} & credits_none)
+                          | ({CREDIT_BITS{win_single}} & credits_one)
+                          | ({CREDIT_BITS{win_both}} & credits_two);
+    end else begin : g_own
+      assign win_single = win_hit[0][core] || win_hit[1][core];
+
+      assign depth_next = ({DEPTH_BITS{win_none}} & depth_none)
+                        | ({DEPTH_BITS{win_single}} & depth_one);
+      assign credits_next = ({CREDIT_BITS{win_none}} & credits_none)
+                          | ({CREDIT_BITS{win_single}} & credits_one);
+    end
 
     // register counters
     always_ff @(posedge clk) begin
@@ -193,12 +217,16 @@ module core_state (
   end
 
   // pass the credit turn
-  always_ff @(posedge clk) begin
-    if (reset) begin
-      turn <= 1'b0;
-    end else if (!lane_stuck[turn]) begin
-      turn <= !turn;
+  if (SHARED_CORES) begin : g_turn
+    always_ff @(posedge clk) begin
+      if (reset) begin
+        turn <= 1'b0;
+      end else if (!lane_stuck[turn]) begin
+        turn <= !turn;
+      end
     end
+  end else begin : g_no_turn
+    assign turn = 1'b0;
   end
 
 endmodule

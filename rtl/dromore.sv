@@ -136,7 +136,9 @@ module dromore #(
     .response_ready   (response_ready)
   );
 
-  core_state u_core_state (
+  core_state #(
+    .TREE_LEAVES (TREE_LEAVES)
+  ) u_core_state (
     .clk                (clk),
     .reset_root         (reset_root),
     .configuration      (configuration),

@@ -17,7 +17,9 @@ module final_select #(
   input  logic [63:0][10:0]             load,
   input  logic [1:0]                    lane_win_valid,
   input  logic [1:0][5:0]               lane_win_core,
+  /* verilator lint_off UNUSEDSIGNAL */
   input  logic                          turn,
+  /* verilator lint_on UNUSEDSIGNAL */
   input  logic [1:0]                    credit_valid,
   input  logic [1:0][5:0]               credit_core,
   input  logic [1:0][3:0]               credit_count,
@@ -291,7 +293,8 @@ module final_select #(
   logic [CANDIDATES-1:0] eligible;
   logic                  any_eligible;
 
-  assign holds_turn = (turn == 1'(LANE));
+  // Each lane holds the turn for its own cores where the searches are disjoint.
+  assign holds_turn = (TREE_LEAVES <= CORES / 2) || (turn == 1'(LANE));
 
   for (genvar candidate = 0; candidate < CANDIDATES; candidate++) begin : g_eligible
     assign eligible[candidate] = stage_present[candidate] && stage_enable[candidate]

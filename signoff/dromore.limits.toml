@@ -83,3 +83,11 @@ min = 1.5
 [[goal]]
 figure = "bench_idle_latency_cycles"
 max = 14
+
+# outline at 56% utilization with an aspect ratio of 1.0 to 1.3
+# Standard cells with taps 15,021 um2 and macros 16,357 um2 need a core of
+# 56,030 um2 at 56%; with the 2.16 um core margin on each side the die is
+# about 58,020 um2 at an aspect ratio of 1.19, and 58,030 um2 at 1.0.
+[[goal]]
+figure = "die_area_um2"
+max = 58100
