@@ -472,7 +472,7 @@ Scan and stagger groups
 
 Scan is inserted by the flow. Flip-flops are replaced by ``SDFH`` cells after
 floorplanning, and the two reset synchronizer stages stay plain. After the
-first global placement a script forms clusters from the clock-tree leaves: a
+timing-driven global placement a script forms clusters from the clock-tree leaves: a
 clock gate with its registers, a macro with the registers that drive its inputs
 (followed back through at most four gates), and the reset synchronizer.
 Clusters that share a register are merged, which leaves eleven clusters of more

@@ -18,3 +18,9 @@ foreach inst [$block getInsts] {
   }
 }
 puts "pre-cts: $detached macro clock pins detached"
+
+# Cluster the clock gates like the flops
+# The tree builder puts clock gates on a tree of their own and by default clusters
+# them four at a time within 333 um. In run 8 one buffer so drove four flow-table
+# clock gates 100 um away, at 465 ps of slew.
+set_cts_config -macro_clustering_size 4 -macro_clustering_max_diameter 30

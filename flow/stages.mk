@@ -3,8 +3,7 @@
 # parasitics
 export LAYER_PARASITICS_FILE = $(FLOW_SCRIPTS)/set_rc.tcl
 
-# scan stitching after the first global placement
-export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl
+# scan stitching after global placement (flow/place_stitch.tcl)
 export DROMORE_SCAN_MAP = $(RESULTS_DIR)/scan_map.json
 
 # clock tree
@@ -17,6 +16,16 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export DROMORE_FLOW_SDC = $(PROJECT_DIR)/constraints/flow.sdc
 export CTS_BUF_LIST = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
 export MIN_CLK_ROUTING_LAYER = M5
+
+# tree plan
+# A group is a band of the core about 54 um wide and 250 um high with about 2,400
+# flops, so a leaf cluster of 16 flops covers about 10 um. Clusters of 16 within
+# 30 um keep a leaf net near 10 fF of pins and 40 um of wire, which a BUFx4 drives
+# at about 20 ps of slew at TT, a third of the 60 ps limit. A buffer every 40 um
+# along the trunks keeps their slew at the same level.
+export CTS_CLUSTER_SIZE = 16
+export CTS_CLUSTER_DIAMETER = 30
+export CTS_BUF_DISTANCE = 40
 
 # routing
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/pre_global_route.tcl
