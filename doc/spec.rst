@@ -529,7 +529,7 @@ Floorplan
 
                           north: cpl0, cpl1
       +--------------------------------------------------------------+
-      | IF0 IF1 | IF2 IF3 | IF4 IF5 | IF6 IF7 | PK0 PK1               |
+      | IF0 IF1 | PK0 IF2 | IF3 IF4 | IF5 PK1 | IF6 IF7               |
       | five facing pairs of 128x64 macros across the whole width,   |
       | 18 to 20 um pin channels with drivers and hold buffers       |
       +--------------------------------------------------------------+
@@ -552,7 +552,11 @@ abut back to back.
 The ten small macros run along the north edge from the west core edge to the
 east one, as five facing pairs with 18 to 20 um channels for their pins,
 driving registers and hold buffers. Spreading them over the whole width
-spreads their 20 mW. A gap of at least 14 um separates the two macro rows, so
+spreads their 20 mW. Lane 0 takes the west half and lane 1 the east half, and
+each parking buffer stands in the middle of its lane's four in-flight banks,
+because the parked head's flow index selects the in-flight bank to read in the
+same cycle. With both parking buffers at the east end, that path missed setup
+by 5.3 ps over 110 um (run 8). A gap of at least 14 um separates the two macro rows, so
 that the rows in it get taps.
 
 The scoring logic, the per-core registers and stages F0 and F fill one
