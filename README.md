@@ -24,9 +24,10 @@ to sign-off without it (`FLOW_ECO=skip`). Sign-off gives SIGNOFF FAIL:
 - The post-tree clock-sink step now takes clock-gate pins too, but no run has
   tested that yet.
 
-**RTL freeze:** the RTL is frozen at commit `09008e6` ("Judge lane queue room
-from the registered count"). A later RTL change needs a reason from a report, a
-review or a failing test, and is recorded in `runs/`.
+**RTL freeze:** the RTL is frozen at commit `eb42763` ("Build the two-winner
+update and the credit turn only above 32 leaves", `runs/synth-09-core-state.rst`).
+A later RTL change needs a reason from a report, a review or a failing test, and
+is recorded in `runs/`.
 
 ## Targets and measured results
 
