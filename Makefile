@@ -60,8 +60,22 @@ bench:
 mutants:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out build/signoff/mutants -j $(JOBS)
 
-# CI: function checks, then the flow through global placement with its checks
-ci: ci-function ci-flow
+# CI: the function checks beside the flow through global placement
+# The flow holds 12 threads in global placement and one for most of its time, so
+# the function checks run at the same time on the cores left over. Each part
+# prints its time, and the function checks' log follows the flow's output.
+CI_FUNCTION_JOBS ?= $(shell n=$$(nproc); echo $$(( n > 14 ? n - 12 : 2 )))
+ci:
+	@mkdir -p build
+	@start=$$(date +%s); \
+	{ $(MAKE) --no-print-directory ci-function JOBS=$(CI_FUNCTION_JOBS) > build/ci-function.log 2>&1; \
+	  echo $$? > build/ci-function.status; \
+	  echo "ci: function checks took $$(( $$(date +%s) - start )) s" >> build/ci-function.log; } & \
+	$(MAKE) --no-print-directory ci-flow; flow=$$?; \
+	echo "ci: flow through global placement took $$(( $$(date +%s) - start )) s"; \
+	wait; cat build/ci-function.log; function=$$(cat build/ci-function.status); \
+	echo "ci: function checks exit $$function, flow exit $$flow"; \
+	[ "$$function" = 0 ] && [ "$$flow" = 0 ]
 
 ci-function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/ci-function -j $(JOBS)

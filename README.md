@@ -61,15 +61,16 @@ this machine, which judges the design), OpenROAD-flow-scripts at
 Verilog and Python 3. `make model` also needs the Debian package `rumur`, which
 `make tools` installs.
 
-The test command is `make ci`. It runs, in order:
+The test command is `make ci`. It runs two parts side by side, the first on
+the cores that the flow's 12 threads leave free, and prints the time of each:
 
-1. `signoff run signoff/dromore.toml --only lock,design,bench,coverage,mutants`,
+1. `signoff run signoff/dromore.toml --only lock,design,bench,coverage,mutants`;
 2. the flow through global placement (`make global_place`), scan stitching
    included, which stops on an unconstrained endpoint, a constraint that
-   matches nothing, an illegal macro or an unconnected supply,
-3. `scripts/check_floorplan.py` on the placed database, and the checks that
-   the committed feed points and shift port groups are the placed design's,
-4. `signoff run signoff/dromore.toml --early` on the placed database, which
+   matches nothing, an illegal macro or an unconnected supply; then
+   `scripts/check_floorplan.py` on the placed database, the checks that the
+   committed feed points and shift port groups are the placed design's, and
+   `signoff run signoff/dromore.toml --early` on the placed database, which
    also judges that every mode is constrained.
 
 | Command | What it does |
