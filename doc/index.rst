@@ -11,3 +11,4 @@ server SoC, built as a flat ASAP7 block at 900 MHz.
    interface
    integration
    design_review
+   testability

@@ -362,6 +362,17 @@ applied before its response leaves, so every decision made after the response's
 dispatch transfer uses the new value. Descriptors already past their decision
 are not changed by it.
 
+Rate: the block takes at most one configuration packet a cycle over both
+streams. While a stream offers configuration packets back to back and its
+dispatch stream is ready in every cycle, each packet is taken at most 4 cycles
+after the one before it on that stream, and its response is transferred on the
+dispatch stream at most 11 cycles after the packet was taken (cycles counted
+between the two transfers), whatever the lanes and the other ingress stream
+carry. A write of ``CORE[c]`` stops the intake of both streams for the three
+cycles after it is taken. The testbench measures the rule with reads, in
+``+test=config``: on one stream with full-rate work on the other, and on both
+streams at once, with both lanes loaded.
+
 .. list-table::
    :header-rows: 1
    :widths: 14 16 12 58

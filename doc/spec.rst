@@ -286,8 +286,10 @@ slots, if one is free. The slot records the flow index, the target core and the
 number of parked descriptors. The descriptor and every later descriptor of the
 flow are parked in the lane's parking queue (64 entries). The head of the queue
 is released when its flow's in-flight count is zero, or when an earlier
-descriptor of the same migration has already gone to the target. Released
-descriptors re-enter F ahead of new work. A slot frees in the F cycle that
+descriptor of the same migration has already gone to the target. A released
+descriptor takes F in a cycle without a new descriptor there. While parking
+offers a release and every stage from L1 to F is full, L0 issues nothing, so
+such a gap reaches F within a few cycles. A slot frees in the F cycle that
 releases its last parked descriptor, and the entry then holds the target as its
 last core.
 
@@ -296,10 +298,11 @@ goes to its migration's target even if the target has been disabled since, as
 soon as the target has the credits that the lane needs. The parking queue
 therefore cannot be blocked by a configuration write.
 
-A descriptor that F can neither place nor park moves into a one-entry hold
-register beside F, and new work of the lane waits behind it. Released parked
-descriptors still pass F, so slots keep freeing and the held descriptor retries
-every cycle (DR4).
+A descriptor that F can neither place nor park is dropped at F together with
+every younger descriptor of the lane, and L0 issues them again from the oldest
+(replay), each with a fresh read at L1. F is empty until the replayed
+descriptor returns, so released parked descriptors still pass F, slots keep
+freeing and the waiting descriptor is retried (DR4).
 
 In-flight counts
 ~~~~~~~~~~~~~~~~
@@ -328,33 +331,46 @@ deadlock (from every state the lane and parking queues can empty).
      - Size
      - Left out
    * - Messages
-     - Two flows of three descriptors, two cores with queues of two, one slot, two parking entries, the other lane as a competitor for credits (2.3 million states, about two minutes on four threads)
+     - Two flows of three descriptors, two cores with queues of two, one slot, two parking entries, the other lane as a competitor for credits (2.3 million states, about 100 seconds on three threads)
      - Scores, tags and aliases, reset and epoch, ``accept``, configuration other than a core disable
    * - Pipeline
-     - One lane from L0 to D0 cycle by cycle, two flow indexes in one bank with a two-entry write buffer, one slot, two parking entries, a completion queue of two (460,000 states, about 11 seconds)
-     - D1, credits and the credit turn, dispatch back-pressure, tags, reset, the second bank
+     - One lane cycle by cycle as the RTL runs it: issue at L0 from the lane queue or the replay queue, L1 to F0, F and D0, the release path from the parking offer to F, two flow indexes in one bank with a three-entry write buffer, filler work of other flows in the other bank that may arrive in every cycle, one slot, two parking entries, a completion queue of two (2.9 million states, about 3.2 minutes on three threads)
+     - D1, credits and the credit turn, dispatch back-pressure, the exact latency of the parking head and of the in-flight check, tags, reset
 
-The models settled these rules. The RTL follows them with one exception,
-marked below:
+The models settled these rules. The pipeline model follows the RTL's rule for
+releases; what neither model covers is marked below:
 
-* In the models, a release that waits for credits holds the lane's dispatch,
-  while new work can still be parked, and the lane keeps the credit turn. The
-  turn passes after any cycle in which the holder dispatched, a release
-  included. The RTL differs here: a waiting release does not block new
-  dispatches, and releases take stage F in cycles without a new descriptor,
-  for which L0 leaves a gap. Per-flow order is not affected, but this variant
-  is not model-checked and release progress has no proof.
-* A release and a park under one slot in the same cycle leave the slot busy.
+* A released parked descriptor takes stage F only in a cycle without a new
+  descriptor there. While parking offers a release and every stage from L1 to
+  F holds a descriptor, L0 issues nothing, so a gap reaches F. The pipeline
+  model checks that a release offered by parking (``release_valid``) takes F at
+  most 9 cycles later, whatever the lane queue offers, a new descriptor in
+  every cycle included; 9 is reached. It leaves out credits: a release that
+  finds its target without the lane's credits in its gap waits for a later
+  gap, and new work of the lane may take the target's credits in the cycles
+  between. That the release then gets its credits in some gap is not proven
+  (the message model's release holds the lane's dispatch instead, which the RTL
+  does not do). Above 32 tree leaves, where the credit turn is built, the lane
+  keeps the turn in a cycle in which its release waits at an empty F.
+* A descriptor that F can neither dispatch nor park is dropped with every
+  younger one, and the lane issues them again from the oldest (replay), with a
+  fresh read at L1. F is empty until the replayed descriptor returns, so
+  releases pass a waiting descriptor (DR4).
+* A release and a park never share a cycle. A slot frees when its last parked
+  descriptor is released.
 * A new flow with no eligible core waits, as in rule 5 of the decision.
 * The write-back at a migration start already holds the target as last core.
   Stage F takes the migration state from the slot compare alone.
-* The snoop covers L0 to F0 and wins over the L1 read, in the same cycle and
-  later. The L1 read forwards the newest pending write-back of the buffer.
-* A write buffer drains only in a cycle without an L1 read of its bank. The
-  space that L0 reserves is held until the drain. Releases neither write an
-  entry nor reserve buffer space.
-* A wait at F stops L0 to F without a fresh read, and the buffers keep
-  draining.
+* The write-back at D0 is snooped into the descriptors at L1 to S3 (S3 on its
+  way to F0), and wins over the L1 read. L0 issues a descriptor only two stages
+  behind the last one of its flow index, so no descriptor is at F0 when the
+  write-back of its flow arrives. The L1 read forwards a pending write-back
+  from the buffer.
+* A write buffer drains only in a cycle without a read of its bank, and a
+  write-back to a queued row overwrites that entry. L0 issues into a bank only
+  while the buffer entries and the bank's descriptors from L1 to D0, counted a
+  cycle earlier, leave room. Releases neither write an entry nor reserve
+  buffer space.
 * The dispatch increment is applied at D0 ahead of queued completions, and the
   release check sees it through forwarding.
 * At ingress the older of the two stream heads is served first, and a blocked
@@ -364,8 +380,11 @@ Each counterexample that the models found with a rule taken out is a directed
 case of the testbench: a second descriptor of a new flow between one and ten
 cycles behind the first (the snoop at L0 and the buffer forwarding), a lane
 whose slots are all taken while a parked descriptor waits (DR4), a migration
-whose target is disabled, and one flow on both ingress streams while its lane
-queue is full.
+whose target is disabled, one flow on both ingress streams while its lane
+queue is full, and three parked descriptors released while both ingress
+streams keep their lane full (``+test=disable``, case R1: the first leaves 22
+cycles after its flow's completion and all three within 38; the bench allows
+40 and 80, and without the gap at L0 they still wait 259 and over 400 cycles).
 
 Reference model
 ~~~~~~~~~~~~~~~

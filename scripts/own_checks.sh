@@ -53,6 +53,9 @@ run_check slvt "slvt share" python3 scripts/slvt_share.py "$odb"
 run_check hold_buffer_area hold_buffer_area env DROMORE_ODB="$odb" \
   openroad -exit -no_init -threads 4 scripts/hold_buffer_area.tcl
 
+# testability of the scoring logic
+run_check testability testability python3 scripts/testability.py --netlist "$netlist" --out "$work/testability"
+
 # shift load against the functional peak
 # The simulation prints the window once at the start of a line; an indented copy
 # inside its summary does not count, and any other count of lines fails the check.

@@ -90,6 +90,12 @@ module dromore_tb;
   int edge4_transfers = 0;
   longint progress_cycle = 0;
 
+  // measure the intake of configuration packets
+  bit cfg_measure = 1'b0;
+  int cfg_takes [2] = '{0, 0};
+  int cfg_gap_max [2] = '{0, 0};
+  longint cfg_last_take [2] = '{0, 0};
+
   // drive the streams
   logic ing_valid [2] = '{1'b0, 1'b0};
   logic [127:0] ing_word [2] = '{'0, '0};
@@ -198,10 +204,17 @@ module dromore_tb;
       end
       for (s = 0; s < 2; s++) begin
         if (ing_valid[s] && ing_ready_now[s]) begin
-          if (ing_word[s][127:126] == OP_WORK)
+          if (ing_word[s][127:126] == OP_WORK) begin
             model.on_work(s, ing_word[s]);
-          else
+          end else begin
             model.on_config(s, ing_word[s], ing_exact[s]);
+            if (cfg_measure) begin
+              if (cfg_takes[s] > 0 && int'(cycle - cfg_last_take[s]) > cfg_gap_max[s])
+                cfg_gap_max[s] = int'(cycle - cfg_last_take[s]);
+              cfg_takes[s]++;
+              cfg_last_take[s] = cycle;
+            end
+          end
         end
       end
       for (s = 0; s < 2; s++)
@@ -911,6 +924,10 @@ module dromore_tb;
       int flow;
       int repeat_index;
       longint disabled_before;
+      logic [63:0] release_key;
+      longint full_before;
+      longint full_cycle;
+      int release_first = 0;
       set_delays(4, 16, 8, 40);
       start(63, both_lanes(32'h2), 24'h04_10_11, 2047);
 
@@ -1077,6 +1094,61 @@ module dromore_tb;
           send_work(1 - lane, flows[lane][flow]);
         end
       wait_placed();
+
+      // R1: a release behind a full ingress stream (pipeline model, release_wait)
+      // Flow A holds work on core 1 of lane 0 and parks three descriptors for core 2. Both streams
+      // then offer lane 0 a new descriptor in every cycle, so that L0 has work for every issue slot,
+      // and A's work completes. The releases take F only in cycles without a new descriptor, so L0
+      // must leave them a gap; without one they would wait for as long as the stream runs.
+      $display("[cycle %0d] R1: three parked descriptors released behind a full ingress stream", cycle);
+      write_enables(0, both_lanes(32'h2));
+      wait_config();
+      wait_idle();
+      model.hold_done_core[lane_core(0, 1)] = 1'b1;
+      release_key = fresh_key(0, 0);
+      model.expect_core_for[key_index(release_key)] = lane_core(0, 1);
+      send_work(0, release_key);
+      wait_placed();
+      write_enables(0, both_lanes(32'h4));
+      wait_config();
+      model.expect_core_for[key_index(release_key)] = lane_core(0, 2);
+      repeat (3)
+        send_work(1, release_key);
+      clocks(100);
+      if (model.pending[key_index(release_key)].size() != 3)
+        model.fail($sformatf("R1: %0d of 3 descriptors parked", model.pending[key_index(release_key)].size()));
+      stim.pool.delete();
+      repeat (256)
+        stim.pool.push_back(fresh_key(0, $urandom_range(1, 0)));
+      stim.traffic[0] = 1;
+      stim.traffic[1] = 1;
+      clocks(300);
+      full_before = model.placements_lane[0];
+      full_cycle = cycle;
+      model.direct_completion(lane_core(0, 1), int'(key_index(release_key)), 1);
+      waited = 0;
+      while (model.pending[key_index(release_key)].size() != 0 && waited < 400) begin
+        clocks(1);
+        waited++;
+        if (model.pending[key_index(release_key)].size() == 2 && release_first == 0)
+          release_first = waited;
+      end
+      $display("[cycle %0d] R1: first parked descriptor left %0d cycles after the completion", cycle, release_first);
+      if (release_first == 0 || release_first > RELEASE_FIRST_LIMIT)
+        model.fail($sformatf("R1: first parked descriptor left %0d cycles after its flow completed, limit %0d",
+                             release_first, RELEASE_FIRST_LIMIT));
+      $display("[cycle %0d] R1: parked descriptors left %0d cycles after the completion, %0.2f placements a cycle on dsp0",
+               cycle, waited, real'(model.placements_lane[0] - full_before) / real'(cycle - full_cycle));
+      if (waited > RELEASE_LIMIT)
+        model.fail($sformatf("R1: parked descriptors still waiting %0d cycles after their flow completed, limit %0d",
+                             waited, RELEASE_LIMIT));
+      if (real'(model.placements_lane[0] - full_before) < 0.8 * real'(cycle - full_cycle))
+        model.fail("testbench: R1: the ingress stream did not keep lane 0 full");
+      stim.traffic[0] = 0;
+      stim.traffic[1] = 0;
+      model.hold_done_core[lane_core(0, 1)] = 1'b0;
+      model.expect_core_for[key_index(release_key)] = -1;
+      wait_placed();
       write_enables(0, '1);
       wait_config();
       finish_run();
@@ -1120,6 +1192,57 @@ module dromore_tb;
       end
       write_register(1, ADDR_ENABLE_HIGH, 32'hffff_ffff);
       write_register(0, ADDR_HYSTERESIS, 32'd64);
+      wait_config();
+
+      // measure the configuration rate under load (interface, Configuration)
+      // Each case offers packets back to back on the measured streams while both lanes take work,
+      // with both dispatch streams ready in every cycle.
+      for (round = 0; round < 3; round++) begin
+        $display("[cycle %0d] configuration packets back to back on %s, work on %s", cycle,
+                 round == 2 ? "both streams" : (round == 0 ? "ing0" : "ing1"),
+                 round == 2 ? "both streams behind them" : (round == 0 ? "ing1" : "ing0"));
+        dsp_mode[0] = 0;
+        dsp_mode[1] = 0;
+        stim.traffic[0] = round == 0 ? 0 : 1;
+        stim.traffic[1] = round == 1 ? 0 : 1;
+        stim.traffic_rate[0] = 100;
+        stim.traffic_rate[1] = 100;
+        clocks(200);
+        wait_config();
+        cfg_takes = '{0, 0};
+        cfg_gap_max = '{0, 0};
+        model.response_latency_max = '{0, 0};
+        cfg_measure = 1'b1;
+        repeat (48) begin
+          if (round != 1)
+            read_register(0, round == 2 ? ADDR_WEIGHTS : ADDR_HYSTERESIS);
+          if (round != 0)
+            read_register(1, ADDR_ENABLE_LOW);
+        end
+        wait_config();
+        cfg_measure = 1'b0;
+        for (int s = 0; s < 2; s++)
+          if (cfg_takes[s] > 0) begin
+            $display("[cycle %0d] ing%0d: %0d packets, at most %0d cycles apart, answered within %0d cycles",
+                     cycle, s, cfg_takes[s], cfg_gap_max[s], model.response_latency_max[s]);
+            $display("FIGURE config_gap_%0d_ing%0d %0d", round, s, cfg_gap_max[s]);
+            $display("FIGURE config_latency_%0d_ing%0d %0d", round, s, model.response_latency_max[s]);
+            if (cfg_gap_max[s] > CONFIG_GAP_LIMIT)
+              model.fail($sformatf("ing%0d: configuration packets taken %0d cycles apart, limit %0d", s,
+                                   cfg_gap_max[s], CONFIG_GAP_LIMIT));
+            if (model.response_latency_max[s] > CONFIG_LATENCY_LIMIT)
+              model.fail($sformatf("ing%0d: configuration response after %0d cycles, limit %0d", s,
+                                   model.response_latency_max[s], CONFIG_LATENCY_LIMIT));
+          end
+        if (cfg_takes[0] + cfg_takes[1] != (round == 2 ? 96 : 48))
+          model.fail($sformatf("testbench: %0d configuration packets measured", cfg_takes[0] + cfg_takes[1]));
+      end
+      stim.traffic[0] = 1;
+      stim.traffic[1] = 1;
+      stim.traffic_rate[0] = 90;
+      stim.traffic_rate[1] = 90;
+      dsp_mode[0] = 1;
+      dsp_mode[1] = 1;
       wait_config();
 
       // fill the response queues while dispatch is stopped

@@ -42,6 +42,15 @@ package dromore_tb_pkg;
   // return word tags
   localparam int TAG_FORGED = -1;
 
+  // limits that the bench checks at the ports
+  // RELEASE_LIMIT: cycles from a directed completion to the last of three released descriptors
+  // behind a full ingress stream. CONFIG_GAP_LIMIT and CONFIG_LATENCY_LIMIT: the interface's rule
+  // for configuration packets offered back to back against a ready dispatch stream.
+  localparam int RELEASE_LIMIT = 80;
+  localparam int RELEASE_FIRST_LIMIT = 40;
+  localparam int CONFIG_GAP_LIMIT = 4;
+  localparam int CONFIG_LATENCY_LIMIT = 11;
+
   // fold a key into its index and tag
   function automatic logic [12:0] key_index(input logic [63:0] key);
     return key[12:0] ^ key[25:13] ^ key[38:26] ^ key[51:39] ^ {1'b0, key[63:52]};
@@ -203,6 +212,7 @@ package dromore_tb_pkg;
     longint moves_adjacent;
     longint last_placement_cycle;
     int latency_last;
+    int response_latency_max[2];
     int lost_in_reset;
 
     function new();
@@ -230,6 +240,7 @@ package dromore_tb_pkg;
       moves_adjacent = 0;
       last_placement_cycle = 0;
       latency_last = 0;
+      response_latency_max = '{0, 0};
       lost_in_reset = 0;
       choices_checked = 0;
       for (c = 0; c < 6; c++)
@@ -554,6 +565,8 @@ package dromore_tb_pkg;
         return;
       end
       expected = responses[stream].pop_front();
+      if (int'(cycle - expected.ingress_cycle) > response_latency_max[stream])
+        response_latency_max[stream] = int'(cycle - expected.ingress_cycle);
       data = word[97:66];
       if (word[127:126] != expected.opcode)
         fail($sformatf("dsp%0d: response opcode %0d, expected %0d (address %h)", stream,

@@ -103,6 +103,7 @@ and each was seen to fail on a bad input.
 | `floorplan` | `scripts/check_floorplan.py` | utilization, aspect ratio, macro orientation and channels, pin edges, routing layers |
 | `slvt` | `scripts/slvt_share.py` | SLVT cells at most 25% of the cells |
 | `hold_buffer_area` | `scripts/hold_buffer_area.tcl` | hold buffers under 10% of the standard-cell area |
+| `testability` | `scripts/testability.py` | SCOAP controllability and observability of the score lanes, the per-core state and the final selects in capture mode, and the hardest nets of each (`doc/testability.rst`); it passes once every unit is measured, and fails on an unparsed netlist line, an unknown cell, a cell without a Liberty function or an empty unit, so the verdict does not judge the figures |
 | `shift_load` | `scripts/shift_load.tcl` | shift power from the shift simulation against the functional peak from the sign-off run, and the shift-mode drop if shift is larger |
 
 Two committed files are generated, each with its generator and a check that
@@ -156,16 +157,18 @@ cause. In short:
   placement and its checks the rest), against the aim of 20 minutes.
 - `make handoff` ran end to end once, on run 7's final database, at commit
   `fa23dba`; its views carry run 7's timing misses.
-- The RTL's rule for a release that waits for credits differs from the
-  model-checked rule, and the flow-table tag is not stored (`doc/spec.rst`).
-- Mutants pass (26 of 30 and 19 of 20 in CI on the frozen RTL). Two survivors
-  (0 and 24) sit in core_state's correction for two winners on one core, which
-  32 tree leaves rule out; one (4) changes only the rate at which configuration
-  packets are taken; one (101) only the order of a placement and a response,
-  which the specification leaves free. Survivor 30 inverts bit 0 of the byte
-  select in an in-flight bank's update stage. Every read, write and forward of
-  a count goes through that one select, so the mutant only swaps the bytes in
-  which two neighbouring flows keep their counts, and no port can see it.
+- The pipeline model now follows the RTL's release rule and bounds a release's
+  wait for stage F at 9 cycles under a full ingress stream, but it leaves out
+  credits: that a release which finds its target without credits later gets
+  them is not proven. The flow-table tag is not stored (`doc/spec.rst`).
+- Mutants pass (28 of 30 and 19 of 20 on commit `eb42763` with the bench of this
+  commit, one and two more proved equivalent). Survivor 28 inverts bit 0 of the
+  byte select in an in-flight bank's update stage. Every read, write and
+  forward of a count goes through that one select, so the mutant only swaps the
+  bytes in which two neighbouring flows keep their counts, and no port can see
+  it. Survivor 101 changes only the order of a placement and a response, which
+  the specification leaves free. The configuration-packet rate (survivor 4
+  before) is now a rule of `doc/interface.rst` that the bench checks.
 - The cell count is about twice the plan's estimate (`runs/synth-01-first.rst`).
 - Icarus cannot parse the RTL's named struct patterns, so the four-state reset
   simulation runs on netlists only.
