@@ -13,7 +13,7 @@ help:
 	@echo "make model      Murphi models of the migration protocol (outside CI)"
 	@echo "make reference  reference model throughput and stress runs"
 	@echo "make signoff    the flow to GDS, the sign-off run and the own scripts"
-	@echo "make handoff    LEF, Liberty, netlist, SPEF, SDC, GDS and the scan map"
+	@echo "make handoff    hand-off views, IR results and manifest (HANDOFF_RUN=route-NN)"
 
 include flow/Makefile.fragment
 
@@ -101,30 +101,5 @@ signoff: final power-sources-check shift-ports-check
 own-checks:
 	scripts/own_checks.sh
 
-# hand-off views
-# Each Liberty view is written in a session of its own, because with both corners
-# loaded the fast view takes the slow clock to output. The views are written from a
-# copy of the final SDC without set_driving_cell: write_timing_model would count the
-# clock port's driving cell into every arc, and the chip's own drivers replace it.
-# The copy also leaves out the flow's extra hold uncertainty at the macro clock pins
-# (flow/macro_hold_margin.tcl), which is a repair margin, not a constraint.
-HANDOFF := build/handoff
-VIEWS_STEM := 6_final_views
-
-handoff: final
-	mkdir -p $(HANDOFF)
-	ln -sfn 6_final.odb $(FLOW_RESULTS)/$(VIEWS_STEM).odb
-	ln -sfn 6_final.spef $(FLOW_RESULTS)/$(VIEWS_STEM).spef
-	grep -v '^set_driving_cell\|^set_clock_uncertainty .*get_pins' $(FLOW_RESULTS)/6_final.sdc > $(FLOW_RESULTS)/$(VIEWS_STEM).sdc
-	! grep -q 'set_driving_cell\|^set_clock_uncertainty .*get_pins' $(FLOW_RESULTS)/$(VIEWS_STEM).sdc
-	for corner in WC BC; do \
-	  $(FLOW_MAKE) do-generate_abstract CORNERS=$$corner ABSTRACT_SOURCE=$(VIEWS_STEM) || exit 1; \
-	  grep -q 'read_spef' $(FLOW_LOGS)/generate_abstract.log || exit 1; \
-	  cp $(FLOW_RESULTS)/dromore_$$corner.lib $(HANDOFF)/ || exit 1; \
-	done
-	cp $(FLOW_RESULTS)/dromore.lef $(FLOW_RESULTS)/6_final.gds $(FLOW_RESULTS)/6_final.v \
-	  $(FLOW_RESULTS)/6_final.spef $(FLOW_RESULTS)/6_final.odb $(HANDOFF)/
-	cp constraints/func.sdc constraints/shift.sdc constraints/capture.sdc constraints/electrical.sdc \
-	  constraints/core_ports.sdc constraints/shift_port_groups.tcl $(HANDOFF)/
-	cp $(FLOW_WORK)/scan_map.json $(HANDOFF)/
-	@echo "handoff: views in $(HANDOFF)"
+# hand-off views: make handoff HANDOFF_RUN=route-NN (flow/handoff.mk)
+include flow/handoff.mk

@@ -4,61 +4,152 @@ Dromore-LBS integration notes
 The SoC carries two instances of Dromore-LBS, and each one places work on its
 own 64 cores. The instances share nothing. Each has its own clock pin, reset,
 streams and scan ports, and you can reset one without the other. This note
-gives what you need to place and connect an instance. The ports, word layouts
-and registers are in the *Dromore-LBS interface* document.
+gives what you need to place, connect, power and test an instance. The ports,
+word layouts and registers are in the *Dromore-LBS interface* document.
 
-Placement
----------
+.. important::
 
-The block is a hard macro of about 205 x 215 um. The final outline is set at the
-first routed pass and is given in the LEF. Pins are placed on the edge that
-faces their partner:
+   The block is **not signed off**. Run 8 (``runs/route-08.rst``) is the latest
+   layout, and sign-off gives it SIGNOFF FAIL: setup misses by 5.3 ps on one
+   SRAM-to-SRAM path, hold misses by up to 50.4 ps at FF behind four flow-table
+   clock gates, 14 pins are over the slew limit and one port register misses the
+   port skew limit in capture mode. The README lists the misses and
+   ``signoff/pending`` gives each one. Every figure in this note is run 8's,
+   and stays so until a later run replaces it; ``runs/handoff-08.rst`` records
+   how the hand-off views of run 8 were made and read back. The RTL has changed
+   inside the block since run 8 (``runs/synth-09-core-state.rst``), not at its
+   ports, so the next layout will replace these views and figures.
+
+Outline, pins, abutment and keep-outs
+-------------------------------------
+
+The block is a hard macro, ``dromore`` (LEF class BLOCK), of 220.32 x 260.82
+um, with its cells in a core inset 2.16 um from each edge. Pins sit on the die
+edge that faces their partner:
 
 .. list-table::
    :header-rows: 1
-   :widths: 20 80
+   :widths: 10 42 12 36
 
    * - Edge
      - Pins
+     - Layer
+     - Span (um from the south-west corner)
    * - West
-     - ``ing0_*``, ``ing1_*`` from the on-chip network
+     - ``ing0_*``, ``ing1_*`` from the on-chip network (260 pins)
+     - M4
+     - y 130.2 to 260.0
    * - East
-     - ``dsp0_*``, ``dsp1_*`` towards the core queues
+     - ``dsp0_*``, ``dsp1_*`` towards the core queues (260 pins)
+     - M4
+     - y 2.1 to 257.6
    * - North
-     - ``cpl0_*``, ``cpl1_*`` from the cores
+     - ``cpl0_*``, ``cpl1_*`` from the cores (68 pins)
+     - M5
+     - x 12.0 to 219.5
    * - South
-     - ``clk``, ``rst_n``, ``shift_clk0`` to ``shift_clk3``, ``scan_en``, ``test_mode``, and ``scan_in`` and ``scan_out`` in the east half
+     - ``clk``, ``rst_n``, ``shift_clk0`` to ``shift_clk3``, ``scan_en``,
+       ``test_mode``, ``scan_in[31:0]``, ``scan_out[31:0]`` (72 pins), east of
+       the flow-table macros
+     - M5
+     - x 137.6 to 216.2
 
-The block uses M1 to M7 for its signals and M8 and M9 for its power mesh, so
-no top-level signal can be routed over it.
+The block uses M1 to M7 for its signals and M8 and M9 for its power mesh. The
+abstract LEF obstructs every metal layer, M1 to M9, over the whole outline, so
+no top-level wire, signal or supply, may cross the block, and the parent
+reaches each pin from outside the outline. The supply pins are the block's M9
+straps (VDD and VSS, 2 um wide at a 5.4 um pitch, from y 2.15 to 258.67), which
+the bumps above the block feed (below); the parent does not connect to them
+with wires.
+
+Keep-outs: place no cell and no wire of the parent inside the outline. Every
+edge carries pins, so leave a routing channel along each edge for the pin
+escape; the block can abut a neighbour only where the neighbour leaves that
+channel free. Inside the outline the flow keeps a 2 um halo round each SRAM
+and no cell in the 2.16 um ring between the core and the die edge.
 
 Clock and port timing
 ---------------------
 
-``clk`` runs at 900 MHz. Every stream port has a register beside it inside the
-block, and the budgets below are what the block leaves to the outside. The
-external path of an interface must fit in that budget, measured from the clock
-edge at the block's port registers.
+``clk`` runs at 900 MHz (1.111 ns). Every stream port has a register beside it
+inside the block, and the budgets below are what the block leaves to the
+outside. The external path of an interface must fit in that budget, measured
+from the clock edge at the block's port registers (the constraints count it
+from the mean arrival of the block's clock tree).
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 20 50
+   :widths: 26 16 58
 
    * - Interface
-     - External budget (ps)
+     - External budget
      - Applies to
-   * - Ingress
-     - 500
+   * - Ingress, west
+     - 500 ps
      - ``ing*_valid`` and ``ing*_data`` arriving, ``ing*_ready`` leaving
-   * - Completion
-     - 445
+   * - Completion, north
+     - 445 ps
      - ``cpl*_valid`` and ``cpl*_data`` arriving, ``cpl*_ready`` leaving
-   * - Dispatch
-     - 555
+   * - Dispatch, east
+     - 555 ps
      - ``dsp*_valid`` and ``dsp*_data`` leaving, ``dsp*_ready`` arriving
+   * - Scan data, functional and capture modes
+     - 40% of ``clk``, 444 ps
+     - ``scan_in[*]`` arriving, ``scan_out[*]`` leaving
+   * - Every port in shift mode
+     - 40% of the shift period, 4 ns
+     - against the shift clock of one stagger group (see *Test*)
+   * - ``rst_n``
+     - one ``clk`` period from the pin, no hold check
+     - asynchronous; the two-stage synchronizer (or its test-mode bypass) takes it
+
+The constraints assume that a ``BUFx4_ASAP7_75t_R`` drives each input and that
+each output carries 5 fF, with 5% on-chip variation on cells and wires (10% on
+the SRAMs), 33 ps setup and 8 ps hold uncertainty on every clock.
 
 No output of the block depends combinationally on an input, and every ready
-output comes from a register.
+output comes from a register. Bits 42:0 of each dispatch word are constant 0,
+and bits 6:0 of each completion word and bits 65:64 of each ingress word are
+not read (the interface document reserves them), so those pins have no timing
+arc in the Liberty views. Nor do the test pins that functional mode holds
+(``test_mode``, ``scan_en``, ``shift_clk0`` to ``shift_clk3``) or
+``scan_out[*]``, which functional mode holds at 0: the Liberty views time the
+functional mode only.
+
+Clocks and modes
+----------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 12 12 16 46
+
+   * - Mode
+     - ``test_mode``
+     - ``scan_en``
+     - ``shift_clk0..3``
+     - Clocks
+   * - Functional
+     - 0
+     - 0
+     - held low
+     - ``clk``, 1.111 ns
+   * - Capture
+     - 1
+     - 0
+     - held low
+     - ``clk``, 1.111 ns; the reset synchronizer is bypassed
+   * - Shift
+     - 1
+     - 1
+     - running
+     - ``shift_clk0`` to ``shift_clk3``, 10 ns (100 MHz), rising at 0, 2.5, 5.0
+       and 7.5 ns; ``clk`` is not used
+
+Each stagger group's clock comes out of its own clock mux
+(``scan_group*_clock_mux``, an AO22 cell near the south pins), which passes
+``clk`` unless both ``test_mode`` and ``scan_en`` are high, and then passes the
+group's shift clock. Every register, clock gate and SRAM of the block sits in
+one group, so in shift mode ``clk`` reaches nothing; hold it low.
 
 Reset and start-up
 ------------------
@@ -97,27 +188,101 @@ Each dispatch stream carries placements and configuration responses. The
 receiver tells them apart by the opcode and must not expect any order between
 them.
 
+Power and bumps
+---------------
+
+VDD and VSS (0.70 V nominal) are fed from bumps on a 50 um checkerboard
+centred on the block, each with a 16 um pad over the block's M9 straps: 13 VDD
+bumps and 12 VSS bumps, the first VDD bump at (10.16, 30.41) um from the
+block's south-west corner (``flow/bumps.tcl``). Under each pad the straps of
+the pad's net are fed at up to nine points, 102 for VDD and 93 for VSS in all
+(``signoff/power_sources.toml``, written by ``scripts/power_sources.tcl``).
+The block has no other supply connection.
+
+The drop limit is 3% per rail at 1.25 times the larger of two loads, the peak
+functional load and the shift load, which is 2.4% (16.8 mV) at the load
+itself, counted from ideal supplies at the bump pads:
+
+.. list-table:: Static IR drop of run 8, per rail, at the load
+   :header-rows: 1
+   :widths: 20 12 34 34
+
+   * - Load
+     - Power
+     - VDD
+     - VSS
+   * - Peak functional (sign-off's ir check)
+     - 140.8 mW
+     - 14.15 mV, 2.02%, at (58.05, 242.19) on M1
+     - 14.96 mV, 2.14%, at (6.34, 241.58) on M1, an SRAM's supply pin
+   * - Shift, 32 chains, four groups 2.5 ns apart at 100 MHz
+     - 18.2 mW
+     - 1.66 mV, 0.24%, at (58.05, 242.19) on M1
+     - 1.72 mV, 0.25%, at (207.09, 241.92) on M1
+
+The functional load sets the limit, and the drop is within it on both rails
+(``runs/ir-func-08.png``, ``runs/ir-shift-08.png``). Both worst nodes lie in
+the band of register-file SRAMs along the north edge, north of the last row of
+bumps. At the functional peak the block
+itself uses 14.96 mV of VSS's 16.8 mV (89%) and 14.15 mV of VDD's (84%), or
+2.67% and 2.53% of the 3% at 1.25 times the load. What is left for the
+parent, from the package to the bump pads, is **1.8 mV on VSS and 2.6 mV on
+VDD at the block's peak load** of 201 mA a rail (140.8 mW at 0.70 V), about
+15 to 17 mA a bump. So the parent must hold each bump pad within 1.8 mV of the
+ideal supply at that current, an equivalent of at most about 9 milliohm from
+the supply to all the block's pads of a rail together. If your chip feeds the
+block through a top-level grid instead of bumps directly above it, the drop of
+that grid comes out of the same 1.8 mV.
+
+The functional load is sign-off's power check on the workload's peak window
+(``test=workload``, TT, extracted wires). Of its 140.8 mW, 104.1 mW is in the
+SRAMs, which includes the assigned 6 mW for each flow-table macro and 2 mW for
+each register file on top of their Liberty figures: those are assigned values,
+not characterised ones, so the drop is an estimate. The shift load is
+``scripts/shift_ir.tcl`` on the activity of the shift simulation
+(``scripts/scan_shift_sim.py``: random data through all 32 chains of the final
+netlist, four shift clocks 2.5 ns apart), over a 100 ns window of it; the SRAMs
+are not enabled in shift (``scan_en`` holds their enables off) and take their
+Liberty power only, 8.2 mW.
+
+Memories and models
+-------------------
+
+The SRAMs are the kit's fake macros, each behind a wrapper module. Their timing
+view is typical only, so every timing and power figure that involves them is
+an estimate. When you replace them with production memories, only the wrappers
+change.
+
 Test
 ----
 
-The block has 32 scan chains in four stagger groups of eight. Group ``n`` is
-shifted by ``shift_clkn``. The tester supplies one 100 MHz test clock as four
-copies that rise 2.5 ns apart, in the order 0 to 3, so that only a quarter of
-the flops switch at once. Capture runs on ``clk`` at 1.111 ns. Hold
-``test_mode`` high during the whole test, and use ``scan_en`` to choose between
-shift and capture. In test mode the reset synchronizer is bypassed and
-``rst_n`` acts directly; change it only while the clocks are stopped. In shift
-mode each functional port is driven or strobed against one group's shift clock,
-as ``constraints/shift_port_groups.tcl`` lists, with 40% of the period for the
-tester on either side.
+The block has 32 scan chains in four stagger groups of eight chains, about
+2,393 flops a group. The tester's view:
 
-The scan flops have only an inverted output, so each chain inverts the data at
-every stage. The chain and stagger-group map delivered with the block gives,
-for each chain, its group, its length and its flops in order. Your pattern
-generator must take the inversions from it.
+- **Shift clocks**: one 100 MHz (10 ns) test clock, supplied as four copies
+  ``shift_clk0`` to ``shift_clk3`` whose rising edges come 2.5 ns apart in the
+  order 0 to 3 (at 0, 2.5, 5.0 and 7.5 ns of each period, 50% duty), so that
+  only a quarter of the flops switch at once. Group ``g`` shifts on
+  ``shift_clkg`` and holds chains ``8g`` to ``8g+7``.
+- **Modes**: ``test_mode`` high for the whole test. Shift with ``scan_en``
+  high; capture with ``scan_en`` low, on ``clk`` at 1.111 ns, the shift clocks
+  held low. Change ``scan_en`` only while the clocks are stopped.
+- **Reset in test mode**: the reset synchronizer is bypassed, so ``rst_n``
+  acts directly, two edges earlier than in functional mode; the minimum length
+  is still 8 cycles of ``clk``. Change ``rst_n`` only while the clocks are
+  stopped. The two synchronizer flops are the only flops in no chain.
+- **Scan port timing**: ``scan_in[c]`` is driven and ``scan_out[c]`` strobed
+  against the shift clock of chain ``c``'s group, with 40% of the shift period
+  (4 ns) for the tester on either side of the block's own path. In shift mode
+  every functional port is driven or strobed the same way against one group's
+  shift clock, as ``constraints/shift_port_groups.tcl`` lists.
+- **Inversions**: the scan flops have only an inverted output, so each chain
+  inverts the data at every stage; the pattern generator takes the inversions
+  from the chain map.
 
-The map is a JSON file, ``scan_map.json``, written by the flow's scan stitching
-script. Instance names are those of the routed database.
+The chain and stagger-group map, ``scan_map.json``, is written from the final
+database by ``flow/scan_map_final.tcl``. Instance names are those of the
+routed database and the netlist.
 
 .. list-table::
    :header-rows: 1
@@ -130,7 +295,7 @@ script. Instance names are those of the routed database.
    * - ``groups[g].clock_mux``, ``groups[g].clock_net``
      - the group's clock mux instance and its output net
    * - ``groups[g].flops``
-     - the number of flops in the group
+     - the number of flops on the group's clock
    * - ``groups[g].members``
      - the group's flops, clock gates and macros, by instance name
    * - ``macro_clock_anchors``
@@ -140,34 +305,429 @@ script. Instance names are those of the routed database.
    * - ``chains[c].cells``
      - the chain's flops in shift order, from ``scan_in`` to ``scan_out``
 
-Power
------
+The tables below are the map of run 8.
 
-VDD and VSS are fed from bumps on a 50 um checkerboard over the block, which
-connect to the block's M9 straps. The block's drop budget is 2.4% per rail at
-its measured peak load (3% at 1.25 times the load), counted from the bumps.
-The drop in the package and bumps is not part of it. If your chip feeds the
-block through a top-level grid instead of bumps directly above it, the drops
-add, and the 3% must be shared between your grid and the block.
+.. scan-table-start
 
-The peak functional load is estimated at about 64 mW, of which 44 mW is in the
-macros. The macro figures are assigned values (6 mW for each flow-table macro
-and 2 mW for each small macro), not characterised ones.
+Generated by ``scripts/scan_table.py`` from ``build/flow/scan_map.json`` of run 8, which flow/scan_map_final.tcl writes from the final database; do not edit, run the script again.
 
-Memories and models
--------------------
+.. list-table:: Stagger groups
+   :header-rows: 1
+   :widths: 7 13 9 24 10 11 11 11
 
-The SRAMs are the kit's fake macros, each behind a wrapper module. Their timing
-view is typical only, so every timing and power figure that involves them is
-an estimate. When you replace them with production memories, only the wrappers
-change.
+   * - Group
+     - Shift clock
+     - Rises at (ns)
+     - Clock mux
+     - Chains
+     - Flops clocked
+     - Cells in its chains
+     - Share of the flops
+   * - 0
+     - ``shift_clk0``
+     - 0.0
+     - ``scan_group0_clock_mux``
+     - 0 to 7
+     - 2,393
+     - 2,391
+     - 25.00%
+   * - 1
+     - ``shift_clk1``
+     - 2.5
+     - ``scan_group1_clock_mux``
+     - 8 to 15
+     - 2,393
+     - 2,393
+     - 25.00%
+   * - 2
+     - ``shift_clk2``
+     - 5.0
+     - ``scan_group2_clock_mux``
+     - 16 to 23
+     - 2,393
+     - 2,393
+     - 25.00%
+   * - 3
+     - ``shift_clk3``
+     - 7.5
+     - ``scan_group3_clock_mux``
+     - 24 to 31
+     - 2,393
+     - 2,393
+     - 25.00%
 
-Hand-off
---------
+9,572 flops in all, 9,570 of them in the chains; each group must clock 25% +- 2% of the flops.
+Flops on a group's clock but in no chain: ``u_reset_sync/u_synchronizer/first$_DFF_P_`` (group 0), ``u_reset_sync/u_synchronizer/q$_DFF_P_`` (group 0).
 
-The block is handed over as the routed database and GDS, with LEF, Liberty, the
-netlist, SPEF and SDC for each mode, the sign-off configuration, the functional
-and shift IR results, and the chain and stagger-group map. The repository's
-Makefile builds these views from a clean checkout. Whether the block is signed
-off, and the measured results against every target, are stated in the README
-and recorded in ``runs/``.
+.. list-table:: Scan chains
+   :header-rows: 1
+   :widths: 6 6 12 12 12 7 22 23
+
+   * - Chain
+     - Group
+     - Shift clock
+     - Scan in
+     - Scan out
+     - Length
+     - First cell (after scan in)
+     - Last cell (before scan out)
+   * - 0
+     - 0
+     - ``shift_clk0``
+     - ``scan_in[0]``
+     - ``scan_out[0]``
+     - 298
+     - ``u_core_state/depth\[30\]$_DFF_P_``
+     - ``u_core_state/credits\[264\]$_DFF_P_``
+   * - 1
+     - 0
+     - ``shift_clk0``
+     - ``scan_in[1]``
+     - ``scan_out[1]``
+     - 299
+     - ``u_core_state/depth\[282\]$_DFF_P_``
+     - ``u_core_state/load\[538\]$_SDFF_PP0_``
+   * - 2
+     - 0
+     - ``shift_clk0``
+     - ``scan_in[2]``
+     - ``scan_out[2]``
+     - 299
+     - ``u_flow_table0/buffer_entry\[63\]$_DFFE_PP_``
+     - ``u_flow_table0/buffer_row\[9\]$_DFFE_PP_``
+   * - 3
+     - 0
+     - ``shift_clk0``
+     - ``scan_in[3]``
+     - ``scan_out[3]``
+     - 299
+     - ``u_flow_table0/buffer_row\[24\]$_DFFE_PP_``
+     - ``u_flow_table0/g_bank\[0\].buffer_tail\[0\]$_SDFF_PP0_``
+   * - 4
+     - 0
+     - ``shift_clk0``
+     - ``scan_in[4]``
+     - ``scan_out[4]``
+     - 299
+     - ``u_flow_table0/buffer_row\[72\]$_DFFE_PP_``
+     - ``u_flow_table0/g_pending\[3\].stored_payload\[56\]$_DFF_P_``
+   * - 5
+     - 0
+     - ``shift_clk0``
+     - ``scan_in[5]``
+     - ``scan_out[5]``
+     - 299
+     - ``u_flow_table0/buffer_row\[68\]$_DFFE_PP_``
+     - ``u_flow_table0/g_pending\[6\].stored_payload\[39\]$_DFF_P_``
+   * - 6
+     - 0
+     - ``shift_clk0``
+     - ``scan_in[6]``
+     - ``scan_out[6]``
+     - 299
+     - ``u_dispatch/g_stream\[0\].entry\[102\]$_DFFE_PP_``
+     - ``u_dispatch/g_stream\[0\].entry\[94\]$_DFFE_PP_``
+   * - 7
+     - 0
+     - ``shift_clk0``
+     - ``scan_in[7]``
+     - ``scan_out[7]``
+     - 299
+     - ``u_dispatch/g_stream\[0\].entry\[91\]$_DFFE_PP_``
+     - ``u_inflight/g_stream\[0\].entry_count\[6\]$_DFFE_PP_``
+   * - 8
+     - 1
+     - ``shift_clk1``
+     - ``scan_in[8]``
+     - ``scan_out[8]``
+     - 299
+     - ``u_core_state/load\[98\]$_SDFF_PP0_``
+     - ``u_score_lane0/g_quad\[6\].entrant\[34\]$_DFFE_PN_``
+   * - 9
+     - 1
+     - ``shift_clk1``
+     - ``scan_in[9]``
+     - ``scan_out[9]``
+     - 299
+     - ``u_core_state/credits\[220\]$_DFF_P_``
+     - ``u_core_state/load\[244\]$_SDFF_PP0_``
+   * - 10
+     - 1
+     - ``shift_clk1``
+     - ``scan_in[10]``
+     - ``scan_out[10]``
+     - 299
+     - ``u_core_state/load\[466\]$_SDFF_PP0_``
+     - ``u_config/queue_size\[151\]$_SDFFE_PP0P_``
+   * - 11
+     - 1
+     - ``shift_clk1``
+     - ``scan_in[11]``
+     - ``scan_out[11]``
+     - 299
+     - ``u_core_state/load\[613\]$_SDFF_PP0_``
+     - ``u_flow_table0/g_pending\[2\].stored_index\[1\]$_DFF_P_``
+   * - 12
+     - 1
+     - ``shift_clk1``
+     - ``scan_in[12]``
+     - ``scan_out[12]``
+     - 299
+     - ``u_flow_table0/g_pending\[0\].stored_index\[11\]$_DFF_P_``
+     - ``u_flow_table0/g_pending\[2\].stored_index\[5\]$_DFF_P_``
+   * - 13
+     - 1
+     - ``shift_clk1``
+     - ``scan_in[13]``
+     - ``scan_out[13]``
+     - 299
+     - ``u_final_select0/increment_index\[12\]$_DFF_P_``
+     - ``u_final_select1/park_payload\[7\]$_DFF_P_``
+   * - 14
+     - 1
+     - ``shift_clk1``
+     - ``scan_in[14]``
+     - ``scan_out[14]``
+     - 299
+     - ``u_inflight/g_bank\[0\].forward_select\[0\]$_DFF_P_``
+     - ``u_inflight/g_bank\[0\].last_count\[6\]$_DFF_P_``
+   * - 15
+     - 1
+     - ``shift_clk1``
+     - ``scan_in[15]``
+     - ``scan_out[15]``
+     - 300
+     - ``u_inflight/g_bank\[0\].stage_word\[0\]$_DFF_P_``
+     - ``u_inflight/g_bank\[1\].stage_valid$_SDFF_PP0_``
+   * - 16
+     - 2
+     - ``shift_clk2``
+     - ``scan_in[16]``
+     - ``scan_out[16]``
+     - 299
+     - ``u_score_lane0/g_quad\[0\].entrant\[30\]$_DFFE_PN_``
+     - ``u_score_lane1/g_quad\[8\].entrant\[45\]$_DFFE_PN_``
+   * - 17
+     - 2
+     - ``shift_clk2``
+     - ``scan_in[17]``
+     - ``scan_out[17]``
+     - 299
+     - ``u_score_lane0/g_quad\[4\].entrant\[5\]$_DFFE_PN_``
+     - ``u_score_lane1/g_quad\[12\].entrant\[5\]$_DFFE_PN_``
+   * - 18
+     - 2
+     - ``shift_clk2``
+     - ``scan_in[18]``
+     - ``scan_out[18]``
+     - 299
+     - ``u_score_lane0/g_quad\[7\].entrant\[6\]$_DFFE_PN_``
+     - ``u_flow_table1/fetch_last_select\[56\]$_SDFF_PN0_``
+   * - 19
+     - 2
+     - ``shift_clk2``
+     - ``scan_in[19]``
+     - ``scan_out[19]``
+     - 299
+     - ``u_flow_table1/fetch_last_select\[24\]$_SDFF_PP0_``
+     - ``u_config/configuration\[60\]$_SDFFE_PP0P_``
+   * - 20
+     - 2
+     - ``shift_clk2``
+     - ``scan_in[20]``
+     - ``scan_out[20]``
+     - 299
+     - ``u_config/configuration\[48\]$_SDFFE_PP0P_``
+     - ``u_ingress/g_lane\[0\].entry\[307\]$_DFFE_PP_``
+   * - 21
+     - 2
+     - ``shift_clk2``
+     - ``scan_in[21]``
+     - ``scan_out[21]``
+     - 299
+     - ``u_config/x_packet\[18\]$_DFF_P_``
+     - ``u_ingress/g_lane\[1\].entry\[123\]$_DFFE_PP_``
+   * - 22
+     - 2
+     - ``shift_clk2``
+     - ``scan_in[22]``
+     - ``scan_out[22]``
+     - 299
+     - ``u_config/x_packet\[21\]$_DFF_P_``
+     - ``u_dispatch/g_stream\[0\].buffer_payload\[14\]$_DFFE_PP_``
+   * - 23
+     - 2
+     - ``shift_clk2``
+     - ``scan_in[23]``
+     - ``scan_out[23]``
+     - 300
+     - ``u_config/r_response\[22\]$_SDFF_PP0_``
+     - ``u_parking0/read_pending$_SDFF_PP0_``
+   * - 24
+     - 3
+     - ``shift_clk3``
+     - ``scan_in[24]``
+     - ``scan_out[24]``
+     - 299
+     - ``u_score_lane0/g_group\[0\].entrant\[42\]$_DFFE_PN_``
+     - ``u_flow_table1/buffer_entry\[106\]$_DFFE_PP_``
+   * - 25
+     - 3
+     - ``shift_clk3``
+     - ``scan_in[25]``
+     - ``scan_out[25]``
+     - 299
+     - ``u_score_lane1/g_quad\[11\].entrant\[46\]$_DFFE_PN_``
+     - ``u_flow_table1/clear_row\[8\]$_SDFFE_PP0N_``
+   * - 26
+     - 3
+     - ``shift_clk3``
+     - ``scan_in[26]``
+     - ``scan_out[26]``
+     - 299
+     - ``u_score_lane1/g_quad\[14\].entrant\[11\]$_SDFFE_PP0N_``
+     - ``u_ingress/g_lane\[1\].entry\[194\]$_DFFE_PP_``
+   * - 27
+     - 3
+     - ``shift_clk3``
+     - ``scan_in[27]``
+     - ``scan_out[27]``
+     - 299
+     - ``u_flow_table1/stage_index\[55\]$_DFF_P_``
+     - ``u_flow_table1/g_pending\[3\].stored_payload\[8\]$_DFF_P_``
+   * - 28
+     - 3
+     - ``shift_clk3``
+     - ``scan_in[28]``
+     - ``scan_out[28]``
+     - 299
+     - ``u_ingress/g_lane\[0\].entry\[404\]$_DFFE_PP_``
+     - ``u_ingress/g_lane\[0\].entry\[45\]$_DFFE_PP_``
+   * - 29
+     - 3
+     - ``shift_clk3``
+     - ``scan_in[29]``
+     - ``scan_out[29]``
+     - 299
+     - ``u_ingress/g_lane\[0\].entry\[203\]$_DFFE_PP_``
+     - ``u_ingress/g_lane\[1\].entry\[37\]$_DFFE_PP_``
+   * - 30
+     - 3
+     - ``shift_clk3``
+     - ``scan_in[30]``
+     - ``scan_out[30]``
+     - 299
+     - ``u_ingress/lane_work\[52\]$_DFFE_PP_``
+     - ``u_dispatch/g_stream\[1\].entry\[31\]$_DFFE_PP_``
+   * - 31
+     - 3
+     - ``shift_clk3``
+     - ``scan_in[31]``
+     - ``scan_out[31]``
+     - 300
+     - ``u_dispatch/g_stream\[1\].entry\[168\]$_DFFE_PP_``
+     - ``u_parking1/tail\[4\]$_SDFF_PP0_``
+
+Chain lengths 298 to 300 cells (spread 0.67%, limit 2%).
+
+.. scan-table-end
+
+Hand-off views
+--------------
+
+``make handoff HANDOFF_RUN=route-NN`` builds the views from the final database
+into ``build/handoff/`` (never committed), after bringing the flow stages up to
+date; ``make handoff-views`` writes them from the final database as it stands,
+and ``make handoff-trial`` reads them back. ``MANIFEST.txt`` in the folder
+lists every file with its size and checksum, the run and commit that made it,
+the checksum of the final database, and whether sign-off's report read that
+same database.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 32 68
+
+   * - File
+     - Contents
+   * - ``dromore.odb``, ``dromore.gds``
+     - the routed database and the GDS (standard cells merged; the SRAMs are
+       the kit's fake macros, without layout)
+   * - ``dromore.lef``
+     - abstract LEF: outline, pins, supply straps, obstructions on every layer
+   * - ``dromore_SS.lib``, ``dromore_TT.lib``, ``dromore_FF.lib``
+     - timing models of the block in functional mode, one a corner, each
+       written in an OpenROAD session of its own
+   * - ``dromore.v``, ``dromore.pg.v``
+     - gate-level netlist without and with VDD and VSS pins (fill and tap cells
+       are in the layout only)
+   * - ``dromore_SS.spef``, ``dromore_TT.spef``, ``dromore_FF.spef``
+     - parasitics; the kit has one set of extraction rules, so the three hold
+       the same extraction
+   * - ``sdc/func.sdc``, ``sdc/shift.sdc``, ``sdc/capture.sdc``
+     - each mode's constraints as sign-off reads them, written out again on the
+       final database with every value resolved (times in ps, capacitances in
+       fF); ``sdc/source/`` holds the constraint files themselves
+   * - ``scan/scan_map.json``, ``scan/scan_table.rst``, ``scan/scan_chains.csv``
+     - the chain and stagger-group map, and its tables
+   * - ``ir/summary.txt``, ``ir/ir-func.png``, ``ir/ir-shift.png``
+     - the static drop of each rail at both loads, and the drop maps
+   * - ``trial/``
+     - the black-box trial: what a fresh session read and did not read
+
+The Liberty views and the SDC carry the sign-off constraints only. The flow's
+extra margins (25 ps more hold uncertainty at the SRAM clock pins from
+``flow/macro_hold_margin.tcl``, the setup and slew margins of the repair steps)
+are not in them. The Liberty views are written without the input driving cell
+of the constraints, because the chip's own drivers replace it. They time the
+functional mode only: the shift and capture modes are the tester's, in the
+netlist, SPEF and ``sdc/`` views. The standard-cell views that the Liberty
+views are made from are the kit's, with the clock-gate cells'
+clock-to-output arcs read without their ``when`` condition, as sign-off reads
+them.
+
+Three things to know when you use the views (``runs/handoff-08.rst`` records
+the trial that found them):
+
+- The port budgets of ``sdc/*.sdc`` count from the clock's arrival at a
+  register inside the block (``set_input_delay -reference_pin``), because the
+  block's clock tree inserts about 0.54 ns at SS (the four group trees came out
+  at 537 to 548 ps in run 8). Those pins do not exist where the block is a
+  black box, so a session that reads ``sdc/func.sdc`` against the Liberty view
+  refuses all 1,305 port delays. Read again from the clock at the block's
+  ``clk`` pin, the same budgets give at SS: inputs 577 to 823 ps of setup
+  slack but -384 to -433 ps of hold slack, and outputs -119 to -370 ps of setup
+  slack. That is the insertion delay: the Liberty views carry it in their arcs,
+  and the parent's registers at the other end of each stream must be clocked
+  about that much later than the block's ``clk`` pin (or the parent's timing
+  must count the budgets from that later edge) for the budgets to hold.
+- The Liberty views give VDD and VSS as plain input pins, not as supply pins
+  (``pg_pin``). A netlist without supply pins leaves them unconnected.
+- The written SDC files are in ps and fF, like the kit's libraries and the
+  Liberty views. Sign-off's own copies (``timing/MODE/CORNER/effective.sdc``)
+  are in ns and pF and carry no units command; read against the Liberty views
+  their numbers would be taken as ps. The SRAM derates of the SDC name the
+  SRAM libraries, which a black-box session does not load (4 warnings).
+
+Port timing of the Liberty views, functional mode, at the ``clk`` pin (the
+clock insertion included; outputs into 1.44 fF):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Arc
+     - SS
+     - TT
+     - FF
+   * - ``ing0_valid`` setup (rise, fall)
+     - -57, -48 ps
+     - -70, -59 ps
+     - -73, -63 ps
+   * - ``ing0_valid`` hold (rise, fall)
+     - 360, 362 ps
+     - 279, 281 ps
+     - 236, 239 ps
+   * - ``clk`` to ``dsp0_valid`` (rise, fall)
+     - 717, 705 ps
+     - 516, 514 ps
+     - 404, 405 ps

@@ -1,0 +1,83 @@
+# Hand-off views, included from the Makefile
+#
+# make handoff builds the final database if it is out of date and then the views in
+# build/handoff/ (never committed), with a manifest that names the run and the commit:
+#   make handoff HANDOFF_RUN=route-08
+# make handoff-views writes the views from the final database as it stands, without
+# asking the flow stages; make handoff-trial reads them back in a fresh session.
+#
+# What the views carry: the sign-off constraints only. The Liberty views and the
+# written SDC come from constraints/MODE.sdc as sign-off reads them; the flow's extra
+# margins (the hold uncertainty that flow/macro_hold_margin.tcl puts on the macro
+# clock pins, the repair margins of flow/stages.mk) are not in those files.
+
+HANDOFF := build/handoff
+HANDOFF_WORK := $(HANDOFF)/work
+# The run whose database the views come from, as runs/ names it (route-08, ...).
+HANDOFF_RUN ?=
+HANDOFF_THREADS ?= 2
+# sign-off's output, for the functional IR figure, and the own checks' output, for
+# the shift simulation's activity; both as make signoff leaves them.
+HANDOFF_SIGNOFF ?= build/signoff/dromore
+HANDOFF_CHECKS ?= build/checks/final
+HANDOFF_ODB = $(FLOW_RESULTS)/6_final.odb
+HANDOFF_SPEF = $(FLOW_RESULTS)/6_final.spef
+HANDOFF_OPENROAD = openroad -exit -no_init -no_splash -threads $(HANDOFF_THREADS)
+HANDOFF_ENV = FLOW_HOME=$(FLOW_HOME) HANDOFF_ODB=$(HANDOFF_ODB) HANDOFF_SPEF=$(HANDOFF_SPEF) \
+  HANDOFF_OUT=$(CURDIR)/$(HANDOFF) HANDOFF_WORK=$(CURDIR)/$(HANDOFF_WORK)/lib
+HANDOFF_COMMIT = $(shell git rev-parse --short=12 HEAD)$(shell git diff --quiet HEAD -- 2>/dev/null || echo -dirty)
+
+.PHONY: handoff handoff-views handoff-trial
+
+handoff: final
+	$(MAKE) --no-print-directory handoff-views
+
+handoff-views:
+	@test -n "$(HANDOFF_RUN)" || { echo "handoff: name the run, such as make handoff HANDOFF_RUN=route-08"; exit 1; }
+	@test -f $(HANDOFF_ODB) -a -f $(HANDOFF_SPEF) || { echo "handoff: no final database and SPEF in $(FLOW_RESULTS)"; exit 1; }
+	rm -rf $(HANDOFF)
+	mkdir -p $(HANDOFF_WORK)/logs $(HANDOFF)/sdc/source $(HANDOFF)/scan $(HANDOFF)/ir
+	cp $(HANDOFF_ODB) $(HANDOFF)/dromore.odb
+	cp $(FLOW_RESULTS)/6_final.gds $(HANDOFF)/dromore.gds
+	for corner in SS TT FF; do cp $(HANDOFF_SPEF) $(HANDOFF)/dromore_$$corner.spef || exit 1; done
+	$(HANDOFF_ENV) HANDOFF_STEP=physical $(HANDOFF_OPENROAD) flow/handoff_views.tcl > $(HANDOFF_WORK)/logs/physical.log 2>&1 \
+	  || { tail -n 20 $(HANDOFF_WORK)/logs/physical.log; exit 1; }
+	for corner in SS TT FF; do \
+	  echo "handoff: Liberty at $$corner"; \
+	  $(HANDOFF_ENV) HANDOFF_STEP=liberty HANDOFF_CORNER=$$corner $(HANDOFF_OPENROAD) flow/handoff_views.tcl \
+	    > $(HANDOFF_WORK)/logs/liberty_$$corner.log 2>&1 || { tail -n 20 $(HANDOFF_WORK)/logs/liberty_$$corner.log; exit 1; }; \
+	done
+	for mode in func shift capture; do \
+	  echo "handoff: constraints of $$mode"; \
+	  $(HANDOFF_ENV) HANDOFF_STEP=sdc HANDOFF_MODE=$$mode $(HANDOFF_OPENROAD) flow/handoff_views.tcl \
+	    > $(HANDOFF_WORK)/logs/sdc_$$mode.log 2>&1 || { tail -n 20 $(HANDOFF_WORK)/logs/sdc_$$mode.log; exit 1; }; \
+	  ! grep -E "\[(WARNING|ERROR) STA-[0-9]+\].*(not found|no valid objects)" $(HANDOFF_WORK)/logs/sdc_$$mode.log || exit 1; \
+	done
+	cp constraints/func.sdc constraints/shift.sdc constraints/capture.sdc constraints/core_ports.sdc \
+	  constraints/electrical.sdc constraints/shift_port_groups.tcl $(HANDOFF)/sdc/source/
+	cp $(FLOW_WORK)/scan_map.json $(HANDOFF)/scan/
+	python3 scripts/scan_table.py $(HANDOFF)/scan/scan_map.json --run "$(HANDOFF_RUN)" --source scan_map.json \
+	  --out $(HANDOFF)/scan/scan_table.rst --csv $(HANDOFF)/scan/scan_chains.csv
+	HANDOFF_ODB=$(HANDOFF_ODB) HANDOFF_SPEF=$(HANDOFF_SPEF) HANDOFF_NETLIST=$(FLOW_RESULTS)/6_final.v \
+	  HANDOFF_SCAN_MAP=$(FLOW_WORK)/scan_map.json HANDOFF_CHECKS=$(HANDOFF_CHECKS) HANDOFF_SIGNOFF=$(HANDOFF_SIGNOFF) \
+	  HANDOFF_THREADS=$(HANDOFF_THREADS) HANDOFF_RUN="$(HANDOFF_RUN)" scripts/handoff_ir.sh $(HANDOFF)/ir \
+	  || echo "handoff: the IR results miss the limit or a figure; see $(HANDOFF)/ir/summary.txt"
+	$(MAKE) --no-print-directory handoff-trial
+	python3 scripts/handoff_manifest.py $(HANDOFF) --run "$(HANDOFF_RUN)" --commit "$(HANDOFF_COMMIT)" \
+	  --odb $(HANDOFF_ODB) --signoff $(HANDOFF_SIGNOFF)/report.json
+	@echo "handoff: views in $(HANDOFF), listed in $(HANDOFF)/MANIFEST.txt"
+
+# Read the views back as a new user would: the LEF, each Liberty view and a wrapper
+# netlist in fresh sessions, the block timed as a black box against its own SDC.
+handoff-trial:
+	rm -rf $(HANDOFF)/trial
+	mkdir -p $(HANDOFF)/trial
+	for corner in SS TT FF; do \
+	  HANDOFF_DIR=$(CURDIR)/$(HANDOFF) HANDOFF_CORNER=$$corner FLOW_HOME=$(FLOW_HOME) \
+	    $(HANDOFF_OPENROAD) scripts/handoff_blackbox.tcl > $(HANDOFF)/trial/blackbox_$$corner.log 2>&1; \
+	  grep "^handoff_blackbox:" $(HANDOFF)/trial/blackbox_$$corner.log; \
+	  echo "handoff_blackbox: $$corner messages of the tools, by kind, with the first of each:"; \
+	  grep -E "^\[(WARNING|ERROR) [A-Z]+-[0-9]+\]" $(HANDOFF)/trial/blackbox_$$corner.log | grep -v "STA-1212" \
+	    | awk '{key = $$1 " " $$2; count[key]++; if (!(key in first)) { first[key] = $$0; order[++n] = key }} \
+	      END {for (i = 1; i <= n; i++) printf "  %5d  %s\n", count[order[i]], substr(first[order[i]], 1, 160)}'; \
+	done | tee $(HANDOFF)/trial/summary.txt

@@ -1,0 +1,170 @@
+# Hand-off views from the final database
+#
+# openroad -exit -no_init -threads 2 flow/handoff_views.tcl, with
+#   HANDOFF_STEP   physical | liberty | sdc
+#   HANDOFF_ODB    the final database (6_final.odb)
+#   HANDOFF_SPEF   its parasitics (6_final.spef), for the liberty and sdc steps
+#   HANDOFF_OUT    the hand-off folder
+#   HANDOFF_WORK   a folder for the patched library copies
+#   HANDOFF_CORNER SS | TT | FF (liberty step; the sdc step times at SS)
+#   HANDOFF_MODE   func | shift | capture (sdc step)
+#   FLOW_HOME      OpenROAD-flow-scripts, for the ASAP7 platform
+#
+# physical: the netlist without and with supply pins, and the abstract LEF.
+# liberty: one corner's timing model of the block in functional mode, from the
+#   sign-off constraints (constraints/func.sdc, as sign-off reads it) on the extracted
+#   parasitics, with propagated clocks. Each corner runs in a session of its own,
+#   because with several corners loaded the fast view took the slow clock to output.
+#   set_driving_cell is ignored while the constraints are read: write_timing_model
+#   would count the clock port's driving cell into every arc, and the chip's own
+#   drivers replace it. The flow's extra margins (the macro clock pins' hold
+#   uncertainty of flow/macro_hold_margin.tcl, the repair margins of the flow
+#   settings) are not in the sign-off constraints, so they are not in the views.
+# sdc: one mode's constraints as sign-off reads them (constraints/MODE.sdc with the
+#   files it sources), written out again with write_sdc, so that every value that
+#   the sign-off command's SDC procedure computes on this layout (the port budgets' reference pins) is
+#   resolved and the file needs no sign-off procedure. That procedure picks, as the reference of the
+#   port budgets, the register whose clock arrives at the tree's mean, so the pin
+#   can differ by corner; these files take the slow corner's, as sign-off's setup
+#   timing does.
+#
+# Libraries: the corner's standard-cell views of the three threshold voltages, as
+# sign-off reads them: in the sequential views the clock-gate cells' clock-to-output
+# arcs lose their 'when' condition, which sign-off's copies leave out too. The SRAMs
+# have typical views only, at every corner.
+
+proc fail {reason} {
+  puts "handoff_views: FAIL $reason"
+  exit 1
+}
+
+proc setting {name {default ""}} {
+  if {[info exists ::env($name)] && $::env($name) ne ""} { return $::env($name) }
+  if {$default eq ""} { fail "$name is not set" }
+  return $default
+}
+
+set root [file dirname [file dirname [file normalize [info script]]]]
+set step [setting HANDOFF_STEP]
+set database [setting HANDOFF_ODB]
+set out [setting HANDOFF_OUT]
+set platform [setting FLOW_HOME]/platforms/asap7
+file mkdir $out
+
+# the corner's libraries, with the sequential views patched in HANDOFF_WORK
+proc corner_libraries {corner} {
+  set work [setting HANDOFF_WORK]
+  file mkdir $work
+  set libraries {}
+  # the releases that the platform and sign-off read (a newer SIMPLE RVT FF view stands beside its own)
+  set releases {AO 211120 INVBUF 220122 OA 211120 SEQ 220123 SIMPLE 211120}
+  foreach vt {R L SL} {
+    foreach family {AO INVBUF OA SEQ SIMPLE} {
+      set found [glob -nocomplain $::platform/lib/NLDM/asap7sc7p5t_${family}_${vt}VT_${corner}_nldm_[dict get $releases $family].lib*]
+      if {[llength $found] != 1} { fail "[llength $found] $family ${vt}VT $corner libraries under $::platform/lib/NLDM" }
+      set library [lindex $found 0]
+      if {$family eq "SEQ"} {
+        set copy $work/[file tail $library]
+        # Only a condition right after a combinational timing type goes; those of the
+        # power groups and the pulse-width checks stay.
+        set source [open $library]
+        set target [open $copy w]
+        set count 0
+        set previous ""
+        while {[gets $source line] >= 0} {
+          if {[string match {*when : "(ENA) + (!ENA \* SE)";*} $line] && [string match {*timing_type : combinational*} $previous]} {
+            incr count
+            puts $target ""
+          } else {
+            puts $target $line
+          }
+          if {[string trim $line] ne ""} { set previous $line }
+        }
+        close $source
+        close $target
+        puts "handoff_views: [file tail $library]: $count clock-gate arc conditions left out"
+        set library $copy
+      }
+      lappend libraries $library
+    }
+  }
+  lappend libraries $::platform/lib/NLDM/fakeram7_2048x39.lib $::platform/lib/NLDM/fakeregfile_128x64.lib
+  return $libraries
+}
+
+proc load_timing {corner} {
+  suppress_message STA 1212
+  foreach library [corner_libraries $corner] {
+    if {[catch {read_liberty $library} message]} { fail "read_liberty $library: $message" }
+  }
+  if {[catch {read_db $::database} message]} { fail "read_db $::database: $message" }
+  set spef [setting HANDOFF_SPEF]
+  if {[catch {read_spef $spef} message]} { fail "read_spef $spef: $message" }
+  set ::clock_tree_built 1
+}
+
+switch -- $step {
+  physical {
+    if {[catch {read_db $database} message]} { fail "read_db $database: $message" }
+    # Cells with supply pins only (fill, taps) are left out of both netlists, as in the
+    # flow's 6_final.v; they stay in the database and the GDS.
+    set physical_only {}
+    foreach library [[ord::get_db] getLibs] {
+      foreach master [$library getMasters] {
+        set signals 0
+        foreach mterm [$master getMTerms] { incr signals [expr {[$mterm getSigType] ni {POWER GROUND}}] }
+        if {!$signals} { lappend physical_only [$master getName] }
+      }
+    }
+    puts "handoff_views: left out of the netlists: [lsort $physical_only]"
+    write_verilog -remove_cells $physical_only $out/dromore.v
+    write_verilog -include_pwr_gnd -remove_cells $physical_only $out/dromore.pg.v
+    write_abstract_lef -bloat_occupied_layers $out/dromore.lef
+    puts "handoff_views: netlists and abstract LEF written"
+  }
+  liberty {
+    set corner [setting HANDOFF_CORNER]
+    if {$corner ni {SS TT FF}} { fail "HANDOFF_CORNER is $corner, not SS, TT or FF" }
+    load_timing $corner
+    # The chip's drivers replace the port driving cell of the sign-off constraints.
+    rename set_driving_cell handoff_set_driving_cell
+    proc set_driving_cell {args} { incr ::ignored_driving_cells }
+    set ::ignored_driving_cells 0
+    if {[catch {read_sdc $root/constraints/func.sdc} message]} { fail "read_sdc func.sdc: $message" }
+    rename set_driving_cell {}
+    rename handoff_set_driving_cell set_driving_cell
+    if {$::ignored_driving_cells == 0} { fail "the functional constraints set no driving cell, so the filter is stale" }
+    puts "handoff_views: $::ignored_driving_cells set_driving_cell commands ignored"
+    set_propagated_clock [all_clocks]
+    # write_timing_model counts the source latency into the model
+    set_clock_latency -source 0 [all_clocks]
+    report_tns
+    report_wns
+    write_timing_model -library_name dromore_$corner -cell_name dromore $out/dromore_$corner.lib
+    puts "handoff_views: dromore_$corner.lib written"
+  }
+  sdc {
+    set mode [setting HANDOFF_MODE]
+    if {$mode ni {func shift capture}} { fail "HANDOFF_MODE is $mode, not func, shift or capture" }
+    load_timing SS
+    if {[catch {read_sdc $root/constraints/$mode.sdc} message]} { fail "read_sdc $mode.sdc: $message" }
+    set_propagated_clock [all_clocks]
+    file mkdir $out/sdc
+    write_sdc -no_timestamp $out/sdc/$mode.sdc.body
+    # The header states ps: a clock period under 100 units would mean other units.
+    foreach clock [all_clocks] {
+      if {[get_property $clock period] < 100} { fail "clock [get_name $clock] has a period of [get_property $clock period], so the units are not ps" }
+    }
+    set target [open $out/sdc/$mode.sdc w]
+    puts $target "# Dromore-LBS, $mode mode: constraints/$mode.sdc as sign-off reads it, on the final database"
+    puts $target "# at the slow corner, written by flow/handoff_views.tcl. Times are in ps and"
+    puts $target "# capacitances in fF, the units of the ASAP7 libraries and of the block's Liberty views."
+    set source [open $out/sdc/$mode.sdc.body]
+    puts -nonewline $target [read $source]
+    close $source
+    close $target
+    file delete $out/sdc/$mode.sdc.body
+    puts "handoff_views: sdc/$mode.sdc written"
+  }
+  default { fail "HANDOFF_STEP is $step, not physical, liberty or sdc" }
+}

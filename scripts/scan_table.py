@@ -1,0 +1,183 @@
+#!/usr/bin/env python3
+"""Chain and stagger-group tables from the final scan map.
+
+    scan_table.py MAP.json [--run NAME] [--out FILE.rst] [--csv FILE.csv] [--update DOC.rst]
+
+MAP.json is the hand-off map that flow/scan_map_final.tcl writes from the final
+database (build/flow/scan_map.json). The script writes two reStructuredText
+tables: each chain with its group, shift clock, scan ports, length and first and
+last cell (the cell next to scan_in and the one next to scan_out), and each
+stagger group with its shift clock, clock mux, flop count and share of the
+flops. --update replaces the part of DOC.rst between the lines
+'.. scan-table-start' and '.. scan-table-end' with the tables.
+
+It checks the map as it goes and ends with 'scan_table: PASS ...' or
+'scan_table: FAIL ...' (exit 1): four groups, each 25% +- 2% of the flops, each
+chain's group in 0 to 3 with its ports scan_in[c] and scan_out[c], chain
+lengths within 2% of each other, and the chain cells adding up to the groups'
+flops.
+"""
+
+import argparse
+import csv
+import json
+import sys
+
+SHARE_PCT = 25.0
+SHARE_TOLERANCE_PCT = 2.0
+LENGTH_SPREAD_PCT = 2.0
+START = ".. scan-table-start"
+END = ".. scan-table-end"
+
+
+def literal(text):
+    return f"``{text}``"
+
+
+def list_table(title, widths, header, rows):
+    lines = [f".. list-table:: {title}", "   :header-rows: 1", f"   :widths: {' '.join(map(str, widths))}", ""]
+    for row in [header] + rows:
+        lines.append(f"   * - {row[0]}")
+        lines.extend(f"     - {cell}" for cell in row[1:])
+    return lines
+
+
+def build(scan_map, source, run):
+    problems = []
+    groups = scan_map.get("groups", [])
+    chains = scan_map.get("chains", [])
+    if len(groups) != 4:
+        problems.append(f"{len(groups)} groups, 4 expected")
+    total = sum(group["flops"] for group in groups)
+    if total == 0:
+        problems.append("no flops in the groups")
+        total = 1
+    clocks = {group["group"]: group["shift_clock"] for group in groups}
+
+    group_rows = []
+    group_chains = {}
+    group_cells = {}
+    chained = set()
+    for chain in chains:
+        group_chains.setdefault(chain["group"], []).append(chain["chain"])
+        group_cells[chain["group"]] = group_cells.get(chain["group"], 0) + len(chain.get("cells", []))
+        chained.update(chain.get("cells", []))
+    unchained = []
+    for group in sorted(groups, key=lambda item: item["group"]):
+        share = 100.0 * group["flops"] / total
+        if abs(share - SHARE_PCT) > SHARE_TOLERANCE_PCT:
+            problems.append(f"group {group['group']} holds {share:.2f}% of the flops")
+        members = group.get("members", {}).get("flops")
+        if members is not None and len(members) != group["flops"]:
+            problems.append(f"group {group['group']} lists {len(members)} flops but counts {group['flops']}")
+        if members is not None:
+            unchained += [(group["group"], name) for name in members if name not in chained]
+        numbers = sorted(group_chains.get(group["group"], []))
+        span = f"{numbers[0]} to {numbers[-1]}" if numbers else "none"
+        group_rows.append([str(group["group"]), literal(group["shift_clock"]),
+                           f"{group['group'] * 2.5:.1f}", literal(group["clock_mux"]),
+                           span, f"{group['flops']:,}", f"{group_cells.get(group['group'], 0):,}",
+                           f"{share:.2f}%"])
+
+    chain_rows = []
+    lengths = []
+    chain_total = 0
+    for chain in sorted(chains, key=lambda item: item["chain"]):
+        number = chain["chain"]
+        cells = chain.get("cells", [])
+        lengths.append(len(cells))
+        chain_total += len(cells)
+        if chain["group"] not in clocks:
+            problems.append(f"chain {number} is in group {chain['group']}, which the map does not have")
+        if chain.get("scan_in") != f"scan_in[{number}]" or chain.get("scan_out") != f"scan_out[{number}]":
+            problems.append(f"chain {number} uses {chain.get('scan_in')} and {chain.get('scan_out')}")
+        if not cells:
+            problems.append(f"chain {number} has no cells")
+            continue
+        chain_rows.append([str(number), str(chain["group"]), literal(clocks.get(chain["group"], "?")),
+                           literal(chain["scan_in"]), literal(chain["scan_out"]), str(len(cells)),
+                           literal(cells[0]), literal(cells[-1])])
+    if len(chains) != 32:
+        problems.append(f"{len(chains)} chains, 32 expected")
+    spread = 100.0 * (max(lengths) - min(lengths)) / max(lengths) if lengths else 0.0
+    if spread > LENGTH_SPREAD_PCT:
+        problems.append(f"chain lengths spread {spread:.2f}%")
+    if chain_total + len(unchained) != total:
+        problems.append(f"the chains hold {chain_total} cells and {len(unchained)} group flops are in no chain, "
+                        f"but the groups count {total} flops")
+
+    generator = scan_map.get("generator", "the flow")
+    note = (f"Generated by ``scripts/scan_table.py`` from ``{source}``"
+            f"{f' of {run}' if run else ''}, which {generator} writes from the final database; "
+            "do not edit, run the script again.")
+    lines = [START, "", note, ""]
+    lines += list_table("Stagger groups", [7, 13, 9, 24, 10, 11, 11, 11],
+                        ["Group", "Shift clock", "Rises at (ns)", "Clock mux", "Chains", "Flops clocked",
+                         "Cells in its chains", "Share of the flops"],
+                        group_rows)
+    lines += ["", f"{total:,} flops in all, {chain_total:,} of them in the chains; each group must clock "
+              "25% +- 2% of the flops."]
+    if unchained:
+        names = ", ".join(f"{literal(name)} (group {group})" for group, name in unchained)
+        lines += [f"Flops on a group's clock but in no chain: {names}."]
+    lines += [""]
+    lines += list_table("Scan chains", [6, 6, 12, 12, 12, 7, 22, 23],
+                        ["Chain", "Group", "Shift clock", "Scan in", "Scan out", "Length",
+                         "First cell (after scan in)", "Last cell (before scan out)"],
+                        chain_rows)
+    lines += ["", f"Chain lengths {min(lengths, default=0)} to {max(lengths, default=0)} cells "
+              f"(spread {spread:.2f}%, limit 2%).", "", END]
+    summary = (f"groups={len(groups)} chains={len(chains)} flops={total} chained={chain_total} unchained={len(unchained)} "
+               f"shares={'/'.join(row[-1] for row in group_rows)} lengths={min(lengths, default=0)}..{max(lengths, default=0)}")
+    return lines, chain_rows, group_rows, problems, summary
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__, formatter_class=argparse.RawDescriptionHelpFormatter)
+    parser.add_argument("map")
+    parser.add_argument("--run", default="", help="run name for the note, such as run 8")
+    parser.add_argument("--source", help="path named in the note (default: MAP as given)")
+    parser.add_argument("--out", help="write the tables to this reStructuredText file")
+    parser.add_argument("--csv", help="write the chain table as CSV")
+    parser.add_argument("--update", help="replace the tables between the markers in this file")
+    args = parser.parse_args()
+
+    try:
+        with open(args.map) as file:
+            scan_map = json.load(file)
+    except (OSError, ValueError) as error:
+        print(f"scan_table: FAIL cannot read {args.map}: {error}")
+        return 1
+    lines, chain_rows, _, problems, summary = build(scan_map, args.source or args.map, args.run)
+    text = "\n".join(lines) + "\n"
+    if args.out:
+        with open(args.out, "w") as file:
+            file.write(text)
+    if args.csv:
+        with open(args.csv, "w", newline="") as file:
+            writer = csv.writer(file)
+            writer.writerow(["chain", "group", "shift_clock", "scan_in", "scan_out", "length", "first_cell", "last_cell"])
+            for row in chain_rows:
+                writer.writerow([cell.strip("`") for cell in row])
+    if args.update:
+        with open(args.update) as file:
+            document = file.read()
+        start = document.find(START)
+        end = document.find(END)
+        if start < 0 or end < start:
+            print(f"scan_table: FAIL {args.update} has no '{START}' ... '{END}' lines")
+            return 1
+        document = document[:start] + text.rstrip("\n") + document[end + len(END):]
+        with open(args.update, "w") as file:
+            file.write(document)
+    if not (args.out or args.update):
+        sys.stdout.write(text)
+    if problems:
+        print("scan_table: FAIL " + "; ".join(problems))
+        return 1
+    print(f"scan_table: PASS {summary}")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())

@@ -79,7 +79,7 @@ the cores that the flow's 12 threads leave free, and prints the time of each:
 | `make synth`, `floorplan`, `global_place`, `place`, `cts`, `grt`, `route`, `eco`, `final` | the flow stages, each saved under `build/flow/` and redone when the content of its inputs changes, on 12 threads (global placement, and with it the scan stitching and the shift port groups, repeats exactly only at one thread count); `eco` is the post-route repair (`flow/eco.tcl`), and `FLOW_ECO=skip` passes the routed database on without it |
 | `make signoff` | the flow to GDS, `signoff run signoff/dromore.toml`, then the project's own scripts |
 | `make own-checks` | the project's own scripts on the final database |
-| `make handoff` | LEF, Liberty for each corner, netlist, SPEF, SDC, GDS and the scan map in `build/handoff/` |
+| `make handoff HANDOFF_RUN=route-NN` | the hand-off in `build/handoff/` (`flow/handoff.mk`): database, GDS, LEF, Liberty for SS, TT and FF (one session a corner), netlists with and without supply pins, SPEF for each corner, the SDC of each mode, the chain and group map and table, the functional and shift IR results, a black-box trial of the views, and a manifest naming the run and commit; `make handoff-views` writes them from the final database as it stands |
 | `make power-sources` | rewrites `signoff/power_sources.toml`, sign-off's supply feed points under the bump pads, from the floorplan database (`make signoff` and CI stop if the committed file differs) |
 | `make shift-ports` | rewrites `constraints/shift_port_groups.tcl`, the shift clock of each functional port in shift mode, from the final netlist and scan map (CI checks it against the placed netlist, `make signoff` against the final one) |
 | `make model` | the two Murphi models of the migration protocol (outside CI) |
