@@ -22,11 +22,22 @@ set corner [lindex $::env(CORNERS) 0]
 proc group_of {inst} {
   set property [odb::dbIntProperty_find $inst dromore_group]
   if {$property ne "NULL"} { return [$property getValue] }
-  set gated [[$inst findITerm GCLK] getNet]
-  foreach iterm [$gated getITerms] {
-    if {[$iterm isInputSignal]} {
-      set property [odb::dbIntProperty_find [$iterm getInst] dromore_group]
+  # follow the gated clock through the gate's own tree buffers to a register
+  set nets [list [[$inst findITerm GCLK] getNet]]
+  set seen {}
+  while {[llength $nets]} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    if {$net eq "NULL" || [$net getName] in $seen} continue
+    lappend seen [$net getName]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set sink [$iterm getInst]
+      set property [odb::dbIntProperty_find $sink dromore_group]
       if {$property ne "NULL"} { return [$property getValue] }
+      foreach output [$sink getITerms] {
+        if {[$output isOutputSignal]} { lappend nets [$output getNet] }
+      }
     }
   }
   return ""
