@@ -494,14 +494,18 @@ floorplanning, and the two reset synchronizer stages stay plain. After the
 timing-driven global placement a script forms clusters from the clock-tree leaves: a
 clock gate with its registers, a macro with the registers that drive its inputs
 (followed back through at most four gates), and the reset synchronizer.
-Clusters that share a register are merged, which leaves eleven clusters of more
-than one flop, the largest of 645 flops around a pair of flow-table macros.
-Every other flop is a cluster of its own.
+Clusters that share a register are merged, which leaves 22 clusters of more
+than one flop in run 9, the largest of 492 flops. Every other flop is a cluster
+of its own.
 
 The clusters are sorted by the x coordinate of their centre and cut into four
-stagger groups from west to east. The single ungated flops nearest each cut are
-then moved across it until every group holds exactly a quarter of the flops
-(2,393 of 9,572). No cluster has to be split, so no clock gate is cloned.
+stagger groups from west to east, so that each group is a band of the core. The
+single ungated flops nearest each cut are then moved across it until every
+group holds a quarter of the flops (2,392 or 2,393 of 9,569 in run 9). No
+cluster has to be split, so stitching clones no clock gate. The cut must come
+after the timing-driven placement, which starts again from the core centre: in
+run 8 it came before, and every group ended up spread over the whole core
+width.
 
 Each group has eight chains, 32 in all. A group's scan flops are sorted by
 height and cut into eight bands of equal count, and each band is threaded in
@@ -526,7 +530,15 @@ Clock trees
 -----------
 
 The tree builder makes one tree below each group clock mux and one below each
-clock gate. Before it runs, every macro clock pin is disconnected. After it,
+clock gate. It works to a plan taken from the group sizes and the core. A group
+is a band about 54 um wide and 250 um high with about 2,400 flops, so leaf
+clusters hold up to 16 flops within 30 um, about 10 fF of clock pins and 40 um
+of wire, which a ``BUFx4`` drives at about 20 ps of slew at TT against the
+60 ps limit. The trunks get a buffer every 40 um. The tree builder puts the
+clock gates on a tree of their own, and they are clustered four at a time
+within 30 um (its default of 333 um left four flow-table clock gates of run 8
+100 um from their buffer, at 465 ps of slew). Before it runs, every macro clock
+pin is disconnected. After it,
 each macro is hung on the leaf net of its anchor, the ungated driving register
 nearest the macro's clock pin, so that the macro and its drivers see one clock
 arrival. The script then measures the mean late arrival at each group's
@@ -535,6 +547,11 @@ the four means lie within 10 ps, because functional paths cross between groups
 in the func and capture modes. Clock wires are estimated on M5, where the trees
 are routed (M5 to M7), at its 19 ohm/um in place of the platform's default of
 51.
+
+A clock pin that is still over 50 ps of slew at the slow corner with estimated
+wires then gets a buffer of its own, and ``flow/clock_report.tcl`` reports each
+group's clock arrival, skew and worst clock-pin slew at TT, after the tree on
+estimated wires and at the end on extracted ones.
 
 The port budgets count from the mean clock arrival at the registers, which is
 only known once the tree exists. The post-tree script therefore reads the flow
