@@ -93,8 +93,8 @@ which are kept in ``runs/``.
    * - DR15
      - A core has a single credit. Lane 1 needs two under the fixed rule, so a lane 1 migration to that core never releases its head and the lane hangs. With credits returned one at a time, lane 0 takes each one and lane 1 starves.
      - High
-     - A registered credit turn. The holder needs one credit and the other lane two. The turn passes every cycle unless the holder is stuck.
-     - ``+test=limits`` with cores of a one-entry queue and both lanes loaded.
+     - A registered credit turn. The holder needs one credit and the other lane two. The turn passes every cycle unless the holder is stuck. With 32 tree leaves each lane searches its own half of the cores, so no core is shared and a lane needs one credit; the turn is built only above 32 leaves (``runs/synth-09-core-state.rst``).
+     - ``+test=limits`` with cores of a one-entry queue and both lanes loaded, at 32 leaves. The turn above 32 leaves is checked by lint only.
    * - DR16
      - A flow is migrating to core T when software disables T. The released head needs an eligible target and never leaves, so the parking queue blocks every flow behind it and no slot frees.
      - High
