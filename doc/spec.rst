@@ -550,8 +550,9 @@ are routed (M5 to M7), at its 19 ohm/um in place of the platform's default of
 
 A clock pin that is still over 50 ps of slew at the slow corner with estimated
 wires then gets a buffer of its own, and ``flow/clock_report.tcl`` reports each
-group's clock arrival, skew and worst clock-pin slew at TT, after the tree on
-estimated wires and at the end on extracted ones.
+group's clock arrival, skew and worst clock-pin slew at TT after the tree, on
+estimated wires. On the routed block sign-off's clock checks judge the same
+figures.
 
 The port budgets count from the mean clock arrival at the registers, which is
 only known once the tree exists. The post-tree script therefore reads the flow
