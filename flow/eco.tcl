@@ -15,6 +15,7 @@
 #      (ECO_REROUTE=changed, the default), or every signal net is routed again as
 #      in the route stage (ECO_REROUTE=all)
 #   6. fill and supply connections as before
+# Output ports that logic drives without a buffer get one (step 1b) before step 2.
 # Steps 2 to 5 run only where sign-off would fail the routed block; otherwise the
 # routed wires stand. The stage stops if routing leaves violations or unrouted nets.
 
@@ -123,6 +124,40 @@ foreach name [lsort -unique $old_ties] {
   }
 }
 
+# 1b. output ports driven straight from logic
+# Sign-off wants a buffer between every port and the logic. Scan stitching runs
+# after the placer's port buffering, so the AND gates that drive scan_out reach
+# their ports directly. Each such port gets a BUFx2 at its driver, on a net of its
+# own.
+set port_buffer_cell [$::db findMaster BUFx2_ASAP7_75t_R]
+set port_buffers 0
+foreach bterm [$::block getBTerms] {
+  if {[$bterm getIoType] ne "OUTPUT" || [$bterm getSigType] in {POWER GROUND}} continue
+  set net [$bterm getNet]
+  if {$net eq "NULL"} continue
+  set driver ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { set driver $iterm }
+  }
+  # ports held by a tie cell (the unused dispatch bits) stay as they are
+  if {$driver eq "" || [regexp {^(BUF|TIE)} [[[$driver getInst] getMaster] getName]]} continue
+  set port_name [$bterm getName]
+  set buffer_name [regsub -all {[\[\]]} "${port_name}_port_buffer" _]
+  set buffer [odb::dbInst_create $::block $port_buffer_cell $buffer_name]
+  set port_net [odb::dbNet_create $::block [regsub -all {[\[\]]} "${port_name}_port_net" _]]
+  $port_net setSigType SIGNAL
+  $bterm disconnect
+  $bterm connect $port_net
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $port_net
+  $buffer setLocation {*}[[$driver getInst] getLocation]
+  $buffer setPlacementStatus PLACED
+  puts "eco: buffer $buffer_name between [[$driver getInst] getName] and port $port_name"
+  incr port_buffers
+}
+if {$port_buffers} { global_connect }
+puts "eco: $port_buffers output ports buffered"
+
 # 2. clock pins far from their leaf buffer
 # Clock pin slew is mostly wire, so it hardly changes with the corner. Each group of
 # sinks of one clock net that switch slower than ECO_CLOCK_SLEW (ps, at the slow
@@ -143,7 +178,8 @@ foreach pin [clock_sink_pins] {
 }
 set repair [expr {[sta::worst_slack_cmd max] < 0 || [sta::worst_slack_cmd min] < 0 ||
   [sta::max_slew_violation_count] > 0 || [sta::max_capacitance_violation_count] > 0 ||
-  [sta::max_fanout_violation_count] > 0 || [llength $ties_made] > 0 || $clock_fails > 0}]
+  [sta::max_fanout_violation_count] > 0 || [llength $ties_made] > 0 || $clock_fails > 0 ||
+  $port_buffers > 0}]
 puts "eco: [expr {$repair ? "repair" : "no repair"}]; $clock_fails clock pins over $clock_fail_limit ps"
 if {$repair} {
   buffer_slow_clock_sinks [expr {[info exists ::env(ECO_CLOCK_SLEW)] ? $::env(ECO_CLOCK_SLEW) : 50}] \
