@@ -15,7 +15,8 @@
 #      (ECO_REROUTE=changed, the default), or every signal net is routed again as
 #      in the route stage (ECO_REROUTE=all)
 #   6. fill and supply connections as before
-# Output ports that logic drives without a buffer get one (step 1b) before step 2.
+# Output ports that logic drives without a buffer are found in step 1b and buffered
+# after the repair (step 4b).
 # Steps 2 to 5 run only where sign-off would fail the routed block; otherwise the
 # routed wires stand. The stage stops if routing leaves violations or unrouted nets.
 
@@ -127,10 +128,10 @@ foreach name [lsort -unique $old_ties] {
 # 1b. output ports driven straight from logic
 # Sign-off wants a buffer between every port and the logic. Scan stitching runs
 # after the placer's port buffering, so the AND gates that drive scan_out reach
-# their ports directly. Each such port gets a BUFx2 at its driver, on a net of its
-# own.
-set port_buffer_cell [$::db findMaster BUFx2_ASAP7_75t_R]
-set port_buffers 0
+# their ports directly. Such ports are found here and get their buffers after the
+# timing repair (step 4b), because a net made directly in the database leaves the
+# extracted parasitics inconsistent for the resizer (EST-0104 in run 9).
+set unbuffered_ports {}
 foreach bterm [$::block getBTerms] {
   if {[$bterm getIoType] ne "OUTPUT" || [$bterm getSigType] in {POWER GROUND}} continue
   set net [$bterm getNet]
@@ -141,22 +142,10 @@ foreach bterm [$::block getBTerms] {
   }
   # ports held by a tie cell (the unused dispatch bits) stay as they are
   if {$driver eq "" || [regexp {^(BUF|TIE)} [[[$driver getInst] getMaster] getName]]} continue
-  set port_name [$bterm getName]
-  set buffer_name [regsub -all {[\[\]]} "${port_name}_port_buffer" _]
-  set buffer [odb::dbInst_create $::block $port_buffer_cell $buffer_name]
-  set port_net [odb::dbNet_create $::block [regsub -all {[\[\]]} "${port_name}_port_net" _]]
-  $port_net setSigType SIGNAL
-  $bterm disconnect
-  $bterm connect $port_net
-  [$buffer findITerm A] connect $net
-  [$buffer findITerm Y] connect $port_net
-  $buffer setLocation {*}[[$driver getInst] getLocation]
-  $buffer setPlacementStatus PLACED
-  puts "eco: buffer $buffer_name between [[$driver getInst] getName] and port $port_name"
-  incr port_buffers
+  lappend unbuffered_ports [list $bterm $driver]
 }
-if {$port_buffers} { global_connect }
-puts "eco: $port_buffers output ports buffered"
+set port_buffers [llength $unbuffered_ports]
+puts "eco: $port_buffers output ports driven by logic without a buffer"
 
 # 2. clock pins far from their leaf buffer
 # Clock pin slew is mostly wire, so it hardly changes with the corner. Each group of
@@ -201,6 +190,26 @@ set repair_args [list -skip_pin_swap -skip_gate_cloning -skip_buffer_removal -ve
 repair_timing -setup -setup_margin $setup_margin -sequence "sizeup,vt_swap" {*}$repair_args
 repair_timing -hold -setup_margin $setup_margin -hold_margin $hold_margin {*}$repair_args
 }
+
+# 4b. a BUFx2 at the driver of each output port found in step 1b, on a net of its own
+set port_buffer_cell [$::db findMaster BUFx2_ASAP7_75t_R]
+foreach port $unbuffered_ports {
+  lassign $port bterm driver
+  set net [$bterm getNet]
+  set port_name [$bterm getName]
+  set buffer_name [regsub -all {[\[\]]} "${port_name}_port_buffer" _]
+  set buffer [odb::dbInst_create $::block $port_buffer_cell $buffer_name]
+  set port_net [odb::dbNet_create $::block [regsub -all {[\[\]]} "${port_name}_port_net" _]]
+  $port_net setSigType SIGNAL
+  $bterm disconnect
+  $bterm connect $port_net
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $port_net
+  $buffer setLocation {*}[[$driver getInst] getLocation]
+  $buffer setPlacementStatus PLACED
+  puts "eco: buffer $buffer_name between [[$driver getInst] getName] and port $port_name"
+}
+if {$port_buffers} { global_connect }
 
 # 5. legalize only what changed
 set changed {}
