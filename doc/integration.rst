@@ -9,16 +9,14 @@ word layouts and registers are in the *Dromore-LBS interface* document.
 
 .. important::
 
-   The block is **not signed off**. Run 8 (``runs/route-08.rst``) is the latest
-   layout, and sign-off gives it SIGNOFF FAIL: setup misses by 5.3 ps on one
-   SRAM-to-SRAM path, hold misses by up to 50.4 ps at FF behind four flow-table
-   clock gates, 14 pins are over the slew limit and one port register misses the
-   port skew limit in capture mode. The README lists the misses and
-   ``signoff/pending`` gives each one. Every figure in this note is run 8's,
-   and stays so until a later run replaces it; ``runs/handoff-08.rst`` records
-   how the hand-off views of run 8 were made and read back. The RTL has changed
-   inside the block since run 8 (``runs/synth-09-core-state.rst``), not at its
-   ports, so the next layout will replace these views and figures.
+   The block is **not signed off**. The latest layout is run 9
+   (``runs/route-09.rst``), whose sign-off passes every check but one: the 32
+   ``scan_out`` ports have no buffer between them and the logic. The README
+   gives the state of that item. The hand-off views and the figures in this note
+   are still run 8's (``runs/route-08.rst``, ``runs/handoff-08.rst``), a layout
+   that missed setup, hold, slew and port skew, and they stay so until the views
+   are built from a later run. The RTL has changed inside the block since run 8
+   (``runs/synth-09-core-state.rst``), not at its ports.
 
 Outline, pins, abutment and keep-outs
 -------------------------------------

@@ -124,6 +124,20 @@ final layout. Area is the standard-cell area with taps.
      - 0
      - 0 (router); routing, DRC and LVS pass
 
+   * - route-09 (9a)
+     - sign-off run after the post-route repair, every stage from a clean checkout
+     - 216.0 x 256.5
+     - 112,153
+     - 13,772
+     - 54.9%
+     - +1.3 (sign-off, func SS); shift met
+     - 0 (func)
+     - +4.0 ps (func FF)
+     - 0
+     - 0 (router); routing, DRC and LVS pass; electrical fails on 32 unbuffered scan_out ports
+
 Records: ``synth-01-first.rst``, ``place-02.rst``, ``place-03.rst``,
 ``cts-04.rst``, ``route-05.rst``, ``route-06.rst``, ``route-07.rst``,
-``route-08.rst``.
+``route-08.rst``, ``synth-09-core-state.rst``, ``route-09.rst``; the hand-off
+of run 8 in ``handoff-08.rst`` and the testability of run 8 in
+``testability-08.rst``.

@@ -1,19 +1,27 @@
 name,figure,value
+dromore,bench_config_gap_0_ing0,4
+dromore,bench_config_gap_1_ing1,4
+dromore,bench_config_gap_2_ing0,3
+dromore,bench_config_gap_2_ing1,3
+dromore,bench_config_latency_0_ing0,11
+dromore,bench_config_latency_1_ing1,11
+dromore,bench_config_latency_2_ing0,11
+dromore,bench_config_latency_2_ing1,10
 dromore,bench_cycles,9925
 dromore,bench_idle_latency_cycles,12
 dromore,bench_peak_end_ns,10738.6
 dromore,bench_peak_start_ns,7402.58
 dromore,bench_placements_per_cycle,1.785
-dromore,cell_area_um2,15020.8
+dromore,cell_area_um2,13772.4
 dromore,core_area_um2,55404
 dromore,die_area_um2,57463.9
 dromore,excepted_endpoints,12
 dromore,exceptions,12
-dromore,hold_slack_ns,-0.050363
+dromore,hold_slack_ns,0.004017
 dromore,max_delays_ns,11.111
 dromore,period_ns,1.111
-dromore,power_mw,140.753
-dromore,setup_slack_ns,-0.005336
-dromore,synth_cells,110051
-dromore,timed_endpoints,60707
-dromore,wire_length_um,1.07745e+06
+dromore,power_mw,132.71
+dromore,setup_slack_ns,0.001323
+dromore,synth_cells,106364
+dromore,timed_endpoints,60713
+dromore,wire_length_um,923134

@@ -8,21 +8,20 @@ flat ASAP7 block at 900 MHz with 14 SRAM macros and 32 scan chains in four
 stagger groups, built with OpenROAD-flow-scripts and the project's own hook
 scripts.
 
-![Run 8, routed](runs/layout-routed-08.png)
+![Run 9, routed](runs/layout-routed-09.png)
 
-The design is **not signed off**. The latest run (run 8, `runs/route-08.rst`)
-builds every stage from a clean checkout and runs the whole `make signoff`.
-The post-route repair stopped in detailed routing, so the routed database went
-to sign-off without it (`FLOW_ECO=skip`). Sign-off gives SIGNOFF FAIL:
+The design is **not signed off**. The latest run (run 9, `runs/route-09.rst`)
+builds every stage from a clean checkout, with the stagger groups cut on the
+final placement, a planned clock tree, the north row ordered by lane and the
+post-route repair. Its sign-off (run 9a) gives SIGNOFF FAIL on one item:
 
-- Routing, DRC and LVS pass again.
-- Setup misses by 5.3 ps on one path from SRAM to SRAM.
-- Hold misses by up to 50.4 ps at FF, on 10 endpoints. The worst paths end at
-  registers behind four flow-table clock gates, whose clock pins see 465 ps of
-  slew on a long branch of a group tree.
-- The same clock gates lead the slew misses and set the one port-skew miss.
-- The post-tree clock-sink step now takes clock-gate pins too, but no run has
-  tested that yet.
+- Setup, hold, slew, clock-pin slew, port skew, routing, DRC, LVS and IR all
+  pass in the three modes at SS, TT and FF (setup +1.3 ps, hold +4.0 ps at FF).
+- Electrical fails on `port_buffers`: the 32 `scan_out` ports are driven by
+  their chains' AND gates with no buffer, since scan stitching now runs after
+  the placer's port buffering. The post-route repair now buffers them (run 9b,
+  under way when this was written).
+- Every own script passes.
 
 **RTL freeze:** the RTL is frozen at commit `eb42763` ("Build the two-winner
 update and the credit turn only above 32 leaves", `runs/synth-09-core-state.rst`).
@@ -35,20 +34,23 @@ is recorded in `runs/`.
 |---|---|---|---|
 | Sustained placements, uniform workload | at least 1.5 a cycle | 1.785 | bench `+test=workload` on the frozen RTL |
 | Idle ingress-to-dispatch latency | at most 14 cycles | 12 | bench `+test=latency` |
-| Core clock, setup at SS with OCV | 1.111 ns | sign-off: func -5.3 ps (6 endpoints, SRAM to SRAM), capture the same (listed in `signoff/pending`); shift mode met | route-08 |
-| Hold at FF, all modes | no violation | sign-off: func, capture and shift -50.4 ps (10, 10 and 9 endpoints; the worst behind four flow-table clock gates with slow clock pins); -10.0 ps at TT (3 endpoints) and -7.9 ps at SS (one scan input port path) (listed) | route-08 |
-| Shift clock, four copies 2.5 ns apart, 25% (±2%) of the flops each | | four groups of 2,393 flops (25.00% each) | route-08, `scripts/check_scan.tcl` on the final database |
-| Scan, 32 chains balanced within 2% | | 298 to 300 cells (0.67%); shift simulation passes on the final netlist (316 cycles) | route-08, `scripts/check_scan.tcl`, `scripts/scan_shift_sim.py` |
-| Input and output delay | ingress 500 ps, completion 445 ps, dispatch 555 ps, scan 40% | set in the SDC from the mean clock arrival, and in shift mode against each port's stagger-group clock; sign-off's sdc check passes, and shift-mode input and output setup are met; the clocks check fails port skew in capture mode on one register behind the slow clock gates, 108 ps after the mean (limit 55.6 ps) | route-08 |
-| Utilization, aspect ratio | 56%, 1.0 to 1.3 | 56.6% routed, 1.19 (core 216.0 x 256.5 um, die 220.32 x 260.82 um; standard cells with taps 15,021 um2, macros 16,357 um2) | route-08, sign-off and `scripts/check_floorplan.py` |
+| Core clock, setup at SS with OCV | 1.111 ns | sign-off: func and capture +1.3 ps at SS (+158.1 at TT, +230.7 at FF); shift mode +1,325 ps | route-09 (9a) |
+| Hold, all modes and corners | no violation | sign-off: func and capture +4.0 ps at FF, +15.8 at TT, +16.6 at SS; shift +6.2, +16.4, +16.6 | route-09 (9a) |
+| Shift clock, four copies 2.5 ns apart, 25% (±2%) of the flops each | | four groups of 2,392, 2,392, 2,392 and 2,393 flops (25.0% each), bands of the core from west to east | route-09, `scripts/check_scan.tcl` on the final database |
+| Scan, 32 chains balanced within 2% | | 298 to 300 cells (0.67%); shift simulation passes on the final netlist (316 cycles) | route-09, `scripts/check_scan.tcl`, `scripts/scan_shift_sim.py` |
+| Input and output delay | ingress 500 ps, completion 445 ps, dispatch 555 ps, scan 40% | set in the SDC from the mean clock arrival, and in shift mode against each port's stagger-group clock; sdc, constrained and clocks checks pass, port skew 52.7 ps (limit 55.6 ps) | route-09 (9a) |
+| Clock-pin slew | at most 60 ps at TT | 42.1 ps | route-09 (9a) |
+| Slew, capacitance, port buffers | Liberty and SDC limits; a buffer at every port | no slew or capacitance miss; `port_buffers` fails on the 32 `scan_out` ports (9a), which the post-route repair now buffers (9b) | route-09 |
+| Utilization, aspect ratio | 56%, 1.0 to 1.3 | 54.9% routed, 1.19 (core 216.0 x 256.5 um, die 220.32 x 260.82 um; standard cells with taps 13,772 um2, macros 16,357 um2) | route-09 (9a), sign-off and `scripts/check_floorplan.py` |
+| Die area | at most 58,100 um2 (goal) | 57,464 um2 | route-09 (9a) sign-off goals |
 | Pin edges | ingress west, dispatch east, completion north, test south | met | `scripts/check_floorplan.py` |
-| Layers | signals M1 to M7, power M8 and M9 | signal wires on M2 to M7 (1,077,451 um), none above; routing check passes | route-08 |
-| Static IR drop | at most 2.4% at the load | 2.14% (15.0 mV) at 140.8 mW, fed at the bump pads | route-08 sign-off |
-| SLVT share | at most 25% of cells | 3.0% of 125,561 cells | route-08, `scripts/slvt_share.py` |
-| Hold buffers | under 10% of cell area | 9,460 buffers, 693 um2, 4.61% of the standard-cell area | route-08, `scripts/hold_buffer_area.tcl` |
-| Cell count | about 50,000 (estimate) | 110,051 at synthesis; 125,561 cells in the final database | route-08 sign-off, `scripts/slvt_share.py` |
-| Shift load against peak functional load | shift-mode drop if larger | 18.2 mW in shift over the simulated shift window against 140.8 mW at the functional peak, so the functional load sets the drop limit (`scripts/shift_load.tcl`) | route-08 |
-| Sign-off | SIGNOFF PASS | SIGNOFF FAIL: 22 checks pass; slack and clocks fail, electrical is open; routing, drc and lvs fail only on run 7's pending rows, which nothing fails any more and which are gone; each miss is listed in `signoff/pending` | route-08 |
+| Layers | signals M1 to M7, power M8 and M9 | signal wires on M2 to M7 (923,134 um), none above; routing check passes | route-09 (9a) |
+| Static IR drop | at most 2.4% at the load | 2.08% (14.5 mV) at 132.7 mW, fed at the bump pads | route-09 (9a) sign-off |
+| SLVT share | at most 25% of cells | 0.8% of 112,153 cells | route-09 (9a), `scripts/slvt_share.py` |
+| Hold buffers | under 10% of cell area | 5,179 buffers, 380 um2, 2.76% of the standard-cell area | route-09 (9a), `scripts/hold_buffer_area.tcl` |
+| Cell count | about 50,000 (estimate) | 106,364 at synthesis; 112,153 cells in the final database | route-09 (9a) sign-off |
+| Shift load against peak functional load | shift-mode drop if larger | 16.4 mW in shift over the simulated shift window against 132.7 mW at the functional peak, so the functional load sets the drop limit (`scripts/shift_load.tcl`) | route-09 (9a) |
+| Sign-off | SIGNOFF PASS | SIGNOFF FAIL: 27 checks pass; electrical fails on `port_buffers` only (9a) | route-09 |
 
 Figures that involve the SRAMs rest on their typical-only timing views and the
 assigned macro power, so they are estimates.
@@ -138,25 +140,39 @@ integration notes describe its keys.
 `signoff/pending` lists each check that is known to fail, with its figure and
 cause. In short:
 
-- Slack (run 8): setup -5.3 ps at SS on 6 endpoints, SRAM to SRAM; hold
-  -50.4 ps at FF on 10 endpoints (9 in shift mode), -10.0 ps at TT on 3,
-  -7.9 ps at SS on one scan input port path.
-- Electrical: 14 pins over the 320 ps slew limit at SS, worst 465.5 ps at the
-  clock pins of four flow-table clock gates.
-- Clocks: port skew in capture mode, one register behind the same clock gates.
-- The post-route repair (`flow/eco.tcl`) extracts in a session of its own and
-  routes only the nets that its changes touch, over the kept wires. On run 8
-  it stopped in its second routing pass with DRT-1231 (a pin without an access
-  point, on a net that it had not touched). The stage now removes that net's
-  wire and routes again, but no run has tested that on this block, and run 8
-  went to sign-off without the repair (`FLOW_ECO=skip`).
+- Electrical (run 9a): `port_buffers` fails on the 32 `scan_out` ports, which
+  their chains' AND gates drive with no buffer since scan stitching moved after
+  the placer's port buffering. The post-route repair buffers them now (step 4b
+  of `flow/eco.tcl`), tried on run 9's database by itself; its run through
+  the stage (9b) was under way when this was written.
+  Buffering the ports in the stitching step itself would fix it at the cause,
+  but changes placement and so waits for the next full run.
+- Port skew passes by 2.9 ps (52.7 against 55.6), and setup at SS by 1.3 ps.
+  The tree builder balances gated branches against free ones only coarsely:
+  after the tree, group 1's flops spread over 136 ps at TT (estimated).
+- The post-route repair ran on this block for the first time in run 9 and
+  routed its changes over the kept wires to zero violations. Its retry after
+  DRT-1231 was not needed there, so it has still run only on a stand-in.
+- The final stage reports no per-group clock figures on the extracted wires:
+  OpenROAD crashed in that report on run 9's final database (signal 11 in the
+  arrival query), so sign-off's clock checks stand in for it. The hand-off of
+  run 9 stopped on the same SPEF: the eight clock gates that the post-tree
+  repair cloned have a `/` in a flat name, which the SPEF read-back does not
+  find. Building the tree stage's repair without gate cloning is the fix for
+  the next full run.
 - Two constant nets of 256 and 259 loads come out of synthesis as an inverter
   on a tie cell; the floorplan stage (`flow/post_floorplan.tcl`) replaces each
   with a tie cell, but synthesis still makes them.
-- CI takes about 40 minutes (function checks about 7, the flow through global
-  placement and its checks the rest), against the aim of 20 minutes.
-- `make handoff` ran end to end once, on run 7's final database, at commit
-  `fa23dba`; its views carry run 7's timing misses.
+- CI runs the function checks beside the flow and took 21 min 21 s and
+  23 min 32 s on this machine, each time beside a flow run (function checks
+  5 min 18 s and 4 min 16 s, the flow part the rest), against the aim of 20
+  minutes. The flow part is synthesis (4.5 min), global placement (8 min), the
+  floorplan's drop estimate (3 min) and the placed checks.
+- The hand-off (`make handoff-views`) was built from run 8's final database
+  (`runs/handoff-08.rst`), not yet from run 9's. Its black-box trial reads the
+  views but not the port delays, which name register clock pins inside the
+  block, and the Liberty views give VDD and VSS as plain pins
+  (`doc/integration.rst`).
 - The pipeline model now follows the RTL's release rule and bounds a release's
   wait for stage F at 9 cycles under a full ingress stream, but it leaves out
   credits: that a release which finds its target without credits later gets
