@@ -191,8 +191,12 @@ repair_timing -setup -setup_margin $setup_margin -sequence "sizeup,vt_swap" {*}$
 repair_timing -hold -setup_margin $setup_margin -hold_margin $hold_margin {*}$repair_args
 }
 
-# 4b. a BUFx2 at the driver of each output port found in step 1b, on a net of its own
+# 4b. a BUFx2 at each output port found in step 1b, on a net of its own
+# The buffer stands at the port, just inside the core, as the placer's port
+# buffers do. Placed at the driver in run 9b, it drove the long wire to the port
+# at up to 483 ps of slew.
 set port_buffer_cell [$::db findMaster BUFx2_ASAP7_75t_R]
+set core [$::block getCoreArea]
 foreach port $unbuffered_ports {
   lassign $port bterm driver
   set net [$bterm getNet]
@@ -205,7 +209,10 @@ foreach port $unbuffered_ports {
   $bterm connect $port_net
   [$buffer findITerm A] connect $net
   [$buffer findITerm Y] connect $port_net
-  $buffer setLocation {*}[[$driver getInst] getLocation]
+  set pin_box [$bterm getBBox]
+  set x [expr {min(max(([$pin_box xMin] + [$pin_box xMax]) / 2, [$core xMin]), [$core xMax] - [$port_buffer_cell getWidth])}]
+  set y [expr {min(max(([$pin_box yMin] + [$pin_box yMax]) / 2, [$core yMin]), [$core yMax] - [$port_buffer_cell getHeight])}]
+  $buffer setLocation $x $y
   $buffer setPlacementStatus PLACED
   puts "eco: buffer $buffer_name between [[$driver getInst] getName] and port $port_name"
 }
