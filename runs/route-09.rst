@@ -229,6 +229,36 @@ How the run went
   repair now buffers them (98fb927), and the stage ran again from the routed
   database (run 9b).
 
+Post-route repair with port buffers (run 9b)
+--------------------------------------------
+
+The post-route repair ran again from the router's database with the port
+buffering of commit 2e99158: it made the same repairs as in 9a (12 clock
+buffers, 8 slew buffers, 98 resized cells, 193 hold buffers) and put a BUFx2
+at the AND gate of each of the 32 ``scan_out`` ports, 546 new or resized cells
+in all. It removed the wires of 707 nets, and the router's passes left 2,678,
+320, 281, 1 and 0 violations. Extracted again:
+
+.. code-block:: text
+
+   eco: after repair, extracted parasitics
+   worst slack max -17.5
+   worst slack min 2.4
+   tns max -17.5
+   scan_out_7__port_buffer/Y             320.0  482.8 -162.8 (VIOLATED)
+   scan_out_31__port_buffer/Y            320.0  481.7 -161.7 (VIOLATED)
+   (17 pins over, all at the new port buffers)
+
+A buffer at the AND gate drives the whole wire to the south pin, which a BUFx2
+cannot do within the slew limit, and the setup miss is on those wires too. The
+buffers now stand at their ports, just inside the core edge, as the placer's
+own port buffers do (commit 3094a03); tried by itself on the routed database,
+that put all 32 under their pins with a legal placement, but it has not run
+through the stage.
+
+Run 9b's final stage and sign-off were still running when this record was
+written; run 9a stays the recorded sign-off (``runs/signoff.csv``).
+
 Not checked, and next
 ---------------------
 

@@ -19,8 +19,10 @@ post-route repair. Its sign-off (run 9a) gives SIGNOFF FAIL on one item:
   pass in the three modes at SS, TT and FF (setup +1.3 ps, hold +4.0 ps at FF).
 - Electrical fails on `port_buffers`: the 32 `scan_out` ports are driven by
   their chains' AND gates with no buffer, since scan stitching now runs after
-  the placer's port buffering. The post-route repair now buffers them (run 9b,
-  under way when this was written).
+  the placer's port buffering. A second pass of the post-route repair (run 9b)
+  buffered them at their AND gates, which broke slew on the long port wires;
+  the repair now puts them at the ports, which has not yet run through the
+  stage.
 - Every own script passes.
 
 **RTL freeze:** the RTL is frozen at commit `eb42763` ("Build the two-winner
@@ -40,7 +42,7 @@ is recorded in `runs/`.
 | Scan, 32 chains balanced within 2% | | 298 to 300 cells (0.67%); shift simulation passes on the final netlist (316 cycles) | route-09, `scripts/check_scan.tcl`, `scripts/scan_shift_sim.py` |
 | Input and output delay | ingress 500 ps, completion 445 ps, dispatch 555 ps, scan 40% | set in the SDC from the mean clock arrival, and in shift mode against each port's stagger-group clock; sdc, constrained and clocks checks pass, port skew 52.7 ps (limit 55.6 ps) | route-09 (9a) |
 | Clock-pin slew | at most 60 ps at TT | 42.1 ps | route-09 (9a) |
-| Slew, capacitance, port buffers | Liberty and SDC limits; a buffer at every port | no slew or capacitance miss; `port_buffers` fails on the 32 `scan_out` ports (9a), which the post-route repair now buffers (9b) | route-09 |
+| Slew, capacitance, port buffers | Liberty and SDC limits; a buffer at every port | no slew or capacitance miss; `port_buffers` fails on the 32 `scan_out` ports (9a, listed in `signoff/pending`) | route-09 (9a) |
 | Utilization, aspect ratio | 56%, 1.0 to 1.3 | 54.9% routed, 1.19 (core 216.0 x 256.5 um, die 220.32 x 260.82 um; standard cells with taps 13,772 um2, macros 16,357 um2) | route-09 (9a), sign-off and `scripts/check_floorplan.py` |
 | Die area | at most 58,100 um2 (goal) | 57,464 um2 | route-09 (9a) sign-off goals |
 | Pin edges | ingress west, dispatch east, completion north, test south | met | `scripts/check_floorplan.py` |
@@ -50,7 +52,7 @@ is recorded in `runs/`.
 | Hold buffers | under 10% of cell area | 5,179 buffers, 380 um2, 2.76% of the standard-cell area | route-09 (9a), `scripts/hold_buffer_area.tcl` |
 | Cell count | about 50,000 (estimate) | 106,364 at synthesis; 112,153 cells in the final database | route-09 (9a) sign-off |
 | Shift load against peak functional load | shift-mode drop if larger | 16.4 mW in shift over the simulated shift window against 132.7 mW at the functional peak, so the functional load sets the drop limit (`scripts/shift_load.tcl`) | route-09 (9a) |
-| Sign-off | SIGNOFF PASS | SIGNOFF FAIL: 27 checks pass; electrical fails on `port_buffers` only (9a) | route-09 |
+| Sign-off | SIGNOFF PASS | SIGNOFF FAIL: 27 checks pass; electrical fails on `port_buffers` only (9a; `signoff run --only electrical` with the pending row gives OPEN) | route-09 |
 
 Figures that involve the SRAMs rest on their typical-only timing views and the
 assigned macro power, so they are estimates.
@@ -143,8 +145,9 @@ cause. In short:
 - Electrical (run 9a): `port_buffers` fails on the 32 `scan_out` ports, which
   their chains' AND gates drive with no buffer since scan stitching moved after
   the placer's port buffering. The post-route repair buffers them now (step 4b
-  of `flow/eco.tcl`), tried on run 9's database by itself; its run through
-  the stage (9b) was under way when this was written.
+  of `flow/eco.tcl`) at the ports, tried on run 9's database by itself only;
+  run 9b, which put them at the AND gates, missed slew on the port wires
+  (483 ps) and setup by 17.5 ps.
   Buffering the ports in the stitching step itself would fix it at the cause,
   but changes placement and so waits for the next full run.
 - Port skew passes by 2.9 ps (52.7 against 55.6), and setup at SS by 1.3 ps.
@@ -163,9 +166,9 @@ cause. In short:
 - Two constant nets of 256 and 259 loads come out of synthesis as an inverter
   on a tie cell; the floorplan stage (`flow/post_floorplan.tcl`) replaces each
   with a tie cell, but synthesis still makes them.
-- CI runs the function checks beside the flow and took 21 min 21 s and
-  23 min 32 s on this machine, each time beside a flow run (function checks
-  5 min 18 s and 4 min 16 s, the flow part the rest), against the aim of 20
+- CI runs the function checks beside the flow. On this machine, each time
+  beside a flow run, it took 21 min 21 s, 23 min 32 s and 19 min 24 s (function
+  checks 4 to 5.5 minutes, the flow part the rest), against the aim of 20
   minutes. The flow part is synthesis (4.5 min), global placement (8 min), the
   floorplan's drop estimate (3 min) and the placed checks.
 - The hand-off (`make handoff-views`) was built from run 8's final database
