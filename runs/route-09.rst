@@ -256,8 +256,14 @@ own port buffers do (commit 3094a03); tried by itself on the routed database,
 that put all 32 under their pins with a legal placement, but it has not run
 through the stage.
 
-Run 9b's final stage and sign-off were still running when this record was
-written; run 9a stays the recorded sign-off (``runs/signoff.csv``).
+Sign-off of run 9b (``make signoff SIGNOFF_FLAGS=--record JOBS=12``) gave
+SIGNOFF FAIL with 27 checks passing and electrical failing on 16 of 19 items:
+``port_buffers`` now passes, but slew in func, shift and capture at SS is
+over on the 17 new port buffers (worst ``scan_out_7__port_buffer/Y`` 482.8 ps
+against 320). Slack passes all 54 items (setup +0.65 ps at SS, hold +2.4 ps
+at FF); the post-route repair's -17.5 ps came from the flow constraints,
+which leave ``scan_en`` free. Run 9a, with one failing item, stays the
+recorded sign-off (``runs/signoff.csv``); the own scripts were not run on 9b.
 
 Not checked, and next
 ---------------------
