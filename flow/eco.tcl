@@ -26,6 +26,7 @@ set ::block [ord::get_db_block]
 set ::db [ord::get_db]
 set dbu [$::block getDbUnitsPerMicron]
 source [file join [file dirname [info script]] eco_common.tcl]
+source [file join [file dirname [info script]] port_buffers.tcl]
 if {[env_var_exists_and_non_empty DONT_USE_CELLS]} { set_dont_use $::env(DONT_USE_CELLS) }
 
 set setup_margin [expr {[info exists ::env(ECO_SETUP_MARGIN)] ? $::env(ECO_SETUP_MARGIN) : 10}]
@@ -131,19 +132,7 @@ foreach name [lsort -unique $old_ties] {
 # their ports directly. Such ports are found here and get their buffers after the
 # timing repair (step 4b), because a net made directly in the database leaves the
 # extracted parasitics inconsistent for the resizer (EST-0104 in run 9).
-set unbuffered_ports {}
-foreach bterm [$::block getBTerms] {
-  if {[$bterm getIoType] ne "OUTPUT" || [$bterm getSigType] in {POWER GROUND}} continue
-  set net [$bterm getNet]
-  if {$net eq "NULL"} continue
-  set driver ""
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} { set driver $iterm }
-  }
-  # ports held by a tie cell (the unused dispatch bits) stay as they are
-  if {$driver eq "" || [regexp {^(BUF|TIE)} [[[$driver getInst] getMaster] getName]]} continue
-  lappend unbuffered_ports [list $bterm $driver]
-}
+set unbuffered_ports [find_unbuffered_output_ports $::block]
 set port_buffers [llength $unbuffered_ports]
 puts "eco: $port_buffers output ports driven by logic without a buffer"
 
@@ -195,27 +184,7 @@ repair_timing -hold -setup_margin $setup_margin -hold_margin $hold_margin {*}$re
 # The buffer stands at the port, just inside the core, as the placer's port
 # buffers do. Placed at the driver in run 9b, it drove the long wire to the port
 # at up to 483 ps of slew.
-set port_buffer_cell [$::db findMaster BUFx2_ASAP7_75t_R]
-set core [$::block getCoreArea]
-foreach port $unbuffered_ports {
-  lassign $port bterm driver
-  set net [$bterm getNet]
-  set port_name [$bterm getName]
-  set buffer_name [regsub -all {[\[\]]} "${port_name}_port_buffer" _]
-  set buffer [odb::dbInst_create $::block $port_buffer_cell $buffer_name]
-  set port_net [odb::dbNet_create $::block [regsub -all {[\[\]]} "${port_name}_port_net" _]]
-  $port_net setSigType SIGNAL
-  $bterm disconnect
-  $bterm connect $port_net
-  [$buffer findITerm A] connect $net
-  [$buffer findITerm Y] connect $port_net
-  set pin_box [$bterm getBBox]
-  set x [expr {min(max(([$pin_box xMin] + [$pin_box xMax]) / 2, [$core xMin]), [$core xMax] - [$port_buffer_cell getWidth])}]
-  set y [expr {min(max(([$pin_box yMin] + [$pin_box yMax]) / 2, [$core yMin]), [$core yMax] - [$port_buffer_cell getHeight])}]
-  $buffer setLocation $x $y
-  $buffer setPlacementStatus PLACED
-  puts "eco: buffer $buffer_name between [[$driver getInst] getName] and port $port_name"
-}
+lappend rerouted_nets {*}[buffer_output_ports $::block $unbuffered_ports eco]
 if {$port_buffers} { global_connect }
 
 # 5. legalize only what changed

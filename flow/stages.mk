@@ -50,3 +50,11 @@ export DROMORE_FINAL_SCAN_MAP = $(RESULTS_DIR)/scan_map_final.json
 # (neither repairs timing).
 export SETUP_SLACK_MARGIN = 10
 export SLEW_MARGIN = 10
+
+# no gate cloning in the timing repairs
+# Run 9's repair after the tree cloned eight flow-table clock gates. The clones sit
+# outside the planned tree, and their flat names carry the hierarchy separator, so
+# that the parasitics written for them can't be read back (the hand-off views and
+# the final clock report stopped on them). The post-route repair already skips
+# cloning.
+export SKIP_GATE_CLONING = 1
