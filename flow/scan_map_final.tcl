@@ -4,6 +4,11 @@ package require json
 package require json::write
 
 set block [ord::get_db_block]
+
+# first, legal flat names for the repairs' clones, so that the final SPEF reads back
+source [file join [file dirname [info script]] final_names.tcl]
+fix_final_names $block
+
 set file [open $::env(DROMORE_SCAN_MAP)]
 set map [json::json2dict [read $file]]
 close $file
