@@ -51,10 +51,11 @@ export DROMORE_FINAL_SCAN_MAP = $(RESULTS_DIR)/scan_map_final.json
 export SETUP_SLACK_MARGIN = 10
 export SLEW_MARGIN = 10
 
-# no gate cloning in the timing repairs
-# Run 9's repair after the tree cloned eight flow-table clock gates. The clones sit
-# outside the planned tree, and their flat names carry the hierarchy separator, so
-# that the parasitics written for them can't be read back (the hand-off views and
-# the final clock report stopped on them). The post-route repair already skips
-# cloning.
+# no gate cloning in the timing repairs that read it
+# Cloned clock gates sit outside the planned tree, and their flat names carry the
+# hierarchy separator, so that their parasitics can't be read back. This setting
+# reaches the flow's repair_timing_helper (the post-tree and global-route repairs);
+# ORFS's repair step after detailed placement (3_6) calls repair_timing directly
+# and still clones (run 10), so the final stage renames the clones
+# (flow/final_names.tcl). The post-route repair skips cloning itself.
 export SKIP_GATE_CLONING = 1

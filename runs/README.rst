@@ -136,8 +136,20 @@ final layout. Area is the standard-cell area with taps.
      - 0
      - 0 (router); routing, DRC and LVS pass; electrical fails on 32 unbuffered scan_out ports
 
+   * - route-10
+     - every stage from a clean checkout, scan_out port buffers at stitching; stopped in the post-route repair
+     - 216.0 x 256.5
+     - 120,922 (4_cts)
+     - 14,003 (4_cts)
+     - 54.8% (4_cts)
+     - +10.1 (global route, 10 ps margin); repair read -28.6 extracted
+     - not reached
+     - -34.4 ps (extracted, before repair)
+     - 0
+     - router left 292 violations after the repair's retry; no final database
+
 Records: ``synth-01-first.rst``, ``place-02.rst``, ``place-03.rst``,
 ``cts-04.rst``, ``route-05.rst``, ``route-06.rst``, ``route-07.rst``,
-``route-08.rst``, ``synth-09-core-state.rst``, ``route-09.rst``; the hand-off
+``route-08.rst``, ``synth-09-core-state.rst``, ``route-09.rst``, ``route-10.rst``; the hand-off
 of run 8 in ``handoff-08.rst`` and the testability of run 8 in
 ``testability-08.rst``.

@@ -10,20 +10,22 @@ scripts.
 
 ![Run 9, routed](runs/layout-routed-09.png)
 
-The design is **not signed off**. The latest run (run 9, `runs/route-09.rst`)
-builds every stage from a clean checkout, with the stagger groups cut on the
-final placement, a planned clock tree, the north row ordered by lane and the
-post-route repair. Its sign-off (run 9a) gives SIGNOFF FAIL on one item:
+The design is **not signed off**. The latest sign-off is run 9a
+(`runs/route-09.rst`), built from a clean checkout with the stagger groups cut
+on the final placement, a planned clock tree, the north row ordered by lane and
+the post-route repair. It gives SIGNOFF FAIL on one item:
 
 - Setup, hold, slew, clock-pin slew, port skew, routing, DRC, LVS and IR all
   pass in the three modes at SS, TT and FF (setup +1.3 ps, hold +4.0 ps at FF).
 - Electrical fails on `port_buffers`: the 32 `scan_out` ports are driven by
-  their chains' AND gates with no buffer, since scan stitching now runs after
-  the placer's port buffering. A second pass of the post-route repair (run 9b)
-  buffered them at their AND gates, which broke slew on the long port wires;
-  the repair now puts them at the ports, which has not yet run through the
-  stage.
+  their chains' AND gates with no buffer, since scan stitching runs after the
+  placer's port buffering.
 - Every own script passes.
+
+Run 10 (`runs/route-10.rst`) buffers those ports right after stitching, which
+its placement confirms (32 buffers, none left for the post-route repair). It
+stopped in the post-route repair: after a retry on DRT-1231 the router stayed at
+292 violations, so run 10 has no final database and no sign-off verdict.
 
 **RTL freeze:** the RTL is frozen at commit `eb42763` ("Build the two-winner
 update and the credit turn only above 32 leaves", `runs/synth-09-core-state.rst`).
@@ -143,26 +145,28 @@ integration notes describe its keys.
 cause. In short:
 
 - Electrical (run 9a): `port_buffers` fails on the 32 `scan_out` ports, which
-  their chains' AND gates drive with no buffer since scan stitching moved after
-  the placer's port buffering. The post-route repair buffers them now (step 4b
-  of `flow/eco.tcl`) at the ports, tried on run 9's database by itself only;
-  run 9b, which put them at the AND gates, missed slew on the port wires
-  (483 ps) and setup by 17.5 ps.
-  Buffering the ports in the stitching step itself would fix it at the cause,
-  but changes placement and so waits for the next full run.
+  their chains' AND gates drive with no buffer. The stitching step now buffers
+  them at the ports (`flow/port_buffers.tcl`); run 10 placed the 32 buffers but
+  did not reach sign-off.
+- Post-route repair (run 10): on its retry after DRT-1231 the router stayed at
+  292 violations for 64 passes (278 metal spacing, 10 shorts, mostly clock-tree
+  nets against the M1/M2 rails), and the stage stopped. The cause is not yet
+  analysed. Its timing before the repair (-28.6 ps setup, -34.4 ps hold) misses
+  the wires of the eight cloned clock gates (below).
 - Port skew passes by 2.9 ps (52.7 against 55.6), and setup at SS by 1.3 ps.
   The tree builder balances gated branches against free ones only coarsely:
   after the tree, group 1's flops spread over 136 ps at TT (estimated).
 - The post-route repair ran on this block for the first time in run 9 and
   routed its changes over the kept wires to zero violations. Its retry after
   DRT-1231 was not needed there, so it has still run only on a stand-in.
-- The final stage reports no per-group clock figures on the extracted wires:
-  OpenROAD crashed in that report on run 9's final database (signal 11 in the
-  arrival query), so sign-off's clock checks stand in for it. The hand-off of
-  run 9 stopped on the same SPEF: the eight clock gates that the post-tree
-  repair cloned have a `/` in a flat name, which the SPEF read-back does not
-  find. Building the tree stage's repair without gate cloning is the fix for
-  the next full run.
+- The repair step after detailed placement (ORFS 3_6, which calls
+  `repair_timing` without the flow's `SKIP_GATE_CLONING`) clones eight
+  flow-table clock gates and names them and their nets with a raw `/`. The
+  SPEF read-back does not find those 16 names (STA-1648, STA-1650), which
+  stopped run 9's hand-off, crashed the final clock report (removed from the
+  final stage) and hides those wires from the post-route repair's timing. The
+  final stage now renames them (`flow/final_names.tcl`, tried on run 9's final
+  database only); the post-route repair does not yet.
 - Two constant nets of 256 and 259 loads come out of synthesis as an inverter
   on a tie cell; the floorplan stage (`flow/post_floorplan.tcl`) replaces each
   with a tie cell, but synthesis still makes them.
