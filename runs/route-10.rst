@@ -67,8 +67,12 @@ violations from the 5th pass onwards, and the stage stopped as designed:
    e.g. net clknet_0_clonenet_1_u_flow_table1\/g_pending[6].write_clock
         against VDD on M1/M2 at (33.93, 216.82) um
 
-The shorts seen are clock-tree nets against the supply rails on M1 and M2. The
-cause was not analysed before the session ended. The next step is to read the
+Of the 292, 253 involve a supply rail (VDD or VSS). The other nets are 122 in
+all, and most are clock-tree nets of every group (75 of the 122 named pairs name
+a clock net); the violations lie all over the die, not around the net that the
+retry rerouted. The kept clock wires were not among the changed nets, apart
+from the 12 split ones. The cause was not analysed further before the session
+ended. The next step is to read the
 violations by net and place, and compare them with run 9's repair, which
 routed clean in 36 minutes without a retry.
 
