@@ -67,9 +67,8 @@ violations from the 5th pass onwards, and the stage stopped as designed:
    e.g. net clknet_0_clonenet_1_u_flow_table1\/g_pending[6].write_clock
         against VDD on M1/M2 at (33.93, 216.82) um
 
-Of the 292, 253 involve a supply rail (VDD or VSS). The other nets are 122 in
-all, and most are clock-tree nets of every group (75 of the 122 named pairs name
-a clock net); the violations lie all over the die, not around the net that the
+Of the 292, 253 involve a supply rail (VDD or VSS). The violations name 122 other nets,
+most of them clock-tree nets of every group (88 of the 122); the violations lie all over the die, not around the net that the
 retry rerouted. The kept clock wires were not among the changed nets, apart
 from the 12 split ones. The cause was not analysed further before the session
 ended. The next step is to read the
