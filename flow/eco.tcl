@@ -15,6 +15,8 @@
 #      (ECO_REROUTE=changed, the default), or every signal net is routed again as
 #      in the route stage (ECO_REROUTE=all)
 #   6. fill and supply connections as before
+# Before step 1, the repairs' clone names are made legal (flow/final_names.tcl) and
+# clock nets lose their non-default rule for this session's routing.
 # Output ports that logic drives without a buffer are found in step 1b and buffered
 # after the repair (step 4b).
 # Steps 2 to 5 run only where sign-off would fail the routed block; otherwise the
@@ -27,7 +29,26 @@ set ::db [ord::get_db]
 set dbu [$::block getDbUnitsPerMicron]
 source [file join [file dirname [info script]] eco_common.tcl]
 source [file join [file dirname [info script]] port_buffers.tcl]
+source [file join [file dirname [info script]] final_names.tcl]
 if {[env_var_exists_and_non_empty DONT_USE_CELLS]} { set_dont_use $::env(DONT_USE_CELLS) }
+
+# The clone cells and nets of the placement repair get the same legal flat names as
+# in flow/eco_extract.tcl, so that the SPEF that it wrote reads back whole.
+fix_final_names $::block
+
+# Clock nets lose their non-default rule in this session; their routed wires keep
+# the width and spacing that the rule gave them, and only wires routed here follow
+# the default rule. The rule that CTS gives the upper tree levels doubles spacing,
+# and the route stage narrows those wires to the default rule at each pin. In run
+# 10's repair the router held those nets to the doubled spacing at their pins as
+# well and could not clear it against the M1 and M2 supply rails: it stopped at 292
+# violations, nearly all between the rails and clock nets that the repair had not
+# changed.
+set ndr_nets 0
+foreach net [$::block getNets] {
+  if {[$net getNonDefaultRule] ne "NULL"} { $net setNonDefaultRule NULL; incr ndr_nets }
+}
+puts "eco: $ndr_nets nets routed with the default rule from here on"
 
 set setup_margin [expr {[info exists ::env(ECO_SETUP_MARGIN)] ? $::env(ECO_SETUP_MARGIN) : 10}]
 set hold_margin [expr {[info exists ::env(ECO_HOLD_MARGIN)] ? $::env(ECO_HOLD_MARGIN) : 10}]

@@ -8,6 +8,11 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_route.odb 5_route.sdc
 source [file join [file dirname [info script]] eco_common.tcl]
+source [file join [file dirname [info script]] final_names.tcl]
+# legal flat names for the clone cells and nets of the placement repair, as in
+# flow/eco.tcl: with the raw '/' in their names their wires were lost from the SPEF
+# on reading (STA-1648, STA-1650)
+fix_final_names [ord::get_db_block]
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 set spef $::env(RESULTS_DIR)/5_4_eco_$::env(ECO_SPEF).spef
