@@ -15,15 +15,17 @@
 #      (ECO_REROUTE=changed, the default), or every signal net is routed again as
 #      in the route stage (ECO_REROUTE=all)
 #   6. fill and supply connections as before
-# Before step 1, the repairs' clone names are made legal (flow/final_names.tcl) and
-# clock nets lose their non-default rule for this session's routing.
-# Output ports that logic drives without a buffer are found in step 1b and buffered
-# after the repair (step 4b).
+# Before step 1, the repairs' clone names are made legal (flow/final_names.tcl),
+# clock nets lose their non-default rule for this session's routing, and the port
+# delays are set against the register that sign-off would choose (flow/eco_sdc.tcl).
+# Output ports that logic drives without a buffer, and input ports that reach logic
+# without one, are found in step 1b and buffered after the repair (step 4b).
 # Steps 2 to 5 run only where sign-off would fail the routed block; otherwise the
 # routed wires stand. The stage stops if routing leaves violations or unrouted nets.
 
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 5_route.odb 5_route.sdc
+source [file join [file dirname [info script]] eco_sdc.tcl]
+load_design 5_route.odb [eco_write_load_sdc]
 set ::block [ord::get_db_block]
 set ::db [ord::get_db]
 set dbu [$::block getDbUnitsPerMicron]
@@ -64,6 +66,8 @@ if {$reroute ni {changed all}} { error "eco: ECO_REROUTE is $reroute, not change
 # this session has not built, and crashed on a test block.
 estimate_parasitics -placement
 foreach corner $::env(CORNERS) { read_spef -corner $corner $::env(RESULTS_DIR)/5_4_eco_before.spef }
+# port delays against the register that sign-off would choose (flow/eco_sdc.tcl)
+eco_port_constraints
 eco_report "before repair, extracted parasitics"
 
 # remember every cell's master and place, so that changes can be found later
@@ -153,9 +157,13 @@ foreach name [lsort -unique $old_ties] {
 # their ports directly. Such ports are found here and get their buffers after the
 # timing repair (step 4b), because a net made directly in the database leaves the
 # extracted parasitics inconsistent for the resizer (EST-0104 in run 9).
+# Input ports that reach logic directly (scan_in after stitching) are found here
+# too, and again after the repair, whose hold buffers may have buffered some.
 set unbuffered_ports [find_unbuffered_output_ports $::block]
-set port_buffers [llength $unbuffered_ports]
-puts "eco: $port_buffers output ports driven by logic without a buffer"
+set unbuffered_inputs [find_unbuffered_input_ports $::block {scan_in\[*\]}]
+set port_buffers [expr {[llength $unbuffered_ports] + [llength $unbuffered_inputs]}]
+puts "eco: [llength $unbuffered_ports] output ports driven by logic without a buffer"
+puts "eco: [llength $unbuffered_inputs] input ports that reach logic without a buffer"
 
 # 2. clock pins far from their leaf buffer
 # Clock pin slew is mostly wire, so it hardly changes with the corner. Each group of
@@ -201,11 +209,13 @@ repair_timing -setup -setup_margin $setup_margin -sequence "sizeup,vt_swap" {*}$
 repair_timing -hold -setup_margin $setup_margin -hold_margin $hold_margin {*}$repair_args
 }
 
-# 4b. a BUFx2 at each output port found in step 1b, on a net of its own
+# 4b. a BUFx2 at each output port found in step 1b, and at each input port that
+# still reaches logic without a buffer, on a net of its own
 # The buffer stands at the port, just inside the core, as the placer's port
 # buffers do. Placed at the driver in run 9b, it drove the long wire to the port
 # at up to 483 ps of slew.
 lappend rerouted_nets {*}[buffer_output_ports $::block $unbuffered_ports eco]
+lappend rerouted_nets {*}[buffer_input_ports $::block [find_unbuffered_input_ports $::block {scan_in\[*\]}] eco]
 if {$port_buffers} { global_connect }
 
 # 5. legalize only what changed

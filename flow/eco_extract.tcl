@@ -6,7 +6,8 @@
 # (run 7's GDS lost them so), so the repair reads the SPEF in a session of its own.
 
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 5_route.odb 5_route.sdc
+source [file join [file dirname [info script]] eco_sdc.tcl]
+load_design 5_route.odb [eco_write_load_sdc]
 source [file join [file dirname [info script]] eco_common.tcl]
 source [file join [file dirname [info script]] final_names.tcl]
 # legal flat names for the clone cells and nets of the placement repair, as in
@@ -18,4 +19,6 @@ extract_parasitics -ext_model_file $::env(RCX_RULES)
 set spef $::env(RESULTS_DIR)/5_4_eco_$::env(ECO_SPEF).spef
 write_spef $spef
 foreach corner $::env(CORNERS) { read_spef -corner $corner $spef }
+# port delays against the register that sign-off would choose (flow/eco_sdc.tcl)
+eco_port_constraints
 eco_report "$::env(ECO_SPEF) repair, extracted parasitics"
