@@ -65,7 +65,10 @@ if {$reroute ni {changed all}} { error "eco: ECO_REROUTE is $reroute, not change
 # changes from placement; left to choose, it took the global router's routes, which
 # this session has not built, and crashed on a test block.
 estimate_parasitics -placement
-foreach corner $::env(CORNERS) { read_spef -corner $corner $::env(RESULTS_DIR)/5_4_eco_before.spef }
+# ECO_SPEF names the extraction to read: before (the first round) or after (the
+# second round, on the first round's result)
+set spef_in [expr {[info exists ::env(ECO_SPEF)] ? $::env(ECO_SPEF) : "before"}]
+foreach corner $::env(CORNERS) { read_spef -corner $corner $::env(RESULTS_DIR)/5_4_eco_$spef_in.spef }
 # port delays against the register that sign-off would choose (flow/eco_sdc.tcl)
 eco_port_constraints
 eco_report "before repair, extracted parasitics"
@@ -188,7 +191,11 @@ set repair [expr {[sta::worst_slack_cmd max] < 0 || [sta::worst_slack_cmd min] <
   [sta::max_fanout_violation_count] > 0 || [llength $ties_made] > 0 || $clock_fails > 0 ||
   $port_buffers > 0}]
 puts "eco: [expr {$repair ? "repair" : "no repair"}]; $clock_fails clock pins over $clock_fail_limit ps"
-if {$repair} {
+# ECO_CLOCK_SINKS=0 leaves this step out: the stage's second round does, since the
+# first has buffered the slow pins, and the SRAM clock pins stay over 50 ps even one
+# buffer away, so that a second round would stack a second buffer at each.
+set clock_sinks [expr {[info exists ::env(ECO_CLOCK_SINKS)] ? $::env(ECO_CLOCK_SINKS) : 1}]
+if {$repair && $clock_sinks} {
   buffer_slow_clock_sinks [expr {[info exists ::env(ECO_CLOCK_SLEW)] ? $::env(ECO_CLOCK_SLEW) : 50}] \
     [expr {[info exists ::env(ECO_CLOCK_RADIUS)] ? $::env(ECO_CLOCK_RADIUS) : 15}] eco split_clock_nets slow_clock_pins
   lappend rerouted_nets {*}$split_clock_nets
