@@ -148,6 +148,30 @@ final layout. Area is the standard-cell area with taps.
      - 0
      - router left 292 violations after the repair's retry; no final database
 
+   * - route-10 (10b)
+     - run 10's routed database, repaired again (clock nets off their rule, clone names legal)
+     - 216.0 x 256.5
+     - 112,347
+     - 13,798
+     - 54.9%
+     - +6.9 (sign-off, func SS); shift met
+     - 0 (func)
+     - -6.8 ps (shift SS, scan_in[27]); -2.7 ps func FF
+     - 0
+     - 0 (router); routing, DRC and LVS pass; electrical fails on scan_in[27] without a buffer
+
+   * - route-10 (10c)
+     - run 10's routed database, repaired again (port delays as sign-off sets them, scan_in buffers)
+     - 216.0 x 256.5
+     - 112,357
+     - 13,799
+     - 54.9%
+     - +5.9 (sign-off, func SS); shift met
+     - 0 (func)
+     - -2.0 ps (func FF, one SRAM input)
+     - 0
+     - 0 (router); routing, DRC, LVS and port buffers pass
+
 Records: ``synth-01-first.rst``, ``place-02.rst``, ``place-03.rst``,
 ``cts-04.rst``, ``route-05.rst``, ``route-06.rst``, ``route-07.rst``,
 ``route-08.rst``, ``synth-09-core-state.rst``, ``route-09.rst``, ``route-10.rst``; the hand-off

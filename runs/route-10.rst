@@ -1,12 +1,14 @@
-Run 10: port buffers at stitching; stopped in the post-route repair
-===================================================================
+Run 10: port buffers at stitching; the post-route repair, three times
+=======================================================================
 
 Run 10 builds every stage from a clean checkout on an empty build folder, on
 12 threads, with ``make signoff``. It started at commit 0d070a2; commit 31b9c01
 (legal names for the clone cells, read only by the final stage) came in before
 the post-route repair ended. The run **stopped in the post-route repair stage**
-with 292 routing violations left, so it has no final database and no sign-off
-verdict. Run 9a remains the latest sign-off figures.
+with 292 routing violations left. Runs 10b and 10c repaired its routed database
+again with the fixes below and reached sign-off: **SIGNOFF FAIL** both times, on
+two scan_in hold paths and a scan_in port without a buffer (10b), then on one
+SRAM input's hold at FF by 2.0 ps (10c).
 
 Changes against run 9
 ---------------------
@@ -67,19 +69,127 @@ violations from the 5th pass onwards, and the stage stopped as designed:
    e.g. net clknet_0_clonenet_1_u_flow_table1\/g_pending[6].write_clock
         against VDD on M1/M2 at (33.93, 216.82) um
 
-Of the 292, 253 involve a supply rail (VDD or VSS). The violations name 122 other nets,
-most of them clock-tree nets of every group (88 of the 122); the violations lie all over the die, not around the net that the
-retry rerouted. The kept clock wires were not among the changed nets, apart
-from the 12 split ones. The cause was not analysed further before the session
-ended. The next step is to read the
-violations by net and place, and compare them with run 9's repair, which
-routed clean in 36 minutes without a retry.
+Of the 292, 253 involve a supply rail (VDD or VSS). The violations name 122
+other nets, 88 of them clock-tree nets of every group, all over the die.
+
+Cause of the 292 (read after the run)
+-------------------------------------
+
+CTS gives the 102 nets of the upper tree levels a non-default rule of double
+spacing. The route stage narrows those wires to the default rule at each pin: in
+run 10's routed database (5_3_fillcell) the M1 and M2 segments and vias at the
+clock buffers' pins carry no rule. The repair's router rerouted many of those
+nets although the repair had not changed them (108 of the 122 nets named in the
+violations were not among the nets whose pins changed), and in its result the M1
+and M2 segments at the pins carry the rule (for example
+``clknet_0_u_flow_table0/g_pending[1].write_clock`` at (45.55, 185.30) um). Held to
+double spacing right at a clock buffer's pin, next to the M1 and M2 supply
+rails, the router could not clear the spacing: the same class (101 on M1 and 174
+on M2 in the first attempt's second pass) was there before DRT-1231 and the
+retry, so the retry did not cause it. Run 9's repair met the same class (91 and
+153) and cleared it in its fourth pass; run 10's did not.
+
+The repair now takes the rule off the clock nets before it routes
+(``flow/eco.tcl``; commit 6645714). Their routed wires keep the width and spacing
+that the rule gave them; only wires routed in the repair follow the default
+rule. The repair sessions also rename the clone cells and nets before the
+extraction (``flow/final_names.tcl``), so that the SPEF reads back whole.
+
+Run 10b: the repair again, from run 10's routed database
+--------------------------------------------------------
+
+At commit 6645714 the run went on from the post-route repair in the same build
+folder (``make signoff``, 12 threads). The routed database is run 10's; the
+placement stamp was brought up to date by hand after a comment-only change in
+``flow/stages.mk``.
+
+- The SPEF now read back whole (no STA-1648 or STA-1650). The reading before
+  the repair was the same as run 10's: setup -28.6 ps, hold -34.4 ps.
+- The repair made 448 changes (12 clock buffers, 35 resized cells, 303 hold
+  buffers) and unrouted 515 nets. Detailed routing went 796, 29, 5, 0
+  violations in four passes; no DRT-1231, no retry. Antenna check clean.
+- After the repair, extracted: setup +6.9 ps, hold -2.1 ps (flow constraints).
+
+Sign-off (``signoff run``, all groups): **SIGNOFF FAIL**, 27 groups pass.
+
+.. code-block:: text
+
+   FAIL  slack        hold/func/SS -2.3 ps, scan_in[27] to u_flow_table1/fetch_last_select[30]/SI
+                      hold/func/FF -2.7 ps, scan_in[20] to u_core_state/credits[134]/SI (2 endpoints)
+                      hold/shift/SS -6.8 ps, hold/shift/TT -1.3 ps (scan_in[27])
+                      hold/capture/SS -2.3 ps, hold/capture/FF -2.7 ps
+   OPEN  electrical   port_buffers: scan_in[27] meets logic with no buffer
+   setup func SS +6.9 ps, TT +161.4, FF +231.4; shift SS +1,352 ps
+   clock slew 50.2 ps, port skew 50.6 ps (limit 55.6), IR 2.08% at 132.8 mW
+   112,347 cells, 54.9%, die 57,464 um2, router violations 0, DRC and LVS pass
+
+The own scripts all passed (scan balance 298 to 300 cells, shift simulation 316
+cycles, reset simulation, floorplan, SLVT 1.4%, hold buffers 2.81% of the area,
+testability, shift load 16.4 mW against 132.8 mW).
+
+Cause of the two misses:
+
+- The 32 port buffers of the scan_out ports came in at stitching; the scan_in
+  ports were left as stitching makes them, connected straight to their chains'
+  first flops. Every scan_in port but scan_in[27] had since got a hold buffer
+  from a repair, which sign-off counts as the port's buffer.
+- The flow writes its SDC with the port delays' reference register frozen as
+  chosen after the tree on estimated wires (``u_config/dropped[0]``), while
+  sign-off chooses it on the extracted layout (``u_core_state/depth[147]`` at
+  SS). The repair timed the scan_in paths against the first, saw them pass, and
+  left them alone. Loaded without the port delays and with them set again from
+  ``constraints/core_ports.sdc`` after the SPEF, the same session on run 10b's
+  database shows the scan_in[27] path at -2.6 ps.
+
+Commit 4f09c2c makes the repair sessions set the port delays again after
+reading the SPEF (``flow/eco_sdc.tcl``), and buffers at the port each scan_in
+port that still reaches a flop directly after the repair
+(``flow/port_buffers.tcl``: 32 such ports on run 10's stitched placement, 1 on
+run 10b's final database, 0 after buffering).
+
+Run 10c: port delays as sign-off sets them, and the scan_in buffers
+--------------------------------------------------------------------
+
+At commit 4f09c2c the repair ran again from run 10's routed database, in the
+same build folder (the stamps of the stages before it were brought up to date by
+hand after a refactoring of ``flow/port_buffers.tcl`` that its placement use
+does not see: the same buffers, names and places, tried on run 10's stitched
+placement).
+
+- The repair set the port delays again against
+  ``u_final_select0/slot_index[14]/CLK`` after reading the SPEF, found
+  scan_in[27] reaching its flop without a buffer, and then buffered it with a
+  hold buffer of its own repair (``eco: 0 input ports buffered`` after it).
+- 458 changes (12 clock buffers, 35 resized cells, 313 hold buffers), 525 nets
+  unrouted; detailed routing 929, 29, 4, 0 violations, no DRT-1231.
+- After the repair, extracted: setup +5.8 ps, hold -2.2 ps (flow constraints).
+
+Sign-off: **SIGNOFF FAIL**, 27 groups pass.
+
+.. code-block:: text
+
+   FAIL  slack        hold/func/FF and hold/capture/FF -2.0 ps, one endpoint:
+                      u_final_select1/slot_index[50]/QN to u_inflight/g_bank[7] SRAM ren_in
+   FAIL  electrical   only because the pending row for port_buffers has nothing
+                      left to hold (all 20 electrical items pass otherwise)
+   setup func SS +5.9 ps, TT +161.4, FF +231.4; shift SS +1,351 ps
+   hold func SS +12.9, TT +13.3; shift SS +24.3, TT +13.3, FF +3.1 ps
+   clock slew 50.2 ps, port skew 50.8 ps (limit 55.6), IR 2.08% at 132.8 mW
+   112,357 cells, 13,799 um2, 54.9%, die 57,464 um2; DRC, LVS, routing pass
+
+Every own script passed (hold buffers 2.81% of the area).
+
+The one miss is the path that the repair's own extraction afterwards read at
+-2.2 ps at BC: the repair had given it hold buffers to +10 ps on estimated wires,
+and the routed wires of those buffers and of the new clock buffer at that
+SRAM's clock pin took 12 ps of it. Commit 379a12b adds a second round to the
+stage where the first round's extraction still misses setup or hold: it repairs
+again on the routed result and its extraction, without a second clock-sink step,
+and extracts once more. Run 11 is the first to run it.
 
 Not done
 --------
 
-- No final stage, sign-off or own scripts on run 10.
-- The final-stage renaming of the clone names (``flow/final_names.tcl``) was
-  tried on run 9's final database only: it renamed exactly the 8 clone cells
-  and their 8 nets, and found nothing on a second pass. A SPEF read-back after
-  the renaming has not been run.
+- No final database of run 10 itself: its post-route repair stopped. Runs 10b
+  and 10c went on from its routed database with the repair of later commits.
+- The second round of the repair was not run on run 10c's database.

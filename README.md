@@ -10,22 +10,18 @@ scripts.
 
 ![Run 9, routed](runs/layout-routed-09.png)
 
-The design is **not signed off**. The latest sign-off is run 9a
-(`runs/route-09.rst`), built from a clean checkout with the stagger groups cut
-on the final placement, a planned clock tree, the north row ordered by lane and
-the post-route repair. It gives SIGNOFF FAIL on one item:
+The design is **not signed off**. The latest sign-off is run 10c
+(`runs/route-10.rst`): run 10's routed database, built from a clean checkout,
+with the post-route repair of commit 4f09c2c. It gives SIGNOFF FAIL on one hold
+endpoint: an SRAM read enable in the in-flight table misses hold at FF by
+2.0 ps in func and capture mode. Setup (+5.9 ps at SS), every other hold path,
+slew, clock-pin slew, port skew, port buffers, routing, DRC, LVS and IR pass,
+and every own script passes. The repair's extraction had shown that miss, and
+the repair stage now runs a second round where the first leaves one (commit
+379a12b); run 11, a clean checkout of that commit, is the first to run it.
 
-- Setup, hold, slew, clock-pin slew, port skew, routing, DRC, LVS and IR all
-  pass in the three modes at SS, TT and FF (setup +1.3 ps, hold +4.0 ps at FF).
-- Electrical fails on `port_buffers`: the 32 `scan_out` ports are driven by
-  their chains' AND gates with no buffer, since scan stitching runs after the
-  placer's port buffering.
-- Every own script passes.
-
-Run 10 (`runs/route-10.rst`) buffers those ports right after stitching, which
-its placement confirms (32 buffers, none left for the post-route repair). It
-stopped in the post-route repair: after a retry on DRT-1231 the router stayed at
-292 violations, so run 10 has no final database and no sign-off verdict.
+Run 9a (`runs/route-09.rst`) is the latest sign-off with the figures in the
+table below; run 10c's are in its record.
 
 **RTL freeze:** the RTL is frozen at commit `eb42763` ("Build the two-winner
 update and the credit turn only above 32 leaves", `runs/synth-09-core-state.rst`).
@@ -144,29 +140,26 @@ integration notes describe its keys.
 `signoff/pending` lists each check that is known to fail, with its figure and
 cause. In short:
 
-- Electrical (run 9a): `port_buffers` fails on the 32 `scan_out` ports, which
-  their chains' AND gates drive with no buffer. The stitching step now buffers
-  them at the ports (`flow/port_buffers.tcl`); run 10 placed the 32 buffers but
-  did not reach sign-off.
-- Post-route repair (run 10): on its retry after DRT-1231 the router stayed at
-  292 violations for 64 passes (278 metal spacing, 10 shorts, mostly clock-tree
-  nets against the M1/M2 rails), and the stage stopped. The cause is not yet
-  analysed. Its timing before the repair (-28.6 ps setup, -34.4 ps hold) misses
-  the wires of the eight cloned clock gates (below).
-- Port skew passes by 2.9 ps (52.7 against 55.6), and setup at SS by 1.3 ps.
+- Hold at FF (run 10c): one SRAM read enable misses by 2.0 ps in func and
+  capture mode; the post-route repair's second round (commit 379a12b) is meant
+  for it and has not yet been through sign-off.
+- Post-route repair: run 10's router stopped at 292 violations because it held
+  clock nets to their double-spacing rule at the pins, against the M1/M2 rails;
+  the repair now takes the rule off the clock nets before it routes, and routed
+  clean in runs 10b and 10c (`runs/route-10.rst`). It also sets the port delays
+  again once the SPEF is read, since the flow's SDC freezes a reference register
+  that sign-off does not choose, and buffers scan_in ports that still reach a
+  flop directly.
+- Port skew passes by 4.8 ps (50.8 against 55.6), and setup at SS by 5.9 ps
+  (run 10c; 2.9 and 1.3 ps in run 9a).
   The tree builder balances gated branches against free ones only coarsely:
   after the tree, group 1's flops spread over 136 ps at TT (estimated).
-- The post-route repair ran on this block for the first time in run 9 and
-  routed its changes over the kept wires to zero violations. Its retry after
-  DRT-1231 was not needed there, so it has still run only on a stand-in.
 - The repair step after detailed placement (ORFS 3_6, which calls
   `repair_timing` without the flow's `SKIP_GATE_CLONING`) clones eight
-  flow-table clock gates and names them and their nets with a raw `/`. The
-  SPEF read-back does not find those 16 names (STA-1648, STA-1650), which
-  stopped run 9's hand-off, crashed the final clock report (removed from the
-  final stage) and hides those wires from the post-route repair's timing. The
-  final stage now renames them (`flow/final_names.tcl`, tried on run 9's final
-  database only); the post-route repair does not yet.
+  flow-table clock gates and names them and their nets with a raw `/`, which a
+  SPEF read-back does not find (STA-1648, STA-1650). The post-route repair and
+  the final stage rename them (`flow/final_names.tcl`); since then the SPEF
+  reads back whole (run 10b).
 - Two constant nets of 256 and 259 loads come out of synthesis as an inverter
   on a tie cell; the floorplan stage (`flow/post_floorplan.tcl`) replaces each
   with a tie cell, but synthesis still makes them.
