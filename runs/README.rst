@@ -175,5 +175,5 @@ final layout. Area is the standard-cell area with taps.
 Records: ``synth-01-first.rst``, ``place-02.rst``, ``place-03.rst``,
 ``cts-04.rst``, ``route-05.rst``, ``route-06.rst``, ``route-07.rst``,
 ``route-08.rst``, ``synth-09-core-state.rst``, ``route-09.rst``, ``route-10.rst``; the hand-off
-of run 8 in ``handoff-08.rst`` and the testability of run 8 in
+of run 8 in ``handoff-08.rst``, of run 10c in ``handoff-10.rst``, and the testability of run 8 in
 ``testability-08.rst``.

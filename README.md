@@ -168,8 +168,8 @@ cause. In short:
   checks 4 to 5.5 minutes, the flow part the rest), against the aim of 20
   minutes. The flow part is synthesis (4.5 min), global placement (8 min), the
   floorplan's drop estimate (3 min) and the placed checks.
-- The hand-off (`make handoff-views`) was built from run 8's final database
-  (`runs/handoff-08.rst`), not yet from run 9's. Its black-box trial reads the
+- The hand-off (`make handoff-views`) was built from run 10c's final database
+  (`runs/handoff-10.rst`), which is not signed off. Its black-box trial reads the
   views but not the port delays, which name register clock pins inside the
   block, and the Liberty views give VDD and VSS as plain pins
   (`doc/integration.rst`).
