@@ -64,6 +64,11 @@ if {$reroute ni {changed all}} { error "eco: ECO_REROUTE is $reroute, not change
 # The placement estimate comes first so that the resizer estimates the nets that it
 # changes from placement; left to choose, it took the global router's routes, which
 # this session has not built, and crashed on a test block.
+# Filler cells come out before the parasitics are read: removed after it, on the
+# first round's own result, they left the resizer's parasitics inconsistent
+# (EST-0104 at repair_design in run 11's second round; a session that removed
+# them first passed).
+remove_fillers
 estimate_parasitics -placement
 # ECO_SPEF names the extraction to read: before (the first round) or after (the
 # second round, on the first round's result)
@@ -86,7 +91,6 @@ set rerouted_nets {}
 # of the nets that the edits touch. The resizer removes the wires of each net that
 # it changes; the other wires stay.
 if {$reroute eq "changed"} { global_route -start_incremental }
-remove_fillers
 
 # 1. constant nets driven through an inverter or buffer from a tie cell
 # Liberty gives these drivers a slew, and two of them drive 256 loads each.
