@@ -9,11 +9,12 @@ word layouts and registers are in the *Dromore-LBS interface* document.
 
 .. important::
 
-   The block is **not signed off**. The hand-off views and the figures in
-   this note are run 10c's (``runs/route-10.rst``, ``runs/handoff-10.rst``),
-   whose sign-off passes every check but one hold endpoint: an SRAM read
-   enable inside the block misses hold at FF by 2.0 ps. The README gives the
-   state of that item. The RTL has not changed since run 9.
+   The hand-off views and the figures in this note are run 10c's
+   (``runs/route-10.rst``, ``runs/handoff-10.rst``), whose sign-off missed one
+   hold endpoint inside the block (an SRAM read enable, -2.0 ps at FF). Run
+   10d, one more round of the post-route repair on the same database, gives
+   SIGNOFF PASS; its views have not yet been built, and release 1.0 is not yet
+   made (see the README). The RTL has not changed since run 9.
 
 Outline, pins, abutment and keep-outs
 -------------------------------------

@@ -172,8 +172,32 @@ final layout. Area is the standard-cell area with taps.
      - 0
      - 0 (router); routing, DRC, LVS and port buffers pass
 
+   * - route-10 (10d)
+     - run 10c's database, the repair's second round (by hand, commit 92e3681)
+     - 216.0 x 256.5
+     - 112,385
+     - 13,801
+     - 54.9%
+     - +10.6 (sign-off, func SS); shift met
+     - 0 (func)
+     - +8.6 ps (shift FF), +9.9 ps (func FF)
+     - 0
+     - 0 (router); every sign-off check passes; stale pending rows only
+
+   * - route-11
+     - every stage from a clean checkout (4f09c2c, 379a12b from the repair on); stopped in the repair's second round
+     - 216.0 x 256.5
+     - same as run 10 to routing (bit for bit)
+     - as run 10
+     - as run 10
+     - first round as run 10c
+     - not reached
+     - -2.2 ps after the first round (flow constraints)
+     - 0
+     - EST-0104 at the second round's repair_design; no final database
+
 Records: ``synth-01-first.rst``, ``place-02.rst``, ``place-03.rst``,
 ``cts-04.rst``, ``route-05.rst``, ``route-06.rst``, ``route-07.rst``,
-``route-08.rst``, ``synth-09-core-state.rst``, ``route-09.rst``, ``route-10.rst``; the hand-off
+``route-08.rst``, ``synth-09-core-state.rst``, ``route-09.rst``, ``route-10.rst``, ``route-11.rst``; the hand-off
 of run 8 in ``handoff-08.rst``, of run 10c in ``handoff-10.rst``, and the testability of run 8 in
 ``testability-08.rst``.

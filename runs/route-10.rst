@@ -187,9 +187,41 @@ stage where the first round's extraction still misses setup or hold: it repairs
 again on the routed result and its extraction, without a second clock-sink step,
 and extracts once more. Run 11 is the first to run it.
 
+Run 10d: the second round of the repair
+---------------------------------------
+
+At commit 92e3681 the repair's second round ran by hand on run 10c's repaired
+database and its extraction, as the stage now runs it (``flow/eco.tcl`` with
+``ECO_SPEF=after ECO_CLOCK_SINKS=0``, 12 threads; run 11 had stopped there on
+EST-0104, ``runs/route-11.rst``). The extraction after the round was not run;
+the final stage and ``make signoff`` followed, with the stage stamps brought up
+to date by hand.
+
+- Read before the round: setup +5.8 ps, hold -2.2 ps (flow constraints).
+- 30 changes (2 resized cells, 28 hold buffers), 61 nets routed again; detailed
+  routing 46, 5, 1, 1, 0 violations, no DRT-1231; antenna check clean.
+
+Sign-off (``signoff run``, all groups): **SIGNOFF FAIL**, but only because
+the pending list still held the two hold rows of run 10c, which sign-off asks to
+remove: every slack item passes, and the other 28 groups pass.
+
+.. code-block:: text
+
+   setup func SS +10.6 ps, TT +160.8, FF +231.4; shift SS +1,351 ps
+   hold  func SS +12.9, TT +16.0, FF +9.9 ps; shift SS +24.4, TT +16.0, FF +8.6 ps
+   clock slew 50.2 ps, port skew 50.8 ps (limit 55.6), IR 2.08% (14.6 mV) at 132.8 mW
+   112,385 cells, 13,801 um2, 54.9%, die 57,464 um2
+   router violations 0, DRC 0, LVS, routing and electrical (port buffers) pass
+   final database sha256 94048e95...
+
+Every own script passed. The pending list is empty from commit f8672f0, and the
+release run on this database follows in the README.
+
 Not done
 --------
 
 - No final database of run 10 itself: its post-route repair stopped. Runs 10b
-  and 10c went on from its routed database with the repair of later commits.
-- The second round of the repair was not run on run 10c's database.
+  to 10d went on from its routed database with the repair of later commits.
+- Run 10d's second round was run by hand, not by the stage's recipe, and no
+  extraction after it was read; run 11, which ran the recipe, stopped on
+  EST-0104. No clean checkout has yet run the whole two-round stage.

@@ -8,20 +8,25 @@ flat ASAP7 block at 900 MHz with 14 SRAM macros and 32 scan chains in four
 stagger groups, built with OpenROAD-flow-scripts and the project's own hook
 scripts.
 
-![Run 9, routed](runs/layout-routed-09.png)
+![Run 10d, routed](runs/layout-routed-10d.png)
 
-The design is **not signed off**. The latest sign-off is run 10c
-(`runs/route-10.rst`): run 10's routed database, built from a clean checkout,
-with the post-route repair of commit 4f09c2c. It gives SIGNOFF FAIL on one hold
-endpoint: an SRAM read enable in the in-flight table misses hold at FF by
-2.0 ps in func and capture mode. Setup (+5.9 ps at SS), every other hold path,
-slew, clock-pin slew, port skew, port buffers, routing, DRC, LVS and IR pass,
-and every own script passes. The repair's extraction had shown that miss, and
-the repair stage now runs a second round where the first leaves one (commit
-379a12b); run 11, a clean checkout of that commit, is the first to run it.
+**Run 10d gives SIGNOFF PASS**, also under the release bars
+(`signoff run signoff/dromore.toml --release`, at commit f8672f0 on run 10d's
+final database): setup, hold, slew, clock-pin slew, port skew, port buffers,
+routing, DRC, LVS and IR pass in the func, shift and capture modes at SS, TT
+and FF, and every own script passes (`runs/route-10.rst`). Run 10d is run 10's
+routed database, built from a clean checkout, taken through the post-route
+repair of later commits: its first round as run 10c, its second round by hand
+at commit 92e3681, then the final stage and `make signoff`.
 
-Run 9a (`runs/route-09.rst`) is the latest sign-off with the figures in the
-table below; run 10c's are in its record.
+**Release 1.0 is not yet made and not tagged.** The release asks that the
+design rebuild with `make signoff` from a clean checkout of the tagged commit,
+and no clean checkout has yet run the whole two-round repair: run 11, a clean
+checkout that repeated run 10 bit for bit up to the routed database, stopped in
+the repair's second round on EST-0104, which commit 92e3681 fixes
+(`runs/route-11.rst`). A clean-checkout `make signoff` of this commit is the
+step before the tag. The hand-off views of `runs/handoff-10.rst` are run 10c's,
+one repair round before run 10d.
 
 **RTL freeze:** the RTL is frozen at commit `eb42763` ("Build the two-winner
 update and the credit turn only above 32 leaves", `runs/synth-09-core-state.rst`).
@@ -34,23 +39,23 @@ is recorded in `runs/`.
 |---|---|---|---|
 | Sustained placements, uniform workload | at least 1.5 a cycle | 1.785 | bench `+test=workload` on the frozen RTL |
 | Idle ingress-to-dispatch latency | at most 14 cycles | 12 | bench `+test=latency` |
-| Core clock, setup at SS with OCV | 1.111 ns | sign-off: func and capture +1.3 ps at SS (+158.1 at TT, +230.7 at FF); shift mode +1,325 ps | route-09 (9a) |
-| Hold, all modes and corners | no violation | sign-off: func and capture +4.0 ps at FF, +15.8 at TT, +16.6 at SS; shift +6.2, +16.4, +16.6 | route-09 (9a) |
-| Shift clock, four copies 2.5 ns apart, 25% (±2%) of the flops each | | four groups of 2,392, 2,392, 2,392 and 2,393 flops (25.0% each), bands of the core from west to east | route-09, `scripts/check_scan.tcl` on the final database |
-| Scan, 32 chains balanced within 2% | | 298 to 300 cells (0.67%); shift simulation passes on the final netlist (316 cycles) | route-09, `scripts/check_scan.tcl`, `scripts/scan_shift_sim.py` |
-| Input and output delay | ingress 500 ps, completion 445 ps, dispatch 555 ps, scan 40% | set in the SDC from the mean clock arrival, and in shift mode against each port's stagger-group clock; sdc, constrained and clocks checks pass, port skew 52.7 ps (limit 55.6 ps) | route-09 (9a) |
-| Clock-pin slew | at most 60 ps at TT | 42.1 ps | route-09 (9a) |
-| Slew, capacitance, port buffers | Liberty and SDC limits; a buffer at every port | no slew or capacitance miss; `port_buffers` fails on the 32 `scan_out` ports (9a, listed in `signoff/pending`) | route-09 (9a) |
-| Utilization, aspect ratio | 56%, 1.0 to 1.3 | 54.9% routed, 1.19 (core 216.0 x 256.5 um, die 220.32 x 260.82 um; standard cells with taps 13,772 um2, macros 16,357 um2) | route-09 (9a), sign-off and `scripts/check_floorplan.py` |
-| Die area | at most 58,100 um2 (goal) | 57,464 um2 | route-09 (9a) sign-off goals |
+| Core clock, setup at SS with OCV | 1.111 ns | sign-off: func and capture +10.6 ps at SS (+160.8 at TT, +231.4 at FF); shift mode +1,351 ps | route-10 (10d) |
+| Hold, all modes and corners | no violation | sign-off: func and capture +9.9 ps at FF, +16.0 at TT, +12.9 at SS; shift +8.6, +16.0, +24.4 | route-10 (10d) |
+| Shift clock, four copies 2.5 ns apart, 25% (±2%) of the flops each | | four groups of 2,392, 2,392, 2,392 and 2,393 flops (25.00 to 25.01%), bands of the core from west to east | route-10 (10c map; the chains are the same in 10d), `scripts/scan_table.py`, `scripts/check_scan.tcl` |
+| Scan, 32 chains balanced within 2% | | 298 to 300 cells (0.67%); shift simulation passes on the final netlist (316 cycles) | route-10 (10d), own scripts `scan_balance` and `scan_shift` |
+| Input and output delay | ingress 500 ps, completion 445 ps, dispatch 555 ps, scan 40% | set in the SDC from the mean clock arrival, and in shift mode against each port's stagger-group clock; sdc, constrained and clocks checks pass, port skew 50.8 ps (limit 55.6 ps) | route-10 (10d) |
+| Clock-pin slew | at most 60 ps at TT | 50.2 ps | route-10 (10d) |
+| Slew, capacitance, port buffers | Liberty and SDC limits; a buffer at every port | electrical passes: no slew or capacitance miss, every port buffered | route-10 (10d) |
+| Utilization, aspect ratio | 56%, 1.0 to 1.3 | 54.9% routed, 1.19 (core 216.0 x 256.5 um, die 220.32 x 260.82 um; standard cells with taps 13,801 um2, macros 16,357 um2) | route-10 (10d), sign-off and `scripts/check_floorplan.py` |
+| Die area | at most 58,100 um2 (goal) | 57,464 um2 | route-10 (10d) sign-off goals |
 | Pin edges | ingress west, dispatch east, completion north, test south | met | `scripts/check_floorplan.py` |
-| Layers | signals M1 to M7, power M8 and M9 | signal wires on M2 to M7 (923,134 um), none above; routing check passes | route-09 (9a) |
-| Static IR drop | at most 2.4% at the load | 2.08% (14.5 mV) at 132.7 mW, fed at the bump pads | route-09 (9a) sign-off |
-| SLVT share | at most 25% of cells | 0.8% of 112,153 cells | route-09 (9a), `scripts/slvt_share.py` |
-| Hold buffers | under 10% of cell area | 5,179 buffers, 380 um2, 2.76% of the standard-cell area | route-09 (9a), `scripts/hold_buffer_area.tcl` |
-| Cell count | about 50,000 (estimate) | 106,364 at synthesis; 112,153 cells in the final database | route-09 (9a) sign-off |
-| Shift load against peak functional load | shift-mode drop if larger | 16.4 mW in shift over the simulated shift window against 132.7 mW at the functional peak, so the functional load sets the drop limit (`scripts/shift_load.tcl`) | route-09 (9a) |
-| Sign-off | SIGNOFF PASS | SIGNOFF FAIL: 27 checks pass; electrical fails on `port_buffers` only (9a; `signoff run --only electrical` with the pending row gives OPEN) | route-09 |
+| Layers | signals M1 to M7, power M8 and M9 | signal wires on M2 to M7 (924,132 um), none above; routing check passes | route-10 (10d) |
+| Static IR drop | at most 2.4% at the load | 2.08% (14.6 mV) at 132.8 mW, fed at the bump pads; shift load 0.27% | route-10 (10d) sign-off; shift from the 10c hand-off (`runs/handoff-10.rst`) |
+| SLVT share | at most 25% of cells | 1.4% of 112,385 cells | route-10 (10d), `scripts/slvt_share.py` |
+| Hold buffers | under 10% of cell area | 5,312 buffers, 390 um2, 2.83% of the standard-cell area | route-10 (10d), `scripts/hold_buffer_area.tcl` |
+| Cell count | about 50,000 (estimate) | 106,364 at synthesis; 112,385 cells in the final database | route-10 (10d) sign-off |
+| Shift load against peak functional load | shift-mode drop if larger | 16.4 mW in shift over the simulated shift window against 132.8 mW at the functional peak, so the functional load sets the drop limit (`scripts/shift_load.tcl`) | route-10 (10d) |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 groups pass (5 not applicable), also with `--release`; the plain run before it failed only on the two pending rows it asked to remove | route-10 (10d) |
 
 Figures that involve the SRAMs rest on their typical-only timing views and the
 assigned macro power, so they are estimates.
@@ -140,9 +145,10 @@ integration notes describe its keys.
 `signoff/pending` lists each check that is known to fail, with its figure and
 cause. In short:
 
-- Hold at FF (run 10c): one SRAM read enable misses by 2.0 ps in func and
-  capture mode; the post-route repair's second round (commit 379a12b) is meant
-  for it and has not yet been through sign-off.
+- Release: no clean checkout has yet run the two-round post-route repair
+  through sign-off (run 11 stopped in its second round on EST-0104, fixed in
+  commit 92e3681), so release 1.0 is not recorded and v1.0 is not tagged. The
+  hand-off views are run 10c's, not run 10d's.
 - Post-route repair: run 10's router stopped at 292 violations because it held
   clock nets to their double-spacing rule at the pins, against the M1/M2 rails;
   the repair now takes the rule off the clock nets before it routes, and routed
@@ -150,8 +156,8 @@ cause. In short:
   again once the SPEF is read, since the flow's SDC freezes a reference register
   that sign-off does not choose, and buffers scan_in ports that still reach a
   flop directly.
-- Port skew passes by 4.8 ps (50.8 against 55.6), and setup at SS by 5.9 ps
-  (run 10c; 2.9 and 1.3 ps in run 9a).
+- Port skew passes by 4.8 ps (50.8 against 55.6), setup at SS by 10.6 ps and
+  hold at FF by 8.6 ps (run 10d); clock-pin slew is 50.2 ps against 60.
   The tree builder balances gated branches against free ones only coarsely:
   after the tree, group 1's flops spread over 136 ps at TT (estimated).
 - The repair step after detailed placement (ORFS 3_6, which calls
