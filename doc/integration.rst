@@ -663,6 +663,11 @@ same database.
      - each mode's constraints as sign-off reads them, written out again on the
        final database with every value resolved (times in ps, capacitances in
        fF); ``sdc/source/`` holds the constraint files themselves
+   * - ``sdc/func_boundary_SS.sdc``, ``_TT``, ``_FF``
+     - the functional constraints for the block as a black box, one a corner,
+       written beside that corner's Liberty view: each port budget counted
+       from the clock at the ``clk`` pin instead of from a register inside
+       the block (below)
    * - ``scan/scan_map.json``, ``scan/scan_table.rst``, ``scan/scan_chains.csv``
      - the chain and stagger-group map, and its tables
    * - ``ir/summary.txt``, ``ir/ir-func.png``, ``ir/ir-shift.png``

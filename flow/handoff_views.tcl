@@ -103,6 +103,60 @@ proc load_timing {corner} {
   set ::clock_tree_built 1
 }
 
+# The functional constraints for the block as a black box at one corner. The port
+# budgets of the sign-off constraints count from the clock's arrival at a register
+# inside the block (-reference_pin, chosen by sign-off's SDC procedure at the mean
+# arrival), which a black box does not have. Here they count from the clock at the
+# block's clk pin: an input delay grows by the mean register clock arrival of this
+# corner, and an output delay shrinks by it, since the Liberty view carries the
+# insertion in its arcs. The rest is the session's write_sdc, with the driving cells
+# that the Liberty step held back put in again.
+proc write_boundary_sdc {corner} {
+  set out $::out/sdc
+  file mkdir $out
+  set mean [mean_clock_arrival clk]
+  if {![string is double -strict $mean] || $mean <= 0} { fail "the mean clock arrival at $corner is '$mean'" }
+  set body $out/func_boundary_$corner.sdc.body
+  write_sdc -no_timestamp $body
+  set source [open $body]
+  set lines [split [read $source] "\n"]
+  close $source
+  file delete $body
+  set target [open $out/func_boundary_$corner.sdc w]
+  puts $target "# Dromore-LBS, functional mode at $corner, for the block as a black box: the sign-off"
+  puts $target "# constraints (constraints/func.sdc) with each port budget counted from the clock at"
+  puts $target "# the clk pin. Input delays are the budgets plus, and output delays the budgets minus,"
+  puts $target [format "# the mean register clock arrival of this corner on the final database, %.1f ps. Written" $mean]
+  puts $target "# by flow/handoff_views.tcl with the Liberty view dromore_$corner.lib. Times in ps, capacitances in fF."
+  set moved 0
+  foreach line $lines {
+    # the source latency that the model's session set to 0
+    if {[regexp {^set_clock_latency -source} $line]} continue
+    if {[regexp {^(set_(input|output)_delay) (-?[0-9.]+) (.*) -reference_pin \[get_pins \{[^\}]*\}\] (.*)$} $line -> verb kind delay middle ports]} {
+      set delay [expr {$kind eq "input" ? $delay + $mean : $delay - $mean}]
+      set line [format "%s %.4f %s %s" $verb $delay $middle $ports]
+      incr moved
+    }
+    if {[string match {*-reference_pin*} $line]} { fail "boundary SDC at $corner: a reference pin is left in '$line'" }
+    puts $target $line
+  }
+  foreach arguments $::driving_cells {
+    set words {}
+    foreach word $arguments {
+      if {[llength $word] > 1 || [string match _*_p_* $word]} {
+        set names [lmap object $word { get_full_name $object }]
+        lappend words "\[get_ports {$names}\]"
+      } else {
+        lappend words $word
+      }
+    }
+    puts $target "set_driving_cell [join $words { }]"
+  }
+  close $target
+  if {$moved == 0} { fail "boundary SDC at $corner: no port delay with a reference pin found" }
+  puts "handoff_views: sdc/func_boundary_$corner.sdc written, $moved port delays moved to the clk pin by [format %.1f $mean] ps"
+}
+
 switch -- $step {
   physical {
     if {[catch {read_db $database} message]} { fail "read_db $database: $message" }
@@ -128,8 +182,12 @@ switch -- $step {
     load_timing $corner
     # The chip's drivers replace the port driving cell of the sign-off constraints.
     rename set_driving_cell handoff_set_driving_cell
-    proc set_driving_cell {args} { incr ::ignored_driving_cells }
+    proc set_driving_cell {args} {
+      incr ::ignored_driving_cells
+      lappend ::driving_cells $args
+    }
     set ::ignored_driving_cells 0
+    set ::driving_cells {}
     if {[catch {read_sdc $root/constraints/func.sdc} message]} { fail "read_sdc func.sdc: $message" }
     rename set_driving_cell {}
     rename handoff_set_driving_cell set_driving_cell
@@ -142,6 +200,7 @@ switch -- $step {
     report_wns
     write_timing_model -library_name dromore_$corner -cell_name dromore $out/dromore_$corner.lib
     puts "handoff_views: dromore_$corner.lib written"
+    write_boundary_sdc $corner
   }
   sdc {
     set mode [setting HANDOFF_MODE]

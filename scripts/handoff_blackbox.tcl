@@ -130,9 +130,15 @@ if {[llength $kit_library] == 1} {
 }
 
 # the block's SDC, a command at a time
-# A port delay whose reference pin lies inside the block cannot apply to the black
-# box; it is tried again without -reference_pin, that is from the clock at the port.
-set sdc $dir/sdc/$mode.sdc
+# In functional mode that is the boundary SDC of the corner, whose port budgets count
+# from the clock at the clk pin (flow/handoff_views.tcl). In the other modes a port
+# delay whose reference pin lies inside the block cannot apply to the black box; it
+# is tried again without -reference_pin, that is from the clock at the port.
+set sdc [expr {$mode eq "func" ? "$dir/sdc/func_boundary_$corner.sdc" : "$dir/sdc/$mode.sdc"}]
+if {![file exists $sdc]} {
+  note "FAIL no $sdc"
+  exit 1
+}
 note "step sdc: $sdc"
 set source [open $sdc]
 set command ""
