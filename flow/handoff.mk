@@ -68,7 +68,8 @@ handoff-views:
 	@echo "handoff: views in $(HANDOFF), listed in $(HANDOFF)/MANIFEST.txt"
 
 # Read the views back as a new user would: the LEF, each Liberty view and a wrapper
-# netlist in fresh sessions, the block timed as a black box against its own SDC.
+# netlist in fresh sessions, the block timed as a black box against its own boundary
+# SDC of the corner; beside it, the block's own interface slacks from the Liberty step.
 handoff-trial:
 	rm -rf $(HANDOFF)/trial
 	mkdir -p $(HANDOFF)/trial
@@ -76,6 +77,9 @@ handoff-trial:
 	  HANDOFF_DIR=$(CURDIR)/$(HANDOFF) HANDOFF_CORNER=$$corner FLOW_HOME=$(FLOW_HOME) \
 	    $(HANDOFF_OPENROAD) scripts/handoff_blackbox.tcl > $(HANDOFF)/trial/blackbox_$$corner.log 2>&1; \
 	  grep "^handoff_blackbox:" $(HANDOFF)/trial/blackbox_$$corner.log; \
+	  echo "handoff_blackbox: $$corner the same interfaces in the block itself, flat, as the Liberty step timed them:"; \
+	  grep "^handoff_views: $$corner block " $(HANDOFF_WORK)/logs/liberty_$$corner.log \
+	    || echo "handoff_blackbox: $$corner FAIL no flat interface slacks in $(HANDOFF_WORK)/logs/liberty_$$corner.log"; \
 	  echo "handoff_blackbox: $$corner messages of the tools, by kind, with the first of each:"; \
 	  grep -E "^\[(WARNING|ERROR) [A-Z]+-[0-9]+\]" $(HANDOFF)/trial/blackbox_$$corner.log | grep -v "STA-1212" \
 	    | awk '{key = $$1 " " $$2; count[key]++; if (!(key in first)) { first[key] = $$0; order[++n] = key }} \

@@ -105,56 +105,88 @@ proc load_timing {corner} {
 
 # The functional constraints for the block as a black box at one corner. The port
 # budgets of the sign-off constraints count from the clock's arrival at a register
-# inside the block (-reference_pin, chosen by sign-off's SDC procedure at the mean
-# arrival), which a black box does not have. Here they count from the clock at the
-# block's clk pin: an input delay grows by the mean register clock arrival of this
-# corner, and an output delay shrinks by it, since the Liberty view carries the
-# insertion in its arcs. The rest is the session's write_sdc, with the driving cells
-# that the Liberty step held back put in again.
+# inside the block (-reference_pin, the register that sign-off's SDC procedure finds
+# nearest the mean arrival), which a black box does not have. Here they count from
+# the clock at the block's clk pin, with that register's arrival at this corner added
+# to each input delay and taken from each output delay, since the Liberty view
+# carries the insertion in its arcs: the late arrival where the register launches or
+# captures late (input -max, output -min), the early one elsewhere. The rest is the
+# session's write_sdc, with the driving cells that the Liberty step held back set
+# again. The block's own worst slack of each interface is printed beside it, for the
+# black-box trial to be compared with.
+source [file join $root flow handoff_interfaces.tcl]
+
+# {early late}: the clock's rising arrival at a pin, in the session's time unit
+proc clock_arrival {name} {
+  set pin [get_pins $name]
+  if {[llength $pin] != 1} { fail "boundary SDC: the reference pin $name is not found" }
+  set vertex [lindex [$pin vertices] 0]
+  set times {}
+  foreach side {min max} {
+    set path [sta::vertex_worst_arrival_path_rf $vertex rise $side]
+    if {$path eq "NULL" || $path eq ""} { fail "boundary SDC: no $side clock arrival at $name" }
+    lappend times [sta::time_sta_ui [$path arrival]]
+  }
+  return $times
+}
+
 proc write_boundary_sdc {corner} {
   set out $::out/sdc
   file mkdir $out
-  set mean [mean_clock_arrival clk]
-  if {![string is double -strict $mean] || $mean <= 0} { fail "the mean clock arrival at $corner is '$mean'" }
+  dict for {interface slacks} [interface_slacks] {
+    puts "handoff_views: $corner block $interface: setup slack [lindex $slacks 0] ps, hold slack [lindex $slacks 1] ps"
+  }
   set body $out/func_boundary_$corner.sdc.body
   write_sdc -no_timestamp $body
   set source [open $body]
   set lines [split [read $source] "\n"]
   close $source
   file delete $body
-  set target [open $out/func_boundary_$corner.sdc w]
-  puts $target "# Dromore-LBS, functional mode at $corner, for the block as a black box: the sign-off"
-  puts $target "# constraints (constraints/func.sdc) with each port budget counted from the clock at"
-  puts $target "# the clk pin. Input delays are the budgets plus, and output delays the budgets minus,"
-  puts $target [format "# the mean register clock arrival of this corner on the final database, %.1f ps. Written" $mean]
-  puts $target "# by flow/handoff_views.tcl with the Liberty view dromore_$corner.lib. Times in ps, capacitances in fF."
+  set converted {}
+  set arrivals {}
   set moved 0
   foreach line $lines {
     # the source latency that the model's session set to 0
     if {[regexp {^set_clock_latency -source} $line]} continue
-    if {[regexp {^(set_(input|output)_delay) (-?[0-9.]+) (.*) -reference_pin \[get_pins \{[^\}]*\}\] (.*)$} $line -> verb kind delay middle ports]} {
-      set delay [expr {$kind eq "input" ? $delay + $mean : $delay - $mean}]
-      set line [format "%s %.4f %s %s" $verb $delay $middle $ports]
+    if {[regexp {^(set_(input|output)_delay) (-?[0-9.]+) (.*) -reference_pin \[get_pins \{([^\}]*)\}\] (.*)$} $line -> verb kind delay middle reference ports]} {
+      if {![dict exists $arrivals $reference]} { dict set arrivals $reference [clock_arrival $reference] }
+      lassign [dict get $arrivals $reference] early late
+      # a delay without -min or -max stands for both
+      set sides [regexp -all -inline -- {-m(?:ax|in)\M} $middle]
+      if {[llength $sides] > 1} { fail "boundary SDC: both -min and -max in '$line'" }
+      if {![llength $sides]} { set sides {-max -min} }
+      set lines_out {}
+      foreach side $sides {
+        set given [expr {[llength $sides] == 1 ? $middle : "$middle $side"}]
+        if {$kind eq "input"} {
+          set moved_delay [expr {$delay + ($side eq "-max" ? $late : $early)}]
+        } else {
+          set moved_delay [expr {$delay - ($side eq "-max" ? $early : $late)}]
+        }
+        lappend lines_out [format "%s %.4f %s %s" $verb $moved_delay $given $ports]
+      }
+      set line [join $lines_out "\n"]
       incr moved
     }
     if {[string match {*-reference_pin*} $line]} { fail "boundary SDC at $corner: a reference pin is left in '$line'" }
-    puts $target $line
+    lappend converted $line
   }
-  foreach arguments $::driving_cells {
-    set words {}
-    foreach word $arguments {
-      if {[llength $word] > 1 || [string match _*_p_* $word]} {
-        set names [lmap object $word { get_full_name $object }]
-        lappend words "\[get_ports {$names}\]"
-      } else {
-        lappend words $word
-      }
-    }
-    puts $target "set_driving_cell [join $words { }]"
-  }
-  close $target
   if {$moved == 0} { fail "boundary SDC at $corner: no port delay with a reference pin found" }
-  puts "handoff_views: sdc/func_boundary_$corner.sdc written, $moved port delays moved to the clk pin by [format %.1f $mean] ps"
+  set target [open $out/func_boundary_$corner.sdc w]
+  puts $target "# Dromore-LBS, functional mode at $corner, for the block as a black box: the sign-off"
+  puts $target "# constraints (constraints/func.sdc) with each port budget counted from the clock at"
+  puts $target "# the clk pin instead of from the register clock pin of the budgets. That register's"
+  puts $target "# clock arrives at this corner on the final database:"
+  dict for {reference times} $arrivals {
+    puts $target [format "#   %s early %.1f ps, late %.1f ps" $reference {*}$times]
+    puts [format "handoff_views: %s reference %s: clock arrival early %.1f ps, late %.1f ps" $corner $reference {*}$times]
+  }
+  puts $target "# Input delays carry the late arrival on -max and the early one on -min; output delays"
+  puts $target "# lose the early arrival on -max and the late one on -min. Written by flow/handoff_views.tcl"
+  puts $target "# with the Liberty view dromore_$corner.lib. Times in ps, capacitances in fF."
+  puts $target [join $converted "\n"]
+  close $target
+  puts "handoff_views: sdc/func_boundary_$corner.sdc written, $moved port delays counted from the clk pin"
 }
 
 switch -- $step {
@@ -200,6 +232,8 @@ switch -- $step {
     report_wns
     write_timing_model -library_name dromore_$corner -cell_name dromore $out/dromore_$corner.lib
     puts "handoff_views: dromore_$corner.lib written"
+    # the boundary constraints keep the driving cells of the sign-off constraints
+    foreach arguments $::driving_cells { set_driving_cell {*}$arguments }
     write_boundary_sdc $corner
   }
   sdc {

@@ -185,22 +185,8 @@ foreach side {max min} {
   }
 }
 # worst slack by interface, counted from the clock at the block's pin
-foreach {interface direction patterns} {
-  "ingress in" from {ing*_valid ing*_data[*]}
-  "ingress ready out" to {ing*_ready}
-  "completion in" from {cpl*_valid cpl*_data[*]}
-  "completion ready out" to {cpl*_ready}
-  "dispatch out" to {dsp*_valid dsp*_data[*]}
-  "dispatch ready in" from {dsp*_ready}
-  "scan_in" from {scan_in[*]}
-  "scan_out" to {scan_out[*]}
-  "rst_n" from {rst_n}
-} {
-  set slacks {}
-  foreach side {max min} {
-    set paths [find_timing_paths -$direction [get_ports $patterns] -path_delay $side -sort_by_slack -group_path_count 1]
-    lappend slacks [expr {[llength $paths] ? [format "%.1f" [get_property [lindex $paths 0] slack]] : "none"}]
-  }
+source [file join [file dirname [file dirname [file normalize [info script]]]] flow handoff_interfaces.tcl]
+dict for {interface slacks} [interface_slacks] {
   note "timing: $interface: setup slack [lindex $slacks 0] ps, hold slack [lindex $slacks 1] ps"
 }
 report_checks -path_delay max -format full_clock_expanded -fields {slew cap input_pins} -digits 3
