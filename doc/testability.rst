@@ -187,6 +187,75 @@ file's read data, and 37 and 3 nets are seen only at its inputs. With
 ``--macro-out-cc 10 --macro-in-co 10`` all of them become finite, and the other
 figures barely move.
 
+Findings on run 12
+------------------
+
+Run 12 is the released layout (``runs/route-12.rst``), after the RTL freeze
+that builds the per-core two-winner logic only above 32 leaves. Its
+``testability`` own check (``build/checks/final/testability.log``) gives:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Data nets
+     - Constant nets
+     - Unobservable
+     - CC0 p99 / max
+     - CC1 p99 / max
+     - CO p99 / max
+     - Faults with an infinite cost
+   * - ``u_score_lane0``
+     - 7,946
+     - 1,407
+     - 3
+     - 58 / 66
+     - 42 / 72
+     - 94 / 109
+     - 6 of 13,078
+   * - ``u_score_lane1``
+     - 7,442
+     - 1,325
+     - 7
+     - 42 / 58
+     - 40 / 63
+     - 92 / 104
+     - 14 of 12,234
+   * - ``u_core_state``
+     - 42,636
+     - 0
+     - 0
+     - 141 / 522
+     - 183 / 536
+     - 289 / 733
+     - 0 of 85,272
+   * - ``u_final_select0``
+     - 5,341
+     - 0
+     - 0 (32 seen only through the register file)
+     - 84 / 683
+     - 53 / 177 (60 set only through the register file)
+     - 682 / 742
+     - 124 of 10,682
+   * - ``u_final_select1``
+     - 5,385
+     - 0
+     - 0 (1 seen only through the register file)
+     - 83 / 683
+     - 51 / 188 (60 set only through the register file)
+     - 682 / 742
+     - 62 of 10,770
+
+The classes are those of run 8. The score lanes' constant and unobservable nets
+are the ties of the leaves that each lane does not search. In ``u_core_state``
+the hardest nets to see are still the load score (``load[]``, 412 of the top
+1% by CO, up to 733), and the unit has about 6,800 fewer data nets than on run
+8, since the two-winner logic is gone. In the final selects the hardest are the
+one-of-64 credit checks (``release_credit[]``, CO 682 and up), and the
+infinite costs are the parking register file's shadow, which a pattern reaches
+by writing the register file and reading it back. The decision below on test
+points stands for run 12.
+
 Test points
 -----------
 

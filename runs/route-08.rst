@@ -1,5 +1,5 @@
 Run 8: the whole flow from a clean checkout, with the post-route fixes moved ahead of routing
-==========================================================================================
+=============================================================================================
 
 Run 8 is the first run since run 6 that builds every stage: a fresh checkout on
 an empty build folder, synthesis to GDS and sign-off, on 12 threads. Commits

@@ -12,16 +12,16 @@ dromore,bench_idle_latency_cycles,12
 dromore,bench_peak_end_ns,10738.6
 dromore,bench_peak_start_ns,7402.58
 dromore,bench_placements_per_cycle,1.785
-dromore,cell_area_um2,13772.4
+dromore,cell_area_um2,13801.1
 dromore,core_area_um2,55404
 dromore,die_area_um2,57463.9
 dromore,excepted_endpoints,12
 dromore,exceptions,12
-dromore,hold_slack_ns,0.004017
+dromore,hold_slack_ns,0.008609
 dromore,max_delays_ns,11.111
 dromore,period_ns,1.111
-dromore,power_mw,132.71
-dromore,setup_slack_ns,0.001323
+dromore,power_mw,132.814
+dromore,setup_slack_ns,0.010587
 dromore,synth_cells,106364
 dromore,timed_endpoints,60713
-dromore,wire_length_um,923134
+dromore,wire_length_um,924132

@@ -8,25 +8,21 @@ flat ASAP7 block at 900 MHz with 14 SRAM macros and 32 scan chains in four
 stagger groups, built with OpenROAD-flow-scripts and the project's own hook
 scripts.
 
-![Run 10d, routed](runs/layout-routed-10d.png)
+![Run 12, routed](runs/layout-routed-12.png)
 
-**Run 10d gives SIGNOFF PASS**, also under the release bars
-(`signoff run signoff/dromore.toml --release`, at commit f8672f0 on run 10d's
-final database): setup, hold, slew, clock-pin slew, port skew, port buffers,
+**Release 1.0** is the design of commit 4f6b566 as run 12 built it: a clean
+checkout of that commit, `make signoff JOBS=12` on an empty build folder, with
+nothing restarted or changed by hand (`runs/route-12.rst`). It gives
+**SIGNOFF PASS**: setup, hold, slew, clock-pin slew, port skew, port buffers,
 routing, DRC, LVS and IR pass in the func, shift and capture modes at SS, TT
-and FF, and every own script passes (`runs/route-10.rst`). Run 10d is run 10's
-routed database, built from a clean checkout, taken through the post-route
-repair of later commits: its first round as run 10c, its second round by hand
-at commit 92e3681, then the final stage and `make signoff`.
-
-**Release 1.0 is not yet made and not tagged.** The release asks that the
-design rebuild with `make signoff` from a clean checkout of the tagged commit,
-and no clean checkout has yet run the whole two-round repair: run 11, a clean
-checkout that repeated run 10 bit for bit up to the routed database, stopped in
-the repair's second round on EST-0104, which commit 92e3681 fixes
-(`runs/route-11.rst`). A clean-checkout `make signoff` of this commit is the
-step before the tag. The hand-off views of `runs/handoff-10.rst` are run 10c's,
-one repair round before run 10d.
+and FF, and every own script passes. The same database passes
+`signoff run signoff/dromore.toml --release`, the release bars, after a run
+with `--record` wrote its figures to `runs/signoff.csv`. The hand-off views
+come from run 12's final database (`runs/handoff-12.rst`). The tag v1.0 marks
+the commit that records the release; its design, constraints and flow stages
+are those of commit 4f6b566 (only the hand-off scripts, the records and the
+documents changed after it), so a clean checkout of v1.0 rebuilds the same
+design with `make signoff`.
 
 **RTL freeze:** the RTL is frozen at commit `eb42763` ("Build the two-winner
 update and the credit turn only above 32 leaves", `runs/synth-09-core-state.rst`).
@@ -37,25 +33,25 @@ is recorded in `runs/`.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Sustained placements, uniform workload | at least 1.5 a cycle | 1.785 | bench `+test=workload` on the frozen RTL |
-| Idle ingress-to-dispatch latency | at most 14 cycles | 12 | bench `+test=latency` |
-| Core clock, setup at SS with OCV | 1.111 ns | sign-off: func and capture +10.6 ps at SS (+160.8 at TT, +231.4 at FF); shift mode +1,351 ps | route-10 (10d) |
-| Hold, all modes and corners | no violation | sign-off: func and capture +9.9 ps at FF, +16.0 at TT, +12.9 at SS; shift +8.6, +16.0, +24.4 | route-10 (10d) |
-| Shift clock, four copies 2.5 ns apart, 25% (±2%) of the flops each | | four groups of 2,392, 2,392, 2,392 and 2,393 flops (25.00 to 25.01%), bands of the core from west to east | route-10 (10c map; the chains are the same in 10d), `scripts/scan_table.py`, `scripts/check_scan.tcl` |
-| Scan, 32 chains balanced within 2% | | 298 to 300 cells (0.67%); shift simulation passes on the final netlist (316 cycles) | route-10 (10d), own scripts `scan_balance` and `scan_shift` |
-| Input and output delay | ingress 500 ps, completion 445 ps, dispatch 555 ps, scan 40% | set in the SDC from the mean clock arrival, and in shift mode against each port's stagger-group clock; sdc, constrained and clocks checks pass, port skew 50.8 ps (limit 55.6 ps) | route-10 (10d) |
-| Clock-pin slew | at most 60 ps at TT | 50.2 ps | route-10 (10d) |
-| Slew, capacitance, port buffers | Liberty and SDC limits; a buffer at every port | electrical passes: no slew or capacitance miss, every port buffered | route-10 (10d) |
-| Utilization, aspect ratio | 56%, 1.0 to 1.3 | 54.9% routed, 1.19 (core 216.0 x 256.5 um, die 220.32 x 260.82 um; standard cells with taps 13,801 um2, macros 16,357 um2) | route-10 (10d), sign-off and `scripts/check_floorplan.py` |
-| Die area | at most 58,100 um2 (goal) | 57,464 um2 | route-10 (10d) sign-off goals |
-| Pin edges | ingress west, dispatch east, completion north, test south | met | `scripts/check_floorplan.py` |
-| Layers | signals M1 to M7, power M8 and M9 | signal wires on M2 to M7 (924,132 um), none above; routing check passes | route-10 (10d) |
-| Static IR drop | at most 2.4% at the load | 2.08% (14.6 mV) at 132.8 mW, fed at the bump pads; shift load 0.27% | route-10 (10d) sign-off; shift from the 10c hand-off (`runs/handoff-10.rst`) |
-| SLVT share | at most 25% of cells | 1.4% of 112,385 cells | route-10 (10d), `scripts/slvt_share.py` |
-| Hold buffers | under 10% of cell area | 5,312 buffers, 390 um2, 2.83% of the standard-cell area | route-10 (10d), `scripts/hold_buffer_area.tcl` |
-| Cell count | about 50,000 (estimate) | 106,364 at synthesis; 112,385 cells in the final database | route-10 (10d) sign-off |
-| Shift load against peak functional load | shift-mode drop if larger | 16.4 mW in shift over the simulated shift window against 132.8 mW at the functional peak, so the functional load sets the drop limit (`scripts/shift_load.tcl`) | route-10 (10d) |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 groups pass (5 not applicable), also with `--release`; the plain run before it failed only on the two pending rows it asked to remove | route-10 (10d) |
+| Sustained placements, uniform workload | at least 1.5 a cycle | 1.785 | route-12 at 4f6b566, sign-off's bench group (bench `+test=workload` on the frozen RTL) |
+| Idle ingress-to-dispatch latency | at most 14 cycles | 12 | route-12 at 4f6b566, sign-off's bench group (bench `+test=latency`) |
+| Core clock, setup at SS with OCV | 1.111 ns | sign-off: func and capture +10.6 ps at SS (+160.8 at TT, +231.4 at FF); shift mode +1,351 ps | route-12 at 4f6b566 |
+| Hold, all modes and corners | no violation | sign-off: func and capture +9.9 ps at FF, +16.0 at TT, +12.9 at SS; shift +8.6, +16.0, +24.4 | route-12 at 4f6b566 |
+| Shift clock, four copies 2.5 ns apart, 25% (±2%) of the flops each | | four groups of 2,392, 2,392, 2,392 and 2,393 flops (25.00 to 25.01%), bands of the core from west to east | route-12 at 4f6b566, `scripts/scan_table.py`, `scripts/check_scan.tcl` |
+| Scan, 32 chains balanced within 2% | | 298 to 300 cells (0.67%); shift simulation passes on the final netlist (316 cycles) | route-12 at 4f6b566, own scripts `scan_balance` and `scan_shift` |
+| Input and output delay | ingress 500 ps, completion 445 ps, dispatch 555 ps, scan 40% | set in the SDC from the mean clock arrival, and in shift mode against each port's stagger-group clock; sdc, constrained and clocks checks pass, port skew 50.8 ps (limit 55.6 ps) | route-12 at 4f6b566 |
+| Clock-pin slew | at most 60 ps at TT | 50.2 ps | route-12 at 4f6b566 |
+| Slew, capacitance, port buffers | Liberty and SDC limits; a buffer at every port | electrical passes: no slew or capacitance miss, every port buffered | route-12 at 4f6b566 |
+| Utilization, aspect ratio | 56%, 1.0 to 1.3 | 54.9% routed, 1.19 (core 216.0 x 256.5 um, die 220.32 x 260.82 um; standard cells with taps 13,801 um2, macros 16,357 um2) | route-12 at 4f6b566, sign-off and `scripts/check_floorplan.py` |
+| Die area | at most 58,100 um2 (goal) | 57,464 um2 | route-12 at 4f6b566 sign-off goals |
+| Pin edges | ingress west, dispatch east, completion north, test south | met | route-12 at 4f6b566, `scripts/check_floorplan.py` (own check `floorplan`) |
+| Layers | signals M1 to M7, power M8 and M9 | signal wires on M2 to M7 (924,132 um), none above; routing check passes | route-12 at 4f6b566 |
+| Static IR drop | at most 2.4% at the load | 2.08% (14.6 mV) at 132.8 mW, fed at the bump pads; shift load 0.27% | route-12 at 4f6b566 sign-off; shift from its hand-off (`runs/handoff-12.rst`) |
+| SLVT share | at most 25% of cells | 1.4% of 112,385 cells | route-12 at 4f6b566, `scripts/slvt_share.py` |
+| Hold buffers | under 10% of cell area | 5,312 buffers, 390 um2, 2.83% of the standard-cell area | route-12 at 4f6b566, `scripts/hold_buffer_area.tcl` |
+| Cell count | about 50,000 (estimate) | 106,364 at synthesis; 112,385 cells in the final database | route-12 at 4f6b566 sign-off |
+| Shift load against peak functional load | shift-mode drop if larger | 16.4 mW in shift over the simulated shift window against 132.8 mW at the functional peak, so the functional load sets the drop limit (`scripts/shift_load.tcl`) | route-12 at 4f6b566 |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS from `make signoff` on a clean checkout, 29 groups pass (5 not applicable); also with `--release` | route-12 at 4f6b566 |
 
 Figures that involve the SRAMs rest on their typical-only timing views and the
 assigned macro power, so they are estimates.
@@ -86,7 +82,7 @@ the cores that the flow's 12 threads leave free, and prints the time of each:
 | `make synth`, `floorplan`, `global_place`, `place`, `cts`, `grt`, `route`, `eco`, `final` | the flow stages, each saved under `build/flow/` and redone when the content of its inputs changes, on 12 threads (global placement, and with it the scan stitching and the shift port groups, repeats exactly only at one thread count); `eco` is the post-route repair (`flow/eco.tcl`), and `FLOW_ECO=skip` passes the routed database on without it |
 | `make signoff` | the flow to GDS, `signoff run signoff/dromore.toml`, then the project's own scripts |
 | `make own-checks` | the project's own scripts on the final database |
-| `make handoff HANDOFF_RUN=route-NN` | the hand-off in `build/handoff/` (`flow/handoff.mk`): database, GDS, LEF, Liberty for SS, TT and FF (one session a corner), netlists with and without supply pins, SPEF for each corner, the SDC of each mode, the chain and group map and table, the functional and shift IR results, a black-box trial of the views, and a manifest naming the run and commit; `make handoff-views` writes them from the final database as it stands |
+| `make handoff HANDOFF_RUN=route-NN` | the hand-off in `build/handoff/` (`flow/handoff.mk`): database, GDS, LEF, Liberty for SS, TT and FF (one session a corner), netlists with and without supply pins, SPEF for each corner, the SDC of each mode and a boundary SDC of each corner for the block as a black box, the chain and group map and table, the functional and shift IR results, a black-box trial of the views, and a manifest naming the run and commit; `make handoff-views` writes them from the final database as it stands |
 | `make power-sources` | rewrites `signoff/power_sources.toml`, sign-off's supply feed points under the bump pads, from the floorplan database (`make signoff` and CI stop if the committed file differs) |
 | `make shift-ports` | rewrites `constraints/shift_port_groups.tcl`, the shift clock of each functional port in shift mode, from the final netlist and scan map (CI checks it against the placed netlist, `make signoff` against the final one) |
 | `make model` | the two Murphi models of the migration protocol (outside CI) |
@@ -142,13 +138,19 @@ integration notes describe its keys.
 
 ## Open items
 
-`signoff/pending` lists each check that is known to fail, with its figure and
-cause. In short:
+`signoff/pending` is empty: no check of sign-off fails on run 12. What stays
+open or weak:
 
-- Release: no clean checkout has yet run the two-round post-route repair
-  through sign-off (run 11 stopped in its second round on EST-0104, fixed in
-  commit 92e3681), so release 1.0 is not recorded and v1.0 is not tagged. The
-  hand-off views are run 10c's, not run 10d's.
+- Repeatability: run 12's databases equal runs 10 and 11 byte for byte up to
+  the clock trees. The global-route database has differed by a few bytes in
+  each of runs 10, 11 and 12 (runs 10 and 11 still routed to the same
+  database), and run 12's routed database differs from theirs in 658 bytes,
+  with the same violation counts and, after the repair, the same figures. What
+  differs was not traced (`runs/route-12.rst`).
+- The scan_in ports are buffered by the post-route repair, not at stitching
+  (run 10's placement was kept so that it repeats), and after the repair the
+  clock-pin slew is 50.2 ps against 42.1 in run 9a, because the rerouted clock
+  nets use the default rule.
 - Post-route repair: run 10's router stopped at 292 violations because it held
   clock nets to their double-spacing rule at the pins, against the M1/M2 rails;
   the repair now takes the rule off the clock nets before it routes, and routed
@@ -157,7 +159,7 @@ cause. In short:
   that sign-off does not choose, and buffers scan_in ports that still reach a
   flop directly.
 - Port skew passes by 4.8 ps (50.8 against 55.6), setup at SS by 10.6 ps and
-  hold at FF by 8.6 ps (run 10d); clock-pin slew is 50.2 ps against 60.
+  hold at FF by 8.6 ps (run 12); clock-pin slew is 50.2 ps against 60.
   The tree builder balances gated branches against free ones only coarsely:
   after the tree, group 1's flops spread over 136 ps at TT (estimated).
 - The repair step after detailed placement (ORFS 3_6, which calls
@@ -174,11 +176,11 @@ cause. In short:
   checks 4 to 5.5 minutes, the flow part the rest), against the aim of 20
   minutes. The flow part is synthesis (4.5 min), global placement (8 min), the
   floorplan's drop estimate (3 min) and the placed checks.
-- The hand-off (`make handoff-views`) was built from run 10c's final database
-  (`runs/handoff-10.rst`), which is not signed off. Its black-box trial reads the
-  views but not the port delays, which name register clock pins inside the
-  block, and the Liberty views give VDD and VSS as plain pins
-  (`doc/integration.rst`).
+- The hand-off's black-box trial times the Liberty views against a boundary
+  SDC of each corner, the port budgets counted from the `clk` pin. Against the
+  flat block the views read the inputs better than they are by some tens of ps
+  (`runs/handoff-12.rst`, `doc/integration.rst`), and they give VDD and VSS as
+  plain pins.
 - The pipeline model now follows the RTL's release rule and bounds a release's
   wait for stage F at 9 cycles under a full ingress stream, but it leaves out
   credits: that a release which finds its target without credits later gets
