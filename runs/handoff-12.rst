@@ -20,6 +20,12 @@ It took 13 minutes and printed no warning of its own. Each Liberty corner, and
 the boundary SDC of that corner, was written in a session of its own. The
 manifest script found all 43 files (``handoff_manifest: PASS``).
 
+After the release commit (46b5a5b, tagged v1.0) was pulled into the same
+checkout, ``make handoff HANDOFF_RUN=route-12 HANDOFF_THREADS=8`` ran as one
+command: it found every flow stage up to date, redid none, and wrote the views
+again in 14 minutes (01:38 to 01:51). Its manifest names commit 46b5a5bd5038,
+and every file of the excerpt below has the same checksum as in the first build.
+
 Manifest (excerpt)
 ------------------
 
