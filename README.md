@@ -19,10 +19,12 @@ and FF, and every own script passes. The same database passes
 `signoff run signoff/dromore.toml --release`, the release bars, after a run
 with `--record` wrote its figures to `runs/signoff.csv`. The hand-off views
 come from run 12's final database (`runs/handoff-12.rst`). The tag v1.0 marks
-the commit that records the release; its design, constraints and flow stages
-are those of commit 4f6b566 (only the hand-off scripts, the records and the
-documents changed after it), so a clean checkout of v1.0 rebuilds the same
-design with `make signoff`.
+the commit that records the release. Its RTL, constraints, sign-off
+configuration and every input of the flow stages are those of commit 4f6b566
+(only the hand-off scripts, the records and the documents changed after it),
+so `make signoff` on a clean checkout of v1.0 runs the same stages as run 12.
+No build from scratch was made at v1.0 itself; `make handoff` at v1.0 on run
+12's build folder found every stage up to date and redid none.
 
 **RTL freeze:** the RTL is frozen at commit `eb42763` ("Build the two-winner
 update and the credit turn only above 32 leaves", `runs/synth-09-core-state.rst`).
