@@ -29,10 +29,13 @@ MURPHI_MODELS := messages pipeline
 
 .PHONY: model reference
 
+# The five-minute limit is judged on three threads.
+MODEL_THREADS ?= 3
+
 $(MODEL_BUILD)/%.c: model/murphi/%.m
 	@command -v rumur >/dev/null || $(MAKE) tools
 	mkdir -p $(MODEL_BUILD)
-	rumur --threads 4 --deadlock-detection stuck --output $@ $<
+	rumur --threads $(MODEL_THREADS) --deadlock-detection stuck --output $@ $<
 
 $(MODEL_BUILD)/%.verifier: $(MODEL_BUILD)/%.c
 	cc -O2 -mcx16 -o $@ $< -lpthread
@@ -103,3 +106,6 @@ own-checks:
 
 # hand-off views: make handoff HANDOFF_RUN=route-NN (flow/handoff.mk)
 include flow/handoff.mk
+
+# flow-table tag ECO (eco/eco.mk)
+include eco/eco.mk

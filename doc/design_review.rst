@@ -7,6 +7,14 @@ already contains every fix. Findings DR1 to DR12 come from the first review.
 DR13 to DR18 come from a second review of the fixed plan, and the interface
 document states their outcome.
 
+Storing the flow-table tag and scoring aliases by it (the tag rule) changes
+the architecture after release 1.0. The change was reviewed the same way as
+the plan, before its RTL, by a reviewer with only the requirements, the
+specification and the change. DR19 to DR27 come from that review. The
+specification and the interface document state their fixes. The RTL and
+bench of the change are patches in ``eco/`` (``make eco-bench``), and the
+checks that need the ECO's database are still to be run.
+
 A test named by its plusarg is a run of the top-level testbench, and the
 reference model's figure comes from its throughput run. This table records coverage only, not results,
 which are kept in ``runs/``.
@@ -110,3 +118,48 @@ which are kept in ``runs/``.
      - High
      - ``rst_n`` is synchronized on assertion as well as release. The outputs fall from clocked registers at the 4th edge and the logic resets two edges later.
      - ``+test=reset`` with a reset at each offset from a transfer. Four-state reset simulation ``scripts/reset_xsim.py`` and sign-off's constrained check.
+   * - DR19
+     - A new flow's A0 is at D0 while C0 of another index is at F. D0 was to read the writer's tag from the oldest pending entry, which by then can be C0's, so A0's entry gets C0's tag and A's next descriptor becomes an alias of its own flow.
+     - High
+     - F reads the tag of its descriptor from the oldest pending entry, where it reads the payload, and registers it into D0 (26 flip-flops a lane). D0 writes the entry with that tag.
+     - ``make model`` pipeline model, case C9. The ECO bench has no run with another index one cycle behind a new flow.
+   * - DR20
+     - With hysteresis 16, A0 takes core 0 and the alias B0 stays. B1, scored on load alone, finds 502 + 16 below 520 and moves the index to core 16, A1 follows, and A2 moves it back. Two flows on one index change core about every other descriptor, each move waiting for a drain, where release 1.0 keeps both on core 0.
+     - High
+     - In the stay test every descriptor of the index gets the core bonus of the last core. The tag decides only the scores of a migration target and the tag written at a new entry or a migration start.
+     - ECO bench ``+test=tag`` (phases ``tag_drained``, ``tag_forward``, ``tag_inflight`` and ``tag_takeover``). Reference model stress run with three tags an index.
+   * - DR21
+     - The snoop was given three ways. If an alias's stay were broadcast with its tag, A1 behind it would take the alias bit while the entry still holds A's tag. Scored as an alias of its own flow, A1 started a needless migration in the review's case, which rewrote the entry and parked the index.
+     - Medium
+     - Only the D0 write-back is snooped, into L1 to S3, with the written tag. Stays, parks and releases update nothing.
+     - ECO bench ``+test=tag`` (phase ``tag_forward``). ``make model`` pipeline model with two tags on one index, cases C7 and C11.
+   * - DR22
+     - The new flip-flops belong to the groups where their logic sits. Group 0 alone would take 520 of 1,780, and the chains would be 364 against 351 (3.7%). Cutting the groups again moves existing flip-flops to other group trees and restitches all 32 chains, which is not an ECO.
+     - Medium
+     - The ECO places and clocks the new flip-flops by band: 443, 442, 447 and 448 in groups 0 to 3, with the ingress port registers of the tag on group 1 and the pending-queue tags behind cloned clock gates in group 2. Groups hold 24.97 to 25.03% and chains 354 to 356 cells. Otherwise the change needs a new implementation run.
+     - Chain and group check ``scripts/check_scan.tcl`` and the shift simulation ``scripts/scan_shift_sim.py`` on the ECO database (to be run with the ECO).
+   * - DR23
+     - The count assumed that the ingress stage entries, lane queues and lane heads already hold the tag. Synthesis keeps those 468 flip-flops, but the floorplan stage removes them as unloaded, so the placed block has none.
+     - Medium
+     - The 468 are counted, which gives 1,780 new flip-flops and 11,349 in all, and the group split includes them.
+     - Flip-flop count of ``scripts/check_scan.tcl`` on the ECO database, 11,349 (to be run with the ECO).
+   * - DR24
+     - The throughput target had no figure under the tag rule. The reference model scored aliases with the bonuses, and with 4,096 flows about a fifth of the descriptors are aliases against a margin of 2%.
+     - Medium
+     - The reference model applies the tag rule. At a buffer depth of 8 it gives 1.544 with 4,096 flows and 1.539 with the testbench's 1,024, which is the uniform workload of the target.
+     - ``model/run_model.py throughput``, with and without ``--flows 1024``. ECO bench ``+test=workload`` on the patched RTL (``make eco-bench``): 1.785.
+   * - DR25
+     - The change claimed that the write-backs stay those of release 1.0, yet an alias that moves writes the entry where an alias of release 1.0 may have stayed.
+     - Low
+     - Every migration makes one write-back, an alias's included. The model counts them: 60 of 1,974 migrations are started by an alias at depth 8 with 4,096 flows, against 2,106 migrations under the rule of release 1.0, so the write-backs do not rise on this workload.
+     - ``model/run_model.py throughput`` (migrations by aliases and write-backs).
+   * - DR26
+     - Read as "two stages behind", the spacing at L0 lets B0 issue two cycles after A0. B0 is then at F0 when A0's write-back is snooped into L1 to S3, misses it, is placed again as a new flow and rewrites the entry with its tag.
+     - Low
+     - L0 issues a descriptor at least three cycles after the last one of its flow index, waiting while that one is at L1 or L2, as the RTL does.
+     - ``+test=migrate`` case C1 (one flow). ECO bench ``+test=tag`` (phase ``tag_forward``, an alias 0 and 3 to 10 cycles behind). ``make model`` pipeline model, case C13.
+   * - DR27
+     - The specification said that a release and a park never share a cycle, while the interface document gave an outcome for both in one cycle. Which one holds decides whether a slot can free while an alias is parked under it.
+     - Low
+     - Both documents say that the two are never decided in the same cycle, because a release takes F only without a new descriptor, and that the slot stays held until a descriptor parked under it has been released.
+     - ``make model`` pipeline model (release path of the RTL). ECO bench ``+test=tag`` (phase ``tag_migrating``, aliases sent while the index's last parked descriptors are released).

@@ -148,10 +148,14 @@ The 64-bit key ``k`` is folded into a 13-bit flow index and a 26-bit tag:
    tag   = k[63:38]
 
 Two keys with the same index and tag belong to one flow. Keys with the same
-index and different tags are different flows that share one flow-table entry
-(aliases). Index bit 12 selects the lane, so every flow is handled by exactly
-one lane. Lane 0 dispatches on ``dsp0`` and lane 1 on ``dsp1``, whichever
-ingress stream carried the descriptor.
+index and different tags are different flows (aliases) that share the index's
+flow-table entry, its in-flight count and its migration slot. The entry holds
+the tag of one flow at a time, its owner. Order, the last core and migration
+are kept per index, so the ordering rules bind aliases to each other as they
+bind the descriptors of one flow. The tag decides only where an index moves
+and which flow owns the entry after the move. Index bit 12 selects the lane,
+so every flow is handled by exactly one lane. Lane 0 dispatches on ``dsp0``
+and lane 1 on ``dsp1``, whichever ingress stream carried the descriptor.
 
 Dispatch word
 -------------
@@ -263,8 +267,8 @@ The load score of a core is
 
    load[c] = max(0, 512 + credit_weight * credits[c] - depth_weight * min(depth[c], 63))
 
-and the score of core ``c`` for a descriptor whose flow has a valid entry with
-last core ``L`` in domain ``D`` is
+and the score of core ``c`` for the owner of its index's valid entry (a
+descriptor with the entry's tag), with last core ``L`` in domain ``D``, is
 
 .. code-block:: text
 
@@ -272,9 +276,18 @@ last core ``L`` in domain ``D`` is
             = load[c] + domain_bonus   if c != L and domain[c] == D
             = load[c]                  otherwise
 
-For a flow without a valid entry every core scores ``load[c]``. Scores are 11
-bits wide and never saturate. Comparisons against ``score[L] + hysteresis`` are
-made without overflow.
+Where the index has no valid entry, and for an alias (a descriptor whose tag
+differs from that of the valid entry), every core scores ``load[c]``. Whenever
+the entry is valid, the last core is held against the limit
+
+.. code-block:: text
+
+   limit = load[L] + core_bonus + hysteresis
+
+for the owner and an alias alike, because ``L`` served the index's last
+dispatch and every flow of the index follows a move. For the owner the limit
+equals ``score[L] + hysteresis``. Scores are 11 bits wide and never saturate,
+and comparisons against the limit are made without overflow.
 
 Eligibility and the credit turn
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -295,29 +308,35 @@ needs, whether or not the core is still enabled.
 Decision
 ~~~~~~~~
 
-Each work descriptor is decided once, in ingress order within its flow, by the
-lane of its flow:
+Each work descriptor is decided once, in ingress order within its flow index,
+by the lane of its index. It sees the entry as every earlier descriptor of the
+index left it, and it is an alias when that entry is valid and holds another
+tag. The rules apply in this order:
 
 1. If the flow index matches one of the lane's four migration slots, the
-   descriptor is parked under that slot.
-2. Otherwise, if the flow has no valid entry, it is dispatched to the eligible
-   core with the highest score, and the entry becomes valid with that core as
-   its last core and the core's domain.
-3. Otherwise, if the last core ``L`` is eligible and no eligible core scores more
-   than ``score[L] + hysteresis``, it is dispatched to ``L``.
+   descriptor is parked under that slot, whatever its tag.
+2. Otherwise, if the index has no valid entry, the descriptor is dispatched to
+   the eligible core with the highest score, and the entry becomes valid with
+   the descriptor's tag, that core as its last core and the core's domain.
+3. Otherwise, if the entry's last core ``L`` is eligible and no eligible core
+   scores more than the limit, the descriptor is dispatched to ``L``. The
+   entry is left as it was, tag included.
 4. Otherwise, if a migration slot is free and some core is eligible, a migration
-   starts: the slot takes the flow index and the eligible core with the highest
-   score as its target, and the descriptor is parked under it.
+   starts. The slot takes the flow index and, as its target, the eligible core
+   with the highest score, and the descriptor is parked under it. The entry
+   takes the target as its last core, the target's domain and the descriptor's
+   tag, so an alias that starts a migration takes the entry over.
 5. Otherwise the descriptor waits, and the decision is made again in a later
    cycle. The lane accepts no new work for its decision stage while it waits,
    but keeps releasing parked descriptors.
 
-A flow whose entry holds another tag takes the entry over and keeps its last
-core. Ties between equal scores go to the lower core number. The core search
-uses load scores that may be up to four cycles old, and the block may choose a
-core that is not the best by current figures. It never chooses a core that is
-ineligible by current figures, and a decision sees every earlier dispatch of
-either lane.
+A descriptor takes the entry only under rules 2 and 4. Under rule 3 the owner
+also writes the current domain of ``L`` into the entry when a write of
+``CORE[L]`` has changed it, and an alias writes nothing. Ties between equal
+scores go to the lower core number. The core search uses load scores that may
+be up to four cycles old, and the block may choose a core that is not the best
+by current figures. It never chooses a core that is ineligible by current
+figures, and a decision sees every earlier dispatch of either lane.
 
 Each lane searches ``TREE_LEAVES`` cores (a parameter of the design, 32 in this
 implementation): lane 0 searches cores 0 to ``TREE_LEAVES - 1`` and lane 1
@@ -331,13 +350,41 @@ Migration
 
 A migration slot records the flow index, the target core and the number of
 parked descriptors. Parked descriptors of a lane wait in one first-in first-out
-parking queue of 64 entries. The head of the queue is released when its flow's
+parking queue of 64 entries. The head of the queue is released when its index's
 in-flight count is zero, or when an earlier descriptor of the same migration has
 already been dispatched to the target. A released descriptor is dispatched to
 the slot's target ahead of new work. When the last parked descriptor of a slot
-is dispatched, the slot frees, and the flow's entry holds the target as its
-last core. A descriptor that would be parked while the parking queue is full
-waits as in rule 5.
+is dispatched, the slot frees, and the index's entry holds the target as its
+last core and the tag of the descriptor that started the migration. The other
+descriptors parked under the slot leave the entry unchanged, whatever their
+tag. A descriptor that would be parked while the parking queue is full waits
+as in rule 5.
+
+Aliases
+~~~~~~~
+
+Take two flows A and B whose keys share one index, with A's tag in the entry
+and ``L`` as its last core. The rules above give this behaviour:
+
+* A descriptor of B stays with the index as a descriptor of A would. It goes to
+  ``L`` while ``L`` is eligible and no eligible core has a load score above
+  ``load[L] + core_bonus + hysteresis``. The only difference from A is that
+  the other cores of ``L``'s domain get no domain bonus against ``L``.
+* An alias that stays writes nothing, so A keeps the entry and its bonuses.
+* When the index must move for a descriptor of B, the move goes to the
+  eligible core with the highest load score, as for a flow without an entry.
+  That descriptor and every later one of the index, A's included, are parked
+  until every earlier dispatch of the index has completed, and then go to the
+  target in ingress order.
+* From that migration the entry belongs to B. It holds B's tag with the
+  target, and A's later descriptors are aliases of B. They stay with the index
+  in the same way, and a later move for one of them gives the entry back to A.
+* After a reset every entry is invalid, and the first descriptor of an index
+  takes the entry at once (rule 2), whichever flow it belongs to.
+
+An alias therefore keeps the index on its core under the same limit as the
+owner. Apart from the domain bonus of the other cores, only the target of a
+move and the flow that owns the entry after it depend on the tag.
 
 Ordering rules
 ~~~~~~~~~~~~~~
@@ -445,7 +492,9 @@ at which ``rst_n`` is low:
 
 The minimum reset length is 8 cycles of ``clk``. A shorter pulse may be ignored,
 or may reset the block. After ``rst_n`` rises, the block clears the flow table and
-the in-flight counts in 2,048 cycles and inverts its epoch bit. It raises
+the in-flight counts in 2,048 cycles and inverts its epoch bit. Every entry is
+then invalid, so the first descriptor of each index after the reset is decided
+by rule 2 and its tag becomes the entry's. The block raises
 ``ing0_ready``, ``ing1_ready``, ``cpl0_ready`` and ``cpl1_ready`` at most 2,060
 cycles after ``rst_n`` rises, and none before the clear is done.
 
@@ -482,15 +531,19 @@ Contention outcomes
    * - One flow index on both ingress streams in one cycle
      - The ``ing0`` descriptor is ordered first.
    * - A read of a flow-table entry whose write-back is still pending
-     - The read returns the pending write-back. A descriptor sees the decision of every earlier descriptor of its flow.
+     - The read returns the pending write-back with its tag. A descriptor sees the decision of every earlier descriptor of its index, and it is an alias of that decision when their tags differ.
+   * - A descriptor and an alias of its index back to back, on one stream or on both in one cycle
+     - They are decided in ingress order, with ``ing0`` first in one cycle, and the second sees the entry as the first left it. If the first was placed under rule 2, the entry holds the first's tag, and the second is its alias. If the first stayed on the last core, the entry is unchanged. If the first started a migration, the second is parked under that slot.
+   * - An alias arriving while its index migrates
+     - It is parked under the index's slot behind the earlier parked descriptors and goes to the target, whatever its tag. The entry keeps the tag of the descriptor that started the migration.
    * - A dispatch and a completion on one in-flight word in one cycle
      - Both are applied. The dispatch takes the bank first and the completion is applied in a later cycle.
    * - Dispatches of both lanes and both completion streams on one core in one cycle
      - All are applied in that cycle. Depth changes by the dispatches less the completed count, credits by the returned count less the dispatches, each stopping at its bounds.
    * - A configuration write against work in flight
      - Decisions from the cycle after the response use the new value. Earlier decisions stand.
-   * - A release and a park of one flow in one cycle
-     - Both take place. The parked descriptor joins the tail behind the released one.
+   * - A release and a park under one migration slot
+     - They are never decided in the same cycle, because a release is decided only in a cycle without a new decision. The parked descriptor joins the tail behind every earlier parked descriptor of the slot, whatever its tag, and the slot stays held until that descriptor has been dispatched.
    * - A write of ``CORE[c]`` and a dispatch or return on core ``c`` in one cycle
      - The write wins, and credits take the written queue size.
 

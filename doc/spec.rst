@@ -71,10 +71,10 @@ ingress transfer.
      - Lane issue, bank check against the write buffer, SRAM address
    * - L1
      - 5
-     - Flow-table read, forwarding from the write buffer
+     - Flow-table read, forwarding from the write buffer, tag compare
    * - L2
      - 6
-     - Tag compare, entry decode, affinity vector
+     - Entry decode, affinity vector
    * - S1
      - 7
      - 64 leaf scores from the shared load score and the affinity bonus
@@ -205,12 +205,15 @@ Memories
      - 64 descriptors a lane
 
 A flow-table entry is 39 bits: a valid bit, the 26-bit tag, the last core, its
-cache domain, a migrating bit and a slot number. The RTL writes the tag,
-migrating and slot fields as zero, because an alias takes the entry over and
-keeps its core either way, and the migration state comes from the slot
-registers. The in-flight banks pack eight 8-bit counts into each 64-bit word,
-which gives one count for each of the 8,192 flow indexes. A parked descriptor
-takes one 64-bit word (its payload and slot number), since the flow index is
+cache domain, a migrating bit and a slot number. The tag is that of the flow
+that owns the entry (see *Scores and choice*). The migrating and slot fields
+are written as zero, because the migration state comes from the slot
+registers. The RTL of release 1.0 also writes the tag as zero and lets an alias
+inherit the entry with its core. The tag rule of this specification replaces
+that in the ECO of ``eco/tag_rtl.patch``, which ``make eco-rtl`` applies to a
+copy of the RTL, and ``rtl/`` stays as release 1.0 has it. The in-flight banks
+pack eight 8-bit counts into each 64-bit word, which gives one count for each
+of the 8,192 flow indexes. A parked descriptor takes one 64-bit word (its payload and slot number), since the flow index is
 held in the slot, so a park needs one write cycle.
 
 Every macro is instantiated through a wrapper with its own behavioural model,
@@ -229,30 +232,216 @@ order of precedence, in the *Placement* section of the interface document.
 Scores and choice
 ~~~~~~~~~~~~~~~~~
 
-A core's load score rises with its credits and falls with its queue depth.
-Each candidate adds a bonus if it is the flow's last core, or a smaller bonus
-if it is in the same cache domain. A descriptor stays on its last core while
-that core is eligible and no other eligible core beats it by more than the
-hysteresis. A flow without a valid entry goes to the best eligible core. A flow
-whose key aliases onto an entry with another tag takes the entry over and keeps
-its last core.
+A core's load score rises with its credits and falls with its queue depth. A
+descriptor stays on its index's last core while that core is eligible and no
+other eligible core scores more than the last core's load plus the core bonus
+and the hysteresis. Every descriptor of the index is held to this limit,
+whatever its tag, because the last core served the index's last dispatch and
+every flow of the index follows a move.
+
+The tag decides the scores of the other cores, which are also the scores of a
+migration target. The flow whose tag the entry holds (the owner) adds the core
+bonus on its last core and a smaller bonus on the cores of the same cache
+domain. A descriptor with another tag (an alias) is scored on load alone, as a
+flow without an entry would be. A flow without a valid entry goes to the best
+eligible core and takes the entry with its tag. A descriptor that starts a
+migration writes its tag with the target, so an alias that has to move takes
+the entry over. An alias that stays writes nothing, and the owner keeps the
+entry and its bonuses. The in-flight count and the slot are kept per index, so
+an alias is bound by the work of the other flows of its index as well as by
+its own.
 
 Entry state at F
 ~~~~~~~~~~~~~~~~
 
 The entry read at L1 is five cycles old by the time F uses it, so F never
 trusts it alone. It takes the migration state from a compare of the flow index
-with the four migration slots of the lane. The last core and the valid state
-are kept current by a snoop. Every decision at F is broadcast to every
-descriptor of the lane that sits between L0 and F0, moving or stalled, and each
-one with the same flow index replaces its last core and valid bit with the new
-decision. A descriptor therefore never misses an earlier decision of its flow,
-however long it was delayed. D0 writes the entry back as F resolved it.
+with the four migration slots of the lane. The last core, the valid state and
+the alias bit are kept current by a snoop of the write-back. D0 writes the
+entry back only when F has changed it: for a new entry, at a migration start,
+and when an owner stays after a write of ``CORE[L]`` has changed the domain of
+its last core. Only that write-back is snooped. It is compared with the
+descriptors of the lane at L1 to S3, and each one with the same flow index
+takes the written entry in place of its own and sets its alias bit from a
+compare of the written tag with its own tag. A stay that leaves the entry as
+it was, a park under an existing slot and a release write nothing and update
+nothing, because the younger descriptors already hold the entry that they
+leave. L0 issues a descriptor at least three cycles after the last one of its
+flow index (it waits while that one is at L1 or L2), so the younger one is at
+S3 or earlier when the write-back arrives. A descriptor therefore never misses
+an earlier write-back of its index, however long it was delayed.
+
+Each descriptor carries an alias bit beside its entry. L1 sets it when the
+entry is valid and holds a tag other than the descriptor's, whether the entry
+comes from the bank or from the write buffer, and the snoop sets it as above.
+A write-back carries the tag of the descriptor that made it into the write
+buffer and the bank, and the buffer forwards the tag with the rest of the
+entry. S1 gives the leaf scores the bonuses only for a valid entry with a
+clear alias bit, and F0 does the same for the four survivors. F0 adds the core
+bonus to the last core's limit for every valid entry. F lets an alias write
+back only when it starts a migration.
+
+The tags do not travel down the stages. Every issued descriptor stays in the
+lane's pending queue until F decides it, because a replay issues it again from
+there, and the queue holds its tag beside its index and payload. L1 reads the
+descriptor's own tag from the queue. The descriptor at F is always the oldest
+in the queue, so F reads its tag from there, as it reads the payload, and
+registers it into D0 (26 flip-flops a lane). D0 writes the entry with that
+registered tag, and the snoop compares it with all eight queue entries, each
+stage taking the result for its own descriptor. Descriptors issue in queue
+order and a replay empties every stage, so the valid stages hold consecutive
+queue entries, and a stage's entry is the issue pointer less the number of
+valid stages from L1 up to and including it.
 
 Each flow-table bank has a write buffer of eight entries, which drains when the
 bank has no read. L0 counts the write-backs still in the pipeline against the
 free space, and later reads are forwarded from the buffer. Four entries would
-limit a lane to about 0.70 placements a cycle (DR2).
+limit a lane to about 0.70 placements a cycle (DR2). Each buffer entry holds
+the row, the last core, the domain and the tag.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Tag storage of one lane
+     - Bits each
+     - Bits
+   * - Pending queue, 8 entries
+     - 26
+     - 208
+   * - Write buffer, 2 banks of 8 entries
+     - 26
+     - 416
+   * - Tag of the write-back, D0
+     - 26
+     - 26
+   * - Alias bit, stage registers L2, S1, S2, S3 and F0
+     - 1
+     - 5
+   * - Alias bit, stage F
+     - 1
+     - 1
+   * - Migration slot, parking word
+     - 0
+     - 0
+   * - Total
+     -
+     - 656
+
+Tag flip-flops and stagger groups
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The ingress stage entries, the lane queues and the lane heads already hold the
+tag in the RTL, and synthesis keeps those 468 flip-flops, but the floorplan
+stage removes them because nothing reads them (3,229 unused instances in
+all). The placed database of release 1.0 has none of them. With the 656 a lane
+above, the tag rule adds 1,780 flip-flops to the release's 9,569 (18.6%),
+11,349 in all.
+
+The change is an ECO that leaves every flip-flop of release 1.0 in its stagger
+group and every chain as it is up to its last cell. The ECO hangs each new
+flip-flop on a leaf of the clock tree of the group below and appends it to one
+of that group's eight chains. Each group takes its new flip-flops in its own
+band, except the ingress port registers of the tag, which stay at the west
+pins (see below).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 20 15 15
+
+   * - New flip-flops
+     - Module
+     - Count
+     - Group
+   * - Write buffer, lane 0, and the alias bit at L2 of lane 0
+     - ``flow_table``
+     - 417
+     - 0
+   * - Lane head, lane 1
+     - ``ingress``
+     - 26
+     - 0
+   * - Ingress stage entries (port registers) and lane queues
+     - ``ingress``
+     - 416
+     - 1
+   * - Lane head, lane 0
+     - ``ingress``
+     - 26
+     - 1
+   * - Pending queues of both lanes, and the tag of the write-back of lane 0
+     - ``flow_table``
+     - 442
+     - 2
+   * - Alias bits S1 to F0 and F of lane 0
+     - ``flow_table``, ``final_select``
+     - 5
+     - 2
+   * - Write buffer, tag of the write-back and alias bits, lane 1
+     - ``flow_table``, ``final_select``
+     - 448
+     - 3
+   * - Total
+     -
+     - 1,780
+     -
+
+Three things fix this split. The write-buffer tags drive the tag inputs of
+their lane's flow-table macros, so they must share the macros' clock leaf (see
+*Hold buffers at the macros*), which is in group 0 for lane 0 and in group 3
+for lane 1. The tags of a pending-queue entry get a clone of the entry's clock
+gate and form a cluster of their own, and every other new flip-flop is
+ungated, so these can join any group. The chains then decide the rest, because
+32 chains within 2% let one group take at most about 480 of the 1,780. With the
+lane 0 write buffer and the ingress port registers both in group 0, that group
+would take 520, and its chains would be 364 long against 351 in the others,
+3.7% apart. The ingress port registers of the tag therefore take the clock of
+group 1, from a leaf at the west edge. The same key bits also feed the index
+hash into the port registers of group 0, so in shift mode ``ing0_data[63:38]``
+and ``ing1_data[63:38]`` are timed against the clock of group 1, which leaves
+7.5 ns to the registers of group 0 (see *Port budgets*).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 16 16 16 16 20
+
+   * - Group
+     - Release 1.0
+     - New
+     - Total
+     - Share
+     - Chain lengths
+   * - 0
+     - 2,392
+     - 443
+     - 2,835
+     - 24.98%
+     - 354 to 355
+   * - 1
+     - 2,392
+     - 442
+     - 2,834
+     - 24.97%
+     - 354 to 355
+   * - 2
+     - 2,392
+     - 447
+     - 2,839
+     - 25.02%
+     - 354 to 355
+   * - 3
+     - 2,393
+     - 448
+     - 2,841
+     - 25.03%
+     - 355 to 356
+
+Each group must hold 2,611 to 3,064 of the 11,349 flip-flops (25% plus or
+minus 2%). Group 2 includes the two synchronizer flip-flops, which are in no
+chain. Each chain takes 55 or 56 of the new flip-flops, and the 32 chains are
+then 354 to 356 long, 0.6% apart against the limit of 2%. If the ECO cannot
+place or clock the new flip-flops this way, the change cannot be an ECO and
+needs a new implementation run from the scan stitch.
 
 Credits and the credit turn
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -284,14 +473,21 @@ Migration
 When a flow must leave its last core, it takes one of the lane's four migration
 slots, if one is free. The slot records the flow index, the target core and the
 number of parked descriptors. The descriptor and every later descriptor of the
-flow are parked in the lane's parking queue (64 entries). The head of the queue
-is released when its flow's in-flight count is zero, or when an earlier
-descriptor of the same migration has already gone to the target. A released
-descriptor takes F in a cycle without a new descriptor there. While parking
-offers a release and every stage from L1 to F is full, L0 issues nothing, so
-such a gap reaches F within a few cycles. A slot frees in the F cycle that
-releases its last parked descriptor, and the entry then holds the target as its
-last core.
+index, whatever its tag, are parked in the lane's parking queue (64 entries).
+The head of the queue is released when its index's in-flight count is zero, or
+when an earlier descriptor of the same migration has already gone to the
+target. A released descriptor takes F in a cycle without a new descriptor
+there. While parking offers a release and every stage from L1 to F is full, L0
+issues nothing, so such a gap reaches F within a few cycles. A slot frees in
+the F cycle that releases its last parked descriptor, and the entry then holds
+the target as its last core.
+
+The write-back of the descriptor that starts a migration already holds the
+target and that descriptor's tag, and the slot compare hides the entry from
+every descriptor of the index until the slot frees. The slot therefore holds no
+tag, a release writes no entry, and the descriptors parked behind the first one
+write nothing, whatever their tag. An alias that arrives while its index
+migrates is parked and goes to the target like any descriptor of the index.
 
 The enable mask only removes a core from new choices. A released descriptor
 goes to its migration's target even if the target has been disabled since, as
@@ -319,9 +515,13 @@ Protocol models
 ~~~~~~~~~~~~~~~
 
 The migration protocol is checked by two Murphi models, which you run with
-``make model`` (outside CI). Both check ownership (a flow's work is on at most
-one core), data (no descriptor lost or duplicated), order (per flow index) and
-deadlock (from every state the lane and parking queues can empty).
+``make model`` (outside CI). In both, two keys alias on one flow index. Both
+check ownership (an index's work is on at most one core, whatever its tags),
+data (no descriptor lost or duplicated, and each entry holds the tag of the
+descriptor that last placed its index or started its migration), order (per
+flow index, and so per key) and deadlock (from every state the lane and
+parking queues can empty). The pipeline model also checks that the descriptor
+at F carries the core and the alias bit of the last write-back of its index.
 
 .. list-table::
    :header-rows: 1
@@ -331,14 +531,18 @@ deadlock (from every state the lane and parking queues can empty).
      - Size
      - Left out
    * - Messages
-     - Two flows of three descriptors, two cores with queues of two, one slot, two parking entries, the other lane as a competitor for credits (2.3 million states, about 100 seconds on three threads)
-     - Scores, tags and aliases, reset and epoch, ``accept``, configuration other than a core disable
+     - Two flow indexes, the first with three descriptors of two aliasing keys in any order and the second with two descriptors of one key, two cores with queues of two, one slot, two parking entries, the other lane as a competitor for credits (2.0 million states, about 2 minutes on three threads)
+     - Scores (the last core's limit and the scores of a migration target), a third descriptor of the second index, reset and epoch, ``accept``, configuration other than a core disable
    * - Pipeline
-     - One lane cycle by cycle as the RTL runs it: issue at L0 from the lane queue or the replay queue, L1 to F0, F and D0, the release path from the parking offer to F, two flow indexes in one bank with a three-entry write buffer, filler work of other flows in the other bank that may arrive in every cycle, one slot, two parking entries, a completion queue of two (2.9 million states, about 3.2 minutes on three threads)
-     - D1, credits and the credit turn, dispatch back-pressure, the exact latency of the parking head and of the in-flight check, tags, reset
+     - One lane cycle by cycle as the RTL runs it: issue at L0 from the lane queue or the replay queue, L1 to F0 with the alias bit, F and D0 with the registered tag, the release path from the parking offer to F, two flow indexes in one bank with a three-entry write buffer that holds the tag, the first index with three descriptors of two aliasing keys and the second with two of one key, filler work of other flows in the other bank that may arrive in every cycle, one slot, two parking entries, a completion queue of two (2.8 million states, about 3.3 minutes on three threads)
+     - D1, scores (the last core's limit and the scores of a migration target), the domain and the owner's write-back when a write of ``CORE[L]`` changes it, a second key on the second index and a third descriptor of it, credits and the credit turn, dispatch back-pressure, the exact latency of the parking head and of the in-flight check, reset
 
-The models settled these rules. The pipeline model follows the RTL's rule for
-releases; what neither model covers is marked below:
+Both models leave the scores free. The verifier lets the owner and an alias
+each stay or move whenever the last core and another core are eligible, which
+the shared limit of the last core allows for some loads. So the models check
+what the tag writes and how it reaches F, and the reference model below checks
+the scores. The models settled these rules. The pipeline model follows the
+RTL's rule for releases, and what neither model covers is marked below:
 
 * A released parked descriptor takes stage F only in a cycle without a new
   descriptor there. While parking offers a release and every stage from L1 to
@@ -356,16 +560,32 @@ releases; what neither model covers is marked below:
   younger one, and the lane issues them again from the oldest (replay), with a
   fresh read at L1. F is empty until the replayed descriptor returns, so
   releases pass a waiting descriptor (DR4).
-* A release and a park never share a cycle. A slot frees when its last parked
-  descriptor is released.
+* A release and a park are never decided in the same cycle, because a release
+  takes F only in a cycle without a new descriptor. A parked descriptor is
+  counted under its slot at F, so the slot stays held until that descriptor
+  has been released, and a slot frees when its last parked descriptor is
+  released.
 * A new flow with no eligible core waits, as in rule 5 of the decision.
-* The write-back at a migration start already holds the target as last core.
-  Stage F takes the migration state from the slot compare alone.
-* The write-back at D0 is snooped into the descriptors at L1 to S3 (S3 on its
-  way to F0), and wins over the L1 read. L0 issues a descriptor only two stages
-  behind the last one of its flow index, so no descriptor is at F0 when the
-  write-back of its flow arrives. The L1 read forwards a pending write-back
-  from the buffer.
+* Every descriptor with a valid entry is held to the last core's load plus the
+  core bonus and the hysteresis (not modelled, since the scores are free). The
+  entry takes a tag only at a new entry and at a migration start, the tag of
+  the descriptor decided. A stay, of the owner or of an alias, a park, a
+  release and the free of a slot write none.
+* Rule 1 parks every descriptor of a migrating index, whatever its tag, and a
+  descriptor whose valid entry holds another tag is decided against that
+  entry's last core, never placed as a new flow.
+* The write-back at a migration start already holds the target as last core
+  and the starting descriptor's tag. Stage F takes the migration state from
+  the slot compare alone, and no other descriptor of the migration writes the
+  entry.
+* F reads the tag of its descriptor from the oldest pending entry and
+  registers it into D0, which writes the entry with it.
+* Only the D0 write-back is snooped, into L1 to S3, and each younger
+  descriptor of its index sets its alias bit from the written tag. The snoop
+  wins over the L1 read of the same cycle, and the L1 read forwards a pending
+  write-back from the buffer with its tag. The spacing of three cycles at L0
+  keeps every descriptor at S3 or earlier when the write-back of the one
+  before it arrives (see *Entry state at F*).
 * A write buffer drains only in a cycle without a read of its bank, and a
   write-back to a queued row overwrites that entry. L0 issues into a bank only
   while the buffer entries and the bank's descriptors from L1 to D0, counted a
@@ -386,38 +606,112 @@ streams keep their lane full (``+test=disable``, case R1: the first leaves 22
 cycles after its flow's completion and all three within 38; the bench allows
 40 and 80, and without the gap at L0 they still wait 259 and over 400 cycles).
 
+The tag rule adds the cases below. *Dromore-LBS models* (section
+Counterexamples) gives each in full, with the figures that tell the rule from
+the broken one. They use lane 0 with only cores 0 and 16 enabled, in one cache
+domain, queue size 8, credit weight 1, depth weight 8, core bonus 16 and
+domain bonus 16, and completions held. Keys A and B share index i, and key C
+has index j in the same bank. Cycles count ingress transfers on one stream.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 26 66
+
+   * - Case
+     - Rule taken out
+     - Descriptors and expected outcome
+   * - C7
+     - Tag in the snoop
+     - Hysteresis 0. A0 at cycle 0, B0 at 3. B0 goes to core 0 at once.
+   * - C8
+     - Tag in the forwarding
+     - Hysteresis 0. C0 at cycle 0, C1 at 8. C1 starts a migration to core 16 and leaves after C0 completes.
+   * - C9
+     - Tag registered at F
+     - Hysteresis 0. C0 at cycle 0, A0 at 1, then A0's completion returned and C1 sent. A0 goes to core 16, and C1 starts a migration to core 16 and leaves after C0 completes.
+   * - C10
+     - No write at a stay
+     - Hysteresis 8. A0 at cycle 0, B0 at 3, A1 at 6. A0 and B0 go to core 0, and A1 starts a migration to core 16.
+   * - C11
+     - Snoop of the write-back only
+     - As C10.
+   * - C12
+     - No write at a release
+     - Hysteresis 8. A0 at cycle 0, A1 at 3 (starts a migration to core 16), B0 while A1 is parked, then A0's completion returned and A2 sent after B0 has left. A1 and B0 go to core 16 in that order, and A2 starts a migration to core 0.
+   * - C13
+     - Spacing of three cycles at L0
+     - Hysteresis 0. A0 and B0 back to back. B0 goes to core 0.
+   * - C14
+     - Rule 1 whatever the tag
+     - A0 at cycle 0, then core 0 disabled, B0 and A1. B0 starts a migration to core 16, and A1 leaves after it once A0 completes.
+   * - C15
+     - No free placement of an alias
+     - Hysteresis 0. A0 at cycle 0, B0 at 3. B0 goes to core 0.
+
 Reference model
 ~~~~~~~~~~~~~~~
 
-``model/run_model.py throughput`` runs the Python reference model of the
-placement rules on the uniform workload (two streams at full rate, 4,096 flows,
-single-port banks in which every descriptor reads and writes its entry). It
-gives the sustained rate for each write-buffer depth:
+The Python reference model applies the placement rules, the tag rule
+included, to the uniform workload: two streams at full rate, flow keys drawn at
+random from a fixed set, and single-port banks in which every descriptor reads
+and writes its entry. The uniform workload of the throughput target is the
+testbench's ``+test=workload`` run, with 1,024 flow keys, of which about 12%
+share a flow index with another key. The model's default of 4,096 keys, of
+which about 39% share one, is the harder case for the tag rule, and the model
+runs both. The figures below are the sustained placements a cycle for each
+write-buffer depth, from these commands:
+
+.. code-block:: text
+
+   python3 model/run_model.py throughput
+   python3 model/run_model.py throughput --flows 1024
+   python3 model/run_model.py throughput --hysteresis 2047
 
 .. list-table::
    :header-rows: 1
 
    * - Buffer depth
-     - Placements a cycle
-     - Without migrations
+     - 4,096 flows
+     - 1,024 flows
+     - Without migrations (4,096 flows, hysteresis 2047)
    * - 4
-     - 1.02
-     - 1.02
+     - 1.017
+     - 1.019
+     - 1.019
    * - 6
-     - 1.41
-     - 1.43
+     - 1.410
+     - 1.408
+     - 1.425
    * - 8
-     - 1.53
-     - 1.59
+     - 1.544
+     - 1.539
+     - 1.590
    * - 12
-     - 1.60
-     - 1.71
+     - 1.603
+     - 1.598
+     - 1.705
 
-Eight entries meet the goal of 1.5 by about 2%, and random seeds move the figure
-by about 0.02, so the testbench's workload run is the figure that counts. The
-model does not reproduce the 1.41 that the plan's review gives for four
-entries, because it charges each descriptor a read and a write-back in its own
-bank.
+Eight entries meet the goal of 1.5 by about 3% with either flow count. Seeds 2
+and 3 (``--seed``) give 1.552 and 1.551 with 4,096 flows and 1.543 and 1.532
+with 1,024, so
+the testbench's workload run is the figure that counts. The model does not
+reproduce the 1.41 that the plan's review gives for four entries, because it
+charges each descriptor a read and a write-back in its own bank.
+
+At depth 8 with 4,096 flows, 13,468 of the 64,883 descriptors of the run (21%)
+are aliases decided under rules 3 and 4, and 60 of its 1,974 migrations are
+started by an alias. With 1,024 flows the figures are 5,031 of 64,715 (8%) and
+3 of 1,926. Every migration makes one write-back, an alias's included, so the
+write-backs of a run are its new entries and its migrations (5,189 and 2,869).
+The same commands with the model of release 1.0 give 1.532 and 1.538 at depth
+8, with 2,106 and 1,941 migrations. Release 1.0 scores an alias as the owner,
+so the domain bonus of the other cores in its last core's domain makes it move
+more readily. The tag rule therefore makes no more migrations, and no more
+write-backs, than release 1.0 on this workload, within the spread of the seeds
+(1,974 to 2,143 migrations with 4,096 flows). The model charges every
+descriptor a write-back in any case, so its bank load does not depend on them.
+Without migrations the tag has no effect, and the last column is that of
+release 1.0.
 
 Clocks and modes
 ----------------
@@ -481,6 +775,15 @@ and counted in ``DROPPED``. Software sets ``accept`` only after all work from
 before the reset has returned. Waiting for that, rather than trusting the epoch
 bit alone, means that a return from two resets back cannot pass the one-bit
 epoch check.
+
+The clear writes every flow-table entry with its valid bit and tag at zero. No
+key can match an invalid entry, so a key whose tag is zero is placed as a new
+flow like any other, and the first descriptor of each index after the reset
+takes the entry with its own tag. The pending queues and the write buffers are
+emptied through their pointers, so a write-back that had not yet reached its
+bank is lost with its tag, and the clear overwrites its row in any case. Their
+tag registers, the tag of the write-back at D0 and the alias bits are not
+reset, because each one is written before it is read.
 
 In test mode the synchronizer is bypassed, so the tester controls the reset
 directly. The two synchronizer flops are the only registers outside the scan

@@ -58,6 +58,12 @@ def flow_tag(key):
     return (key >> 38) & ((1 << TAG_BITS) - 1)
 
 
+def key_for(index, upper):
+    # Fill the low 13 bits so that the key folds to the given index.
+    upper &= ~0x1FFF
+    return upper | (index ^ flow_index(upper))
+
+
 def lane_of(index):
     return (index >> 12) & 1
 
@@ -154,6 +160,9 @@ class Block:
         self.last_core = {}
         self.placed = 0
         self.migrations = 0
+        self.alias_migrations = 0
+        self.alias_decisions = 0
+        self.write_backs = 0
         self.released = 0
         self.waits = 0
 
@@ -238,8 +247,9 @@ class Block:
     def _loads(self):
         return [load_score(self.credits[core], self.depth[core], self.credit_weight, self.depth_weight) for core in range(CORES)]
 
-    def _bonus(self, core, entry):
-        if not entry.valid:
+    def _bonus(self, core, entry, owner):
+        # An alias scores its targets on load alone, as a flow without an entry.
+        if not owner:
             return 0
         if core == entry.last_core:
             return self.core_bonus
@@ -250,7 +260,7 @@ class Block:
     def _eligible(self, core, need):
         return self.enable[core] and self.credits[core] >= need
 
-    def _candidates(self, entry, need):
+    def _candidates(self, entry, owner, need):
         # Group winners use scores and credits as the tree saw them, then stage F rechecks them with current figures.
         stale = self.history[0]
         group = max(1, self.tree_leaves // TREE_GROUPS)
@@ -261,7 +271,7 @@ class Block:
             for core in range(start, min(start + group, self.tree_leaves)):
                 if not self.enable[core]:
                     continue
-                score = stale[core] + self._bonus(core, entry)
+                score = stale[core] + self._bonus(core, entry, owner)
                 if score > best_score:
                     best, best_score = core, score
             if best is not None:
@@ -272,8 +282,8 @@ class Block:
         scored = []
         for core in candidates:
             if self._eligible(core, need):
-                scored.append((loads[core] + self._bonus(core, entry), core))
-        return scored
+                scored.append((loads[core] + self._bonus(core, entry, owner), core))
+        return scored, loads
 
     @staticmethod
     def _best(scored):
@@ -294,7 +304,8 @@ class Block:
             return ("park", slot, None)
 
         entry = self.table[descriptor.index]
-        scored = self._candidates(entry, need)
+        owner = entry.valid and entry.tag == descriptor.tag
+        scored, loads = self._candidates(entry, owner, need)
         best = self._best(scored)
 
         # rule 2
@@ -304,18 +315,17 @@ class Block:
             return ("dispatch", best[1], "new")
 
         # rule 3
+        # The last core keeps its core bonus for an alias too, because the
+        # whole index follows any move.
         last = entry.last_core
-        last_score = None
-        for score, core in scored:
-            if core == last:
-                last_score = score
-        if last_score is not None and best[0] <= last_score + self.hysteresis:
-            return ("dispatch", last, "stay")
+        eligible_last = any(core == last for _, core in scored)
+        if eligible_last and best[0] <= loads[last] + self.core_bonus + self.hysteresis:
+            return ("dispatch", last, "stay" if owner else "alias stay")
 
         # rule 4
         free = lane.free_slot()
         if free is not None and best is not None and len(lane.parking) < PARK_ENTRIES:
-            return ("park", free, best[1])
+            return ("park", free, best[1], not owner)
 
         # rule 5
         return ("wait",)
@@ -388,9 +398,15 @@ class Block:
                     core = decision[1]
                     if decision[2] == "new":
                         entry.valid = True
+                        entry.tag = descriptor.tag
                         entry.last_core = core
                         entry.domain = self.domain[core]
-                    entry.tag = descriptor.tag
+                        self.write_backs += 1
+                    elif decision[2] == "stay" and entry.domain != self.domain[core]:
+                        entry.domain = self.domain[core]
+                        self.write_backs += 1
+                    elif decision[2] == "alias stay":
+                        self.alias_decisions += 1
                     dispatches.append(self._dispatch(lane_number, descriptor, core))
                     dispatched = True
                     consumed[lane_number] = True
@@ -401,6 +417,10 @@ class Block:
                         lane.slots[slot_number] = Slot(descriptor.index, target)
                         self.table[descriptor.index].tag = descriptor.tag
                         self.migrations += 1
+                        self.write_backs += 1
+                        if decision[3]:
+                            self.alias_decisions += 1
+                            self.alias_migrations += 1
                     descriptor.slot = slot_number
                     lane.parking.append(descriptor)
                     lane.slots[slot_number].parked += 1
@@ -479,13 +499,20 @@ class CoreModel:
 
 
 class Simulation:
-    def __init__(self, buffer_depth=8, queue_depth=8, flows=4096, seed=1, service=(8, 24), hysteresis=24, queue_size=63, toggle_period=0):
+    def __init__(self, buffer_depth=8, queue_depth=8, flows=4096, seed=1, service=(8, 24), hysteresis=24, queue_size=63, toggle_period=0, tags=1):
         self.buffer_depth = buffer_depth
         self.queue_depth = queue_depth
         self.generator = random.Random(seed)
         self.block = Block()
         self.cores = CoreModel(self.generator, *service)
-        self.keys = [self.generator.getrandbits(64) for _ in range(flows)]
+        if tags == 1:
+            self.keys = [self.generator.getrandbits(64) for _ in range(flows)]
+        else:
+            # groups of keys that share one flow index
+            self.keys = []
+            for _ in range(flows // tags):
+                index = self.generator.getrandbits(INDEX_BITS)
+                self.keys += [key_for(index, self.generator.getrandbits(64)) for _ in range(tags)]
         self.sequence = 0
         self.cycle = 0
         self.queues = [collections.deque(), collections.deque()]

@@ -18,25 +18,26 @@ def throughput(arguments):
         simulation = dromore_model.Simulation(buffer_depth=depth, queue_depth=arguments.queue, flows=arguments.flows, seed=arguments.seed, hysteresis=arguments.hysteresis)
         rate = simulation.run(arguments.cycles, arguments.warmup, progress=lambda cycle, rate: print(f"  cycle {cycle}: {rate:.3f} placements per cycle", flush=True))
         block = simulation.block
-        results.append((depth, rate, block.migrations, block.released, simulation.bank_stalls))
-        print(f"write buffer depth {depth}: {rate:.3f} placements per cycle ({time.time() - start:.1f} s)", flush=True)
+        results.append((depth, rate, block.migrations, block.alias_migrations, block.alias_decisions, block.write_backs, block.released, simulation.bank_stalls))
+        print(f"write buffer depth {depth}: {rate:.3f} placements per cycle, {block.placed} placed in all ({time.time() - start:.1f} s)", flush=True)
     print()
-    print("depth  placements/cycle  per lane  migrations  releases  L0 bank stalls")
-    for depth, rate, migrations, released, stalls in results:
-        print(f"{depth:5d}  {rate:16.3f}  {rate / 2:8.3f}  {migrations:10d}  {released:8d}  {stalls:14d}")
+    print("counts cover the whole run, warm-up included")
+    print("depth  placements/cycle  per lane  migrations  by aliases  alias decisions  write-backs  releases  L0 bank stalls")
+    for depth, rate, migrations, alias_migrations, alias_decisions, write_backs, released, stalls in results:
+        print(f"{depth:5d}  {rate:16.3f}  {rate / 2:8.3f}  {migrations:10d}  {alias_migrations:10d}  {alias_decisions:15d}  {write_backs:11d}  {released:8d}  {stalls:14d}")
     return 0
 
 
 def stress(arguments):
-    print(f"stress: {arguments.flows} flows, queue size {arguments.queue_size}, a core enable toggled every {arguments.toggle} cycles", flush=True)
-    simulation = dromore_model.Simulation(flows=arguments.flows, seed=arguments.seed, service=(20, 80), hysteresis=4, queue_size=arguments.queue_size, toggle_period=arguments.toggle)
+    print(f"stress: {arguments.flows} flows, {arguments.tags} to a flow index, queue size {arguments.queue_size}, a core enable toggled every {arguments.toggle} cycles", flush=True)
+    simulation = dromore_model.Simulation(flows=arguments.flows, seed=arguments.seed, service=(20, 80), hysteresis=4, queue_size=arguments.queue_size, toggle_period=arguments.toggle, tags=arguments.tags)
     for block_cycles in range(0, arguments.cycles, 10000):
         simulation.run(min(10000, arguments.cycles - block_cycles), warmup=0)
         block = simulation.block
-        print(f"  cycle {simulation.cycle}: {block.placed} placed, {block.migrations} migrations, {block.released} released, {block.waits} waits", flush=True)
+        print(f"  cycle {simulation.cycle}: {block.placed} placed, {block.migrations} migrations ({block.alias_migrations} by aliases), {block.released} released, {block.waits} waits", flush=True)
     end = simulation.drain(arguments.drain)
     block = simulation.block
-    print(f"drained at cycle {end}: {block.placed} placed, {block.migrations} migrations, {block.released} released", flush=True)
+    print(f"drained at cycle {end}: {block.placed} placed, {block.migrations} migrations ({block.alias_migrations} by aliases), {block.released} released", flush=True)
     print("stress: no inconsistency found", flush=True)
     return 0
 
@@ -56,6 +57,7 @@ def main():
     load = commands.add_parser("stress", help="few flows, few credits and changing enables, with every check on")
     load.add_argument("--cycles", type=int, default=40000)
     load.add_argument("--flows", type=int, default=24)
+    load.add_argument("--tags", type=int, default=3)
     load.add_argument("--queue-size", type=int, default=2)
     load.add_argument("--toggle", type=int, default=300)
     load.add_argument("--drain", type=int, default=20000)

@@ -1,21 +1,26 @@
 -- Dromore-LBS migration messages
+--
+-- Index 0 carries two keys that alias (tags 0 and 1), and index 1 one key (tag 2).
 
 const
-  FLOWS: 2;
+  INDEXES: 2;
   CORES: 2;
   SLOTS: 1;
   PARK_ENTRIES: 2;
   QUEUE_ENTRIES: 2;
   DESCRIPTORS: 3;
+  OTHER_DESCRIPTORS: 2;
   QUEUE_SIZE: 2;
 
 type
-  flow_t: 0..FLOWS - 1;
+  index_t: 0..INDEXES - 1;
+  -- tags 0 and 1 belong to index 0, tag 2 to index 1
+  tag_t: 0..2;
   core_t: 0..CORES - 1;
   slot_t: 0..SLOTS - 1;
   sequence_t: 0..DESCRIPTORS - 1;
   total_t: 0..DESCRIPTORS;
-  owner_t: 0..FLOWS;
+  owner_t: 0..INDEXES;
   lane_t: 0..1;
   credit_t: 0..QUEUE_SIZE;
   input_t: 0..QUEUE_ENTRIES;
@@ -23,12 +28,13 @@ type
   depth_t: 0..QUEUE_SIZE;
 
   descriptor_t: record
-    flow: flow_t;
+    index: index_t;
+    tag: tag_t;
     sequence: sequence_t;
   end;
 
   parked_t: record
-    flow: flow_t;
+    index: index_t;
     sequence: sequence_t;
     slot: slot_t;
   end;
@@ -41,23 +47,26 @@ type
   entry_t: record
     valid: boolean;
     last: core_t;
+    tag: tag_t;
   end;
 
   migration_t: record
     busy: boolean;
-    flow: flow_t;
+    index: index_t;
     target: core_t;
     parked: park_t;
     sent: boolean;
   end;
 
 var
-  injected: array [flow_t] of total_t;
-  dispatched: array [flow_t] of total_t;
+  injected: array [index_t] of total_t;
+  dispatched: array [index_t] of total_t;
   input: array [0..QUEUE_ENTRIES - 1] of descriptor_t;
   input_count: input_t;
-  entry: array [flow_t] of entry_t;
-  inflight: array [flow_t] of total_t;
+  entry: array [index_t] of entry_t;
+  -- the tag of the descriptor that last placed the index or started its migration
+  writer: array [index_t] of tag_t;
+  inflight: array [index_t] of total_t;
   slot: array [slot_t] of migration_t;
   parking: array [0..PARK_ENTRIES - 1] of parked_t;
   parking_count: park_t;
@@ -66,12 +75,20 @@ var
   disabled_once: boolean;
   core_queue: array [core_t] of array [0..QUEUE_SIZE - 1] of work_t;
   core_count: array [core_t] of depth_t;
-  completions: array [core_t] of array [flow_t] of total_t;
+  completions: array [core_t] of array [index_t] of total_t;
   credit_returns: array [core_t] of credit_t;
   other_pending: boolean;
   turn: lane_t;
 
 -- functions
+function descriptors(f: index_t): total_t;
+begin
+  if f = 0 then
+    return DESCRIPTORS;
+  end;
+  return OTHER_DESCRIPTORS;
+end;
+
 function need(lane: lane_t): credit_t;
 begin
   if turn = lane then
@@ -95,10 +112,10 @@ begin
   return exists c: core_t do c != l & eligible(c, lane) end;
 end;
 
-function slot_of(f: flow_t): owner_t;
+function slot_of(f: index_t): owner_t;
 begin
   for s: slot_t do
-    if slot[s].busy & slot[s].flow = f then
+    if slot[s].busy & slot[s].index = f then
       return s;
     end;
   end;
@@ -115,7 +132,7 @@ begin
   return SLOTS;
 end;
 
-function outstanding(f: flow_t; c: core_t): total_t;
+function outstanding(f: index_t; c: core_t): total_t;
 var
   count: total_t;
 begin
@@ -130,7 +147,7 @@ begin
   return count;
 end;
 
-function on_cores(f: flow_t): total_t;
+function on_cores(f: index_t): total_t;
 var
   count: total_t;
 begin
@@ -141,21 +158,21 @@ begin
   return count;
 end;
 
-function waiting(f: flow_t): total_t;
+function waiting(f: index_t): total_t;
 var
   count: total_t;
 begin
   count := 0;
   for i: 0..QUEUE_ENTRIES - 1 do
     if i < input_count then
-      if input[i].flow = f then
+      if input[i].index = f then
         count := count + 1;
       end;
     end;
   end;
   for i: 0..PARK_ENTRIES - 1 do
     if i < parking_count then
-      if parking[i].flow = f then
+      if parking[i].index = f then
         count := count + 1;
       end;
     end;
@@ -183,7 +200,7 @@ begin
   if parking_count = 0 then
     return false;
   end;
-  return inflight[parking[0].flow] = 0 | slot[parking[0].slot].sent;
+  return inflight[parking[0].index] = 0 | slot[parking[0].slot].sent;
 end;
 
 -- send one descriptor to a core
@@ -195,9 +212,9 @@ begin
   core_queue[c][core_count[c]].owner := owner;
   core_queue[c][core_count[c]].sequence := sequence;
   core_count[c] := core_count[c] + 1;
-  if owner < FLOWS then
-    assert sequence = dispatched[owner] "flow dispatched out of order";
-    assert forall d: core_t do d = c | outstanding(owner, d) = 0 end "flow moved with work still in flight";
+  if owner < INDEXES then
+    assert sequence = dispatched[owner] "index dispatched out of order";
+    assert forall d: core_t do d = c | outstanding(owner, d) = 0 end "index moved with work still in flight";
     dispatched[owner] := dispatched[owner] + 1;
     inflight[owner] := inflight[owner] + 1;
   end;
@@ -227,7 +244,7 @@ end;
 
 procedure park(d: descriptor_t; s: slot_t);
 begin
-  parking[parking_count].flow := d.flow;
+  parking[parking_count].index := d.index;
   parking[parking_count].sequence := d.sequence;
   parking[parking_count].slot := s;
   parking_count := parking_count + 1;
@@ -236,18 +253,19 @@ end;
 
 startstate
 begin
-  for f: flow_t do
+  for f: index_t do
     injected[f] := 0;
     dispatched[f] := 0;
+    undefine entry[f];
     entry[f].valid := false;
-    undefine entry[f].last;
+    undefine writer[f];
     inflight[f] := 0;
   end;
   undefine input;
   input_count := 0;
   for s: slot_t do
     slot[s].busy := false;
-    undefine slot[s].flow;
+    undefine slot[s].index;
     undefine slot[s].target;
     slot[s].parked := 0;
     slot[s].sent := false;
@@ -259,7 +277,7 @@ begin
     enabled[c] := true;
     undefine core_queue[c];
     core_count[c] := 0;
-    for f: flow_t do
+    for f: index_t do
       completions[c][f] := 0;
     end;
     credit_returns[c] := 0;
@@ -269,13 +287,17 @@ begin
   turn := 0;
 end;
 
--- ingress of a flow
-ruleset f: flow_t do
+-- Ingress of a flow index. The first descriptor of index 0 takes tag 0, because the two tags of
+-- the index are interchangeable.
+ruleset f: index_t; t: tag_t do
   rule "ingress"
-    injected[f] < DESCRIPTORS & input_count < QUEUE_ENTRIES
+    injected[f] < descriptors(f) & input_count < QUEUE_ENTRIES
+    & (f = 0 -> (t = 0 | (t = 1 & injected[f] > 0)))
+    & (f = 1 -> t = 2)
   ==>
   begin
-    input[input_count].flow := f;
+    input[input_count].index := f;
+    input[input_count].tag := t;
     input[input_count].sequence := injected[f];
     input_count := input_count + 1;
     injected[f] := injected[f] + 1;
@@ -306,7 +328,7 @@ ruleset c: core_t do
     end;
     core_count[c] := core_count[c] - 1;
     undefine core_queue[c][core_count[c]];
-    if owner < FLOWS then
+    if owner < INDEXES then
       completions[c][owner] := completions[c][owner] + 1;
     end;
     credit_returns[c] := credit_returns[c] + 1;
@@ -314,12 +336,12 @@ ruleset c: core_t do
 end;
 
 -- completion word reaches the block
-ruleset c: core_t; f: flow_t do
+ruleset c: core_t; f: index_t do
   rule "completion arrives"
     completions[c][f] > 0
   ==>
   begin
-    assert inflight[f] > 0 "completion of a flow with nothing in flight";
+    assert inflight[f] > 0 "completion of an index with nothing in flight";
     completions[c][f] := completions[c][f] - 1;
     inflight[f] := inflight[f] - 1;
   end;
@@ -349,8 +371,9 @@ ruleset c: core_t do
 end;
 
 -- One decision cycle of both lanes, taken from the state at the start of the cycle.
--- choice is the core that the scores favour, stay says whether the last core is within the hysteresis,
--- and other is the core that the other lane picks (CORES for none).
+-- choice is the core that the scores favour, stay says whether the last core holds against its limit,
+-- and other is the core that the other lane picks (CORES for none). The scores are free, so an owner
+-- and an alias may each stay or move.
 ruleset choice: core_t; stay: boolean; other: 0..CORES do
   rule "decision cycle"
     (other = CORES -> !(other_pending & any_eligible(1)))
@@ -376,7 +399,7 @@ ruleset choice: core_t; stay: boolean; other: 0..CORES do
     if releasable() then
       head := parking[0];
       target := slot[head.slot].target;
-      assert slot[head.slot].busy & slot[head.slot].flow = head.flow "parked descriptor without its slot";
+      assert slot[head.slot].busy & slot[head.slot].index = head.index "parked descriptor without its slot";
       if credits[target] >= need(0) then
         release_ready := true;
       else
@@ -390,14 +413,14 @@ ruleset choice: core_t; stay: boolean; other: 0..CORES do
     stay_used := false;
     if input_count > 0 then
       d := input[0];
-      s := slot_of(d.flow);
+      s := slot_of(d.index);
       if s < SLOTS then
         if parking_count < PARK_ENTRIES then
           action := 2;
         else
           action := 4;
         end;
-      elsif !entry[d.flow].valid then
+      elsif !entry[d.index].valid then
         if !any_eligible(0) | release_ready | release_blocked then
           action := 4;
         else
@@ -409,7 +432,7 @@ ruleset choice: core_t; stay: boolean; other: 0..CORES do
           l := choice;
         end;
       else
-        l := entry[d.flow].last;
+        l := entry[d.index].last;
         stay_used := eligible(l, 0) & other_eligible(l, 0);
         if eligible(l, 0) & (stay | !other_eligible(l, 0)) then
           if release_ready | release_blocked then
@@ -438,16 +461,18 @@ ruleset choice: core_t; stay: boolean; other: 0..CORES do
     lane_sent := false;
     if release_ready then
       pop_parking();
-      send(head.flow, head.sequence, target);
+      send(head.index, head.sequence, target);
       slot[head.slot].sent := true;
       slot[head.slot].parked := slot[head.slot].parked - 1;
       lane_sent := true;
     end;
     if action = 1 then
-      send(d.flow, d.sequence, l);
-      if !entry[d.flow].valid then
-        entry[d.flow].valid := true;
-        entry[d.flow].last := l;
+      send(d.index, d.sequence, l);
+      if !entry[d.index].valid then
+        entry[d.index].valid := true;
+        entry[d.index].last := l;
+        entry[d.index].tag := d.tag;
+        writer[d.index] := d.tag;
       end;
       pop_input();
       lane_sent := true;
@@ -457,20 +482,22 @@ ruleset choice: core_t; stay: boolean; other: 0..CORES do
     elsif action = 3 then
       s := free_slot();
       slot[s].busy := true;
-      slot[s].flow := d.flow;
+      slot[s].index := d.index;
       slot[s].target := choice;
       slot[s].parked := 0;
       slot[s].sent := false;
       park(d, s);
+      entry[d.index].last := choice;
+      entry[d.index].tag := d.tag;
+      writer[d.index] := d.tag;
       pop_input();
     end;
 
-    -- free a drained slot
+    -- free a drained slot, which writes no entry
     for t: slot_t do
       if slot[t].busy & slot[t].parked = 0 & slot[t].sent then
-        entry[slot[t].flow].last := slot[t].target;
         slot[t].busy := false;
-        undefine slot[t].flow;
+        undefine slot[t].index;
         undefine slot[t].target;
         slot[t].sent := false;
       end;
@@ -479,7 +506,7 @@ ruleset choice: core_t; stay: boolean; other: 0..CORES do
 
     -- other lane
     if other < CORES then
-      send(FLOWS, 0, other);
+      send(INDEXES, 0, other);
       other_pending := false;
     end;
     stuck[1] := other_pending;
@@ -492,8 +519,8 @@ ruleset choice: core_t; stay: boolean; other: 0..CORES do
 end;
 
 -- ownership
-invariant "one core per flow"
-  forall f: flow_t do
+invariant "one core per index"
+  forall f: index_t do
     forall c: core_t do
       forall e: core_t do
         c = e | outstanding(f, c) = 0 | outstanding(f, e) = 0
@@ -503,7 +530,7 @@ invariant "one core per flow"
 
 -- data
 invariant "no descriptor lost or duplicated"
-  forall f: flow_t do
+  forall f: index_t do
     inflight[f] = on_cores(f) & injected[f] = dispatched[f] + waiting(f)
   end;
 
@@ -517,11 +544,18 @@ invariant "credits match the work on each core"
     credits[c] + core_count[c] + credit_returns[c] = QUEUE_SIZE
   end;
 
+invariant "entry holds the last writer's tag and the index's core"
+  forall f: index_t do
+    entry[f].valid -> (entry[f].tag = writer[f]
+      & (slot_of(f) < SLOTS -> entry[f].last = slot[slot_of(f)].target)
+      & (slot_of(f) = SLOTS -> forall c: core_t do outstanding(f, c) = 0 | c = entry[f].last end))
+  end;
+
 -- order
 invariant "parked in ingress order"
   forall i: 0..PARK_ENTRIES - 1 do
     forall j: 0..PARK_ENTRIES - 1 do
-      (i < j & j < parking_count) -> (parking[i].flow != parking[j].flow | parking[i].sequence < parking[j].sequence)
+      (i < j & j < parking_count) -> (parking[i].index != parking[j].index | parking[i].sequence < parking[j].sequence)
     end
   end;
 
