@@ -14,6 +14,7 @@ help:
 	@echo "make reference  reference model throughput and stress runs"
 	@echo "make signoff    the flow to GDS, the sign-off run and the own scripts"
 	@echo "make handoff    hand-off views, IR results and manifest (HANDOFF_RUN=route-NN)"
+	@echo "make pictures   layout and power grid pictures of the final database (PICTURE_DB=...)"
 
 include flow/Makefile.fragment
 
@@ -109,3 +110,13 @@ include flow/handoff.mk
 
 # flow-table tag ECO (eco/eco.mk)
 include eco/eco.mk
+
+# layout pictures
+# The pictures are drawn from whatever database PICTURE_DB names, so make does not
+# run the flow for them.
+PICTURE_DB ?= $(FLOW_RESULTS)/6_final.odb
+PICTURE_DIR ?= build/pictures
+
+.PHONY: pictures
+pictures:
+	klayout -zz -r scripts/layout_picture.py -rd database=$(PICTURE_DB) -rd out=$(PICTURE_DIR)

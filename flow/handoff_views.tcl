@@ -5,21 +5,25 @@
 #   HANDOFF_ODB    the final database (6_final.odb)
 #   HANDOFF_SPEF   its parasitics (6_final.spef), for the liberty and sdc steps
 #   HANDOFF_OUT    the hand-off folder
-#   HANDOFF_WORK   a folder for the patched library copies
+#   HANDOFF_WORK   a folder for the patched library copies and the raw timing model
 #   HANDOFF_CORNER SS | TT | FF (liberty step; the sdc step times at SS)
 #   HANDOFF_MODE   func | shift | capture (sdc step)
 #   FLOW_HOME      OpenROAD-flow-scripts, for the ASAP7 platform
 #
 # physical: the netlist without and with supply pins, and the abstract LEF.
-# liberty: one corner's timing model of the block in functional mode, from the
+# liberty: one corner's raw timing model of the block in functional mode, from the
 #   sign-off constraints (constraints/func.sdc, as sign-off reads it) on the extracted
-#   parasitics, with propagated clocks. Each corner runs in a session of its own,
-#   because with several corners loaded the fast view took the slow clock to output.
-#   set_driving_cell is ignored while the constraints are read: write_timing_model
-#   would count the clock port's driving cell into every arc, and the chip's own
-#   drivers replace it. The flow's extra margins (the macro clock pins' hold
-#   uncertainty of flow/macro_hold_margin.tcl, the repair margins of the flow
-#   settings) are not in the sign-off constraints, so they are not in the views.
+#   parasitics, with propagated clocks, and beside it, as JSON, what
+#   scripts/liberty_view.py needs to make the setup and hold views from it: the
+#   block's own check values of every input, the arrivals at the ports and at the
+#   clk net, and the spread of each output's clock-to-output delay. Each corner runs
+#   in a session of its own, because with several corners loaded the fast view took
+#   the slow clock to output. set_driving_cell is ignored while the model is
+#   written: write_timing_model would count the clock port's driving cell into every
+#   arc, and the chip's own drivers replace it. The flow's extra margins (the macro
+#   clock pins' hold uncertainty of flow/macro_hold_margin.tcl, the repair margins
+#   of the flow settings) are not in the sign-off constraints, so they are not in
+#   the views.
 # sdc: one mode's constraints as sign-off reads them (constraints/MODE.sdc with the
 #   files it sources), written out again with write_sdc, so that every value that
 #   the sign-off command's SDC procedure computes on this layout (the port budgets' reference pins) is
@@ -145,9 +149,15 @@ proc write_boundary_sdc {corner} {
   set converted {}
   set arrivals {}
   set moved 0
+  set dropped_derates 0
   foreach line $lines {
     # the source latency that the model's session set to 0
     if {[regexp {^set_clock_latency -source} $line]} continue
+    # The SRAMs are inside the black box, and the check values carry their derate.
+    if {[regexp {^set_timing_derate .*get_lib_cells \{fake} $line]} {
+      incr dropped_derates
+      continue
+    }
     if {[regexp {^(set_(input|output)_delay) (-?[0-9.]+) (.*) -reference_pin \[get_pins \{([^\}]*)\}\] (.*)$} $line -> verb kind delay middle reference ports]} {
       if {![dict exists $arrivals $reference]} { dict set arrivals $reference [clock_arrival $reference] }
       lassign [dict get $arrivals $reference] early late
@@ -172,6 +182,7 @@ proc write_boundary_sdc {corner} {
     lappend converted $line
   }
   if {$moved == 0} { fail "boundary SDC at $corner: no port delay with a reference pin found" }
+  if {$dropped_derates != 4} { fail "boundary SDC at $corner: $dropped_derates SRAM derates found, 4 expected" }
   set target [open $out/func_boundary_$corner.sdc w]
   puts $target "# Dromore-LBS, functional mode at $corner, for the block as a black box: the sign-off"
   puts $target "# constraints (constraints/func.sdc) with each port budget counted from the clock at"
@@ -183,10 +194,129 @@ proc write_boundary_sdc {corner} {
   }
   puts $target "# Input delays carry the late arrival on -max and the early one on -min; output delays"
   puts $target "# lose the early arrival on -max and the late one on -min. Written by flow/handoff_views.tcl"
-  puts $target "# with the Liberty view dromore_$corner.lib. Times in ps, capacitances in fF."
+  puts $target "# with the Liberty views dromore_$corner.lib and dromore_${corner}_min.lib, whose check values"
+  puts $target "# carry the derates of the SRAMs inside, so their four derate commands are left out."
+  puts $target "# Times in ps, capacitances in fF."
   puts $target [join $converted "\n"]
   close $target
   puts "handoff_views: sdc/func_boundary_$corner.sdc written, $moved port delays counted from the clk pin"
+}
+
+# The check values of the view's input arcs, timed flat with the derates.
+# write_timing_model sets the derates of the constraints aside while it writes the
+# model, so its setup and hold values of the input pins leave out the 5% OCV on the
+# data path and on the capture clock, which the black box then never sees, because
+# the derates of the constraints scale delay arcs and not checks. These values are
+# the block's own: per input pin and transition the largest of data delay from the
+# pin, less the capture clock's arrival, plus the register's setup time (for hold,
+# the clock's arrival less the data delay plus the hold time), over the pin's
+# endpoints, from the same search that sign-off's timing makes. The driving cells
+# of the constraints are in place, so the data delay has the slew that sign-off
+# sees; the driving cell's own delay stays outside the value, as the parent adds
+# its own driver.
+proc write_check_values {corner file_name} {
+  set clock_ports {}
+  foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] { lappend clock_ports [get_full_name $source] }
+  }
+  # The view's checks count from the clk pin, where the parent's own driver
+  # delivers the clock, so the clock's arrival at the loads of the clk net (the
+  # sign-off driving cell and the port wire) comes off the clock.
+  find_timing_paths -path_delay min_max -group_path_count 1
+  set loads [get_pins -of_objects [get_nets clk] -filter "direction == input"]
+  if {![llength $loads]} { fail "check values: no load on the clk net" }
+  set clock_at_pin(min) ""
+  set clock_at_pin(max) ""
+  foreach load $loads {
+    lassign [clock_arrival [get_full_name $load]] early late
+    if {$clock_at_pin(min) eq "" || $early < $clock_at_pin(min)} { set clock_at_pin(min) $early }
+    if {$clock_at_pin(max) eq "" || $late > $clock_at_pin(max)} { set clock_at_pin(max) $late }
+  }
+  puts [format "handoff_views: %s clock arrival at the %d loads of the clk net: early %.2f ps, late %.2f ps" $corner [llength $loads] $clock_at_pin(min) $clock_at_pin(max)]
+  set entries {setup_rising {} hold_rising {}}
+  set arrivals {early {} late {}}
+  set pins 0
+  foreach port [all_inputs] {
+    set name [get_full_name $port]
+    if {$name in $clock_ports} continue
+    foreach side {max min} role {setup_rising hold_rising} {
+      foreach transition {rise fall} {
+        set worst ""
+        foreach end [find_timing_paths -${transition}_from $port -path_delay $side -group_path_count 1 -endpoint_path_count 1] {
+          set bound [$end is_path_delay]
+          if {![$end is_check] && !$bound} continue
+          set edge [$end target_clk_edge]
+          if {$edge ne "NULL" && [$edge transition] ne "^"} {
+            fail "check values: $name reaches a check on a falling edge of [get_name [$edge clock]], which the view's rising arcs cannot hold"
+          }
+          set start [lindex [get_property $end points] 0]
+          if {[get_full_name [get_property $start pin]] ne $name} { fail "check values: the path from $name starts at [get_full_name [get_property $start pin]]" }
+          set data [expr {[sta::time_sta_ui [$end data_arrival_time]] - [get_property $start arrival]}]
+          # The one bound from a pin (rst_n) ignores the clock latency.
+          set clock [expr {$bound ? 0.0 : [sta::time_sta_ui [$end target_clk_delay]] - $clock_at_pin([expr {$side eq "max" ? "min" : "max"}])}]
+          set check [sta::time_sta_ui [$end margin]]
+          set value [expr {$side eq "max" ? $data - $clock + $check : $clock - $data + $check}]
+          if {$worst eq "" || $value > $worst} {
+            set worst $value
+            set arrival [get_property $start arrival]
+          }
+        }
+        if {$worst ne ""} {
+          dict set entries $role $name $transition [format "%.5f" $worst]
+          dict set arrivals [expr {$side eq "min" ? "early" : "late"}] $name $transition [format "%.5f" $arrival]
+        }
+      }
+    }
+    incr pins
+  }
+  foreach role {setup_rising hold_rising} {
+    puts "handoff_views: $corner check values: [dict size [dict get $entries $role]] pins with $role arcs"
+  }
+  write_pin_tables $file_name $entries
+  puts "handoff_views: $corner check values of $pins input pins written to $file_name"
+  set ports [string map {.checks.json .ports.json} $file_name]
+  write_pin_tables $ports $arrivals [list [format {"clock": {"early": %.5f, "late": %.5f}} $clock_at_pin(min) $clock_at_pin(max)]]
+  puts "handoff_views: $corner arrivals at the ports and the clk net written to $ports"
+}
+
+# The early clock-to-output delays, for the hold view.
+# write_timing_model gives each output one arc with the late clock-to-output delay,
+# which a hold check then takes as the earliest arrival too; an output whose
+# shortest path is much shorter than its longest reads far too well in hold. The
+# hold view takes each arc lower by the difference between the latest and the
+# earliest arrival at the pin, both without the derates, as the view's arcs are.
+proc write_output_spread {corner file_name} {
+  set_timing_derate -early -cell_delay 1.0
+  set_timing_derate -late -cell_delay 1.0
+  set_timing_derate -early -net_delay 1.0
+  set_timing_derate -late -net_delay 1.0
+  set macros [get_lib_cells {*/fakeram7_2048x39 */fakeregfile_128x64}]
+  set_timing_derate -early -cell_delay 1.0 $macros
+  set_timing_derate -late -cell_delay 1.0 $macros
+  set spreads {}
+  set largest 0.0
+  set largest_pin ""
+  foreach port [all_outputs] {
+    set name [get_full_name $port]
+    foreach transition {rise fall} {
+      set arrival {}
+      foreach side {max min} {
+        set ends [find_timing_paths -${transition}_to $port -path_delay $side -group_path_count 1 -endpoint_path_count 1]
+        if {![llength $ends]} break
+        lappend arrival [sta::time_sta_ui [[lindex $ends 0] data_arrival_time]]
+      }
+      if {[llength $arrival] != 2} continue
+      set spread [expr {[lindex $arrival 0] - [lindex $arrival 1]}]
+      if {$spread < 0} { fail "output spread: $name $transition arrives earlier late than early" }
+      if {$spread > $largest} {
+        set largest $spread
+        set largest_pin "$name $transition"
+      }
+      dict set spreads $name $transition [format "%.5f" $spread]
+    }
+  }
+  write_pin_tables $file_name [dict create rising_edge $spreads]
+  puts [format "handoff_views: %s output spread of %d pins written to %s, the largest %.2f ps at %s" $corner [dict size $spreads] $file_name $largest $largest_pin]
 }
 
 switch -- $step {
@@ -230,11 +360,15 @@ switch -- $step {
     set_clock_latency -source 0 [all_clocks]
     report_tns
     report_wns
-    write_timing_model -library_name dromore_$corner -cell_name dromore $out/dromore_$corner.lib
-    puts "handoff_views: dromore_$corner.lib written"
+    set work [setting HANDOFF_WORK]
+    write_timing_model -library_name dromore_$corner -cell_name dromore $work/dromore_$corner.raw.lib
+    puts "handoff_views: $work/dromore_$corner.raw.lib written"
     # the boundary constraints keep the driving cells of the sign-off constraints
     foreach arguments $::driving_cells { set_driving_cell {*}$arguments }
+    write_check_values $corner $work/dromore_$corner.checks.json
     write_boundary_sdc $corner
+    # last, since it sets the derates aside
+    write_output_spread $corner $work/dromore_$corner.spread.json
   }
   sdc {
     set mode [setting HANDOFF_MODE]

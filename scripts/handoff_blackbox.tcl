@@ -55,17 +55,26 @@ note [format "lef: macro dromore, class %s, %.2f x %.2f um, %d signal pins, supp
   [dict size $lef_pins] [join $supply_pins { }] [llength [$master getObstructions]]]
 
 # Liberty
-note "step liberty: $dir/dromore_$corner.lib"
+# The setup view serves late arrivals and setup checks; the hold view, with the
+# earliest clock-to-output delays, serves early arrivals and hold checks.
+note "step liberty: $dir/dromore_$corner.lib, and $dir/dromore_${corner}_min.lib for early arrivals"
 if {[catch {read_liberty $dir/dromore_$corner.lib} message]} {
   note "FAIL read_liberty: $message"
   exit 1
 }
-set cell [get_lib_cells */dromore]
-if {[llength $cell] != 1} {
-  note "FAIL the Liberty view holds [llength $cell] cells named dromore"
+if {[catch {read_liberty -min $dir/dromore_${corner}_min.lib} message]} {
+  note "FAIL read_liberty -min: $message"
   exit 1
 }
-set lib_ports [lsort [lmap port [get_lib_pins */dromore/*] { get_property $port name }]]
+foreach library [list dromore_$corner dromore_${corner}_min] {
+  set found [get_lib_cells $library/dromore]
+  if {[llength $found] != 1} {
+    note "FAIL the Liberty library $library holds [llength $found] cells named dromore"
+    exit 1
+  }
+}
+set cell [get_lib_cells dromore_$corner/dromore]
+set lib_ports [lsort [lmap port [get_lib_pins dromore_$corner/dromore/*] { get_property $port name }]]
 note "liberty: cell [get_full_name $cell], [llength $lib_ports] ports and buses"
 
 # wrapper netlist: one port of the top for each pin, buses as vectors
@@ -169,6 +178,43 @@ set refused_count 0
 dict for {kind count} $refused { incr refused_count $count }
 note "sdc: $read commands read, $refused_count refused, $retried of those read again without -reference_pin"
 dict for {kind count} $refused { note "sdc refused $count: $kind" }
+
+set clocks_in_sdc [lmap clock [all_clocks] { get_name $clock }]
+
+# With HANDOFF_PIN_ARRIVALS, the early and late arrivals at each input pin of the
+# view, through the driving cell of the SDC into the view's pin capacitance, and the
+# clock's at the clk pin, are written as JSON for the check values of the views
+# (scripts/liberty_view.py), and the trial stops here.
+if {[info exists ::env(HANDOFF_PIN_ARRIVALS)] && $::env(HANDOFF_PIN_ARRIVALS) ne ""} {
+  source [file join [file dirname [file dirname [file normalize [info script]]]] flow handoff_interfaces.tcl]
+  find_timing_paths -path_delay min_max -group_path_count 1
+  set arrivals {early {} late {}}
+  foreach pin [get_pins u_dromore/*] {
+    if {[get_property $pin direction] ne "input"} continue
+    set name [string range [get_full_name $pin] [string length u_dromore/] end]
+    set vertex [lindex [$pin vertices] 0]
+    foreach transition {rise fall} {
+      foreach side {min max} key {early late} {
+        set path [sta::vertex_worst_arrival_path_rf $vertex $transition $side]
+        if {$path eq "NULL" || $path eq ""} continue
+        set time [format "%.5f" [sta::time_sta_ui [$path arrival]]]
+        if {[lsearch -exact $clocks_in_sdc $name] >= 0} {
+          if {$transition eq "rise"} { set clock_arrival($key) $time }
+        } else {
+          dict set arrivals $key $name $transition $time
+        }
+      }
+    }
+  }
+  if {![info exists clock_arrival(early)] || ![info exists clock_arrival(late)]} {
+    note "FAIL pin arrivals: no clock arrival at the clk pin"
+    exit 1
+  }
+  write_pin_tables $::env(HANDOFF_PIN_ARRIVALS) $arrivals \
+    [list [format {"clock": {"early": %s, "late": %s}} $clock_arrival(early) $clock_arrival(late)]]
+  note "pin arrivals: [dict size [dict get $arrivals early]] input pins written to $::env(HANDOFF_PIN_ARRIVALS)"
+  exit 0
+}
 
 # timing
 note "step timing"

@@ -22,9 +22,12 @@ EXPECTED = [
     ("dromore.odb", "routed database (OpenROAD), the final stage's"),
     ("dromore.gds", "GDS of the block, standard cells merged"),
     ("dromore.lef", "abstract LEF: outline, pins, obstructions (write_abstract_lef -bloat_occupied_layers)"),
-    ("dromore_SS.lib", "timing model at the kit's slow views (SS), functional mode"),
-    ("dromore_TT.lib", "timing model at the kit's typical views (TT), functional mode"),
-    ("dromore_FF.lib", "timing model at the kit's fast views (FF), functional mode"),
+    ("dromore_SS.lib", "timing model at the kit's slow views (SS), functional mode, setup view (latest clock-to-output)"),
+    ("dromore_SS_min.lib", "timing model at SS, functional mode, hold view (earliest clock-to-output), for read_liberty -min"),
+    ("dromore_TT.lib", "timing model at the kit's typical views (TT), functional mode, setup view (latest clock-to-output)"),
+    ("dromore_TT_min.lib", "timing model at TT, functional mode, hold view (earliest clock-to-output), for read_liberty -min"),
+    ("dromore_FF.lib", "timing model at the kit's fast views (FF), functional mode, setup view (latest clock-to-output)"),
+    ("dromore_FF_min.lib", "timing model at FF, functional mode, hold view (earliest clock-to-output), for read_liberty -min"),
     ("dromore.v", "gate-level netlist without supply pins"),
     ("dromore.pg.v", "gate-level netlist with VDD and VSS pins"),
     ("dromore_SS.spef", "parasitics for the slow corner"),
@@ -52,6 +55,7 @@ EXPECTED = [
 DESCRIPTIONS = dict(EXPECTED)
 DESCRIPTIONS.update({
     "trial/summary.txt": "the black-box trial: what a fresh session read and did not read",
+    "trial/compare.txt": "the black-box trial against the block timed flat, per interface",
 })
 
 
