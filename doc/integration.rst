@@ -9,9 +9,11 @@ word layouts and registers are in the *Dromore-LBS interface* document.
 
 .. important::
 
-   The hand-off views and the figures in this note are those of release 1.0:
-   run 12, a clean-checkout ``make signoff`` that gives SIGNOFF PASS
-   (``runs/route-12.rst``, ``runs/handoff-12.rst``).
+   The figures in this note are those of release 1.0: run 12, a
+   clean-checkout ``make signoff`` that gives SIGNOFF PASS
+   (``runs/route-12.rst``). The hand-off views are those of release 1.0.1,
+   written from run 13, a clean-checkout rebuild of release 1.0 with the same
+   figures (``runs/handoff-13.rst``).
 
 Outline, pins, abutment and keep-outs
 -------------------------------------
@@ -649,7 +651,11 @@ same database.
      - abstract LEF: outline, pins, supply straps, obstructions on every layer
    * - ``dromore_SS.lib``, ``dromore_TT.lib``, ``dromore_FF.lib``
      - timing models of the block in functional mode, one a corner, each
-       written in an OpenROAD session of its own
+       written in an OpenROAD session of its own: the setup views, with the
+       latest clock-to-output delays
+   * - ``dromore_SS_min.lib``, ``_TT_min``, ``_FF_min``
+     - the hold views of the same corners, with the earliest clock-to-output
+       delays, for ``read_liberty -min``
    * - ``dromore.v``, ``dromore.pg.v``
      - gate-level netlist without and with VDD and VSS pins (fill and tap cells
        are in the layout only)
@@ -675,94 +681,131 @@ same database.
 The Liberty views and the SDC carry the sign-off constraints only. The flow's
 extra margins (25 ps more hold uncertainty at the SRAM clock pins from
 ``flow/macro_hold_margin.tcl``, the setup and slew margins of the repair steps)
-are not in them. The Liberty views are written without the input driving cell
-of the constraints, because the chip's own drivers replace it. They time the
-functional mode only: the shift and capture modes are the tester's, in the
-netlist, SPEF and ``sdc/`` views. The standard-cell views that the Liberty
-views are made from are the kit's, with the clock-gate cells'
-clock-to-output arcs read without their ``when`` condition, as sign-off reads
-them.
+are not in them. They time the functional mode only: the shift and capture
+modes are the tester's, in the netlist, SPEF and ``sdc/`` views. The
+standard-cell views that the Liberty views are made from are the kit's, with
+the clock-gate cells' clock-to-output arcs read without their ``when``
+condition, as sign-off reads them.
 
-Three things to know when you use the views (``runs/handoff-12.rst`` records
-the trial of run 12's views, ``runs/handoff-10.rst`` and ``runs/handoff-08.rst``
-earlier ones):
+Read each corner's two Liberty views together, the setup view as the library
+and the hold view for early arrivals:
 
-- The port budgets of ``sdc/func.sdc``, ``sdc/capture.sdc`` and the sign-off
-  constraints count from the clock's arrival at a register inside the block
-  (``set_input_delay -reference_pin``), the register that sign-off's SDC
-  procedure finds nearest the mean arrival of the block's tree. A black box
-  has no such pin, so each ``sdc/func_boundary_CORNER.sdc`` counts the same
-  budgets from the clock at the ``clk`` pin: each input delay carries that
-  register's clock arrival at the corner on top of its budget (the late
-  arrival on ``-max``, the early one on ``-min``), and each output delay has
-  it taken off (the early arrival on ``-max``, the late one on ``-min``). On
-  run 12 that register's clock arrives at 444.8 and 506.8 ps at SS. Read
-  against the Liberty view of the same corner, the boundary file needs no pin
-  inside the block (the black-box trial reads all 1,984 commands).
-- The Liberty views are kinder to the inputs than the block is. The same
-  interfaces, timed as a black box against the boundary SDC and flat in the
-  session that wrote the view (whose figures equal sign-off's where sign-off
-  reports the same path), give on run 12 (worst slack in ps, black box / flat):
+.. code-block:: tcl
 
-  .. list-table::
-     :header-rows: 1
-     :widths: 28 24 24 24
+   read_liberty dromore_SS.lib
+   read_liberty -min dromore_SS_min.lib
 
-     * - Interface
-       - SS setup, hold
-       - TT setup, hold
-       - FF setup, hold
-     * - ingress in
-       - 82.9 / 44.2, 86.7 / 54.9
-       - 243.0 / 214.2, 54.4 / 32.2
-       - 319.1 / 295.7, 34.7 / 17.4
-     * - completion in
-       - 170.7 / 128.1, 80.7 / 47.2
-       - 317.2 / 288.6, 48.4 / 24.7
-       - 397.8 / 374.8, 30.8 / 12.7
-     * - dispatch ready in
-       - 71.7 / 33.3, 84.8 / 54.1
-       - 190.4 / 160.8, 52.6 / 30.8
-       - 255.8 / 231.4, 36.8 / 19.8
-     * - scan_in
-       - 331.1 / 298.6, 49.6 / 12.9
-       - 388.8 / 363.0, 45.0 / 17.3
-       - 428.5 / 406.9, 28.9 / 9.9
-     * - ingress ready out
-       - 343.7 / 411.7, 72.5 / 108.6
-       - 416.1 / 467.5, 46.5 / 73.7
-       - 456.9 / 497.8, 31.1 / 52.7
-     * - completion ready out
-       - 27.6 / 96.4, 391.8 / 188.6
-       - 184.1 / 236.0, 291.7 / 136.0
-       - 277.4 / 318.8, 230.2 / 100.8
-     * - dispatch out
-       - 233.3 / 300.9, 27.8 / 69.8
-       - 324.2 / 375.3, 12.8 / 44.8
-       - 375.3 / 415.9, 2.8 / 28.2
+``scripts/liberty_view.py`` makes both from the timing model that OpenROAD's
+``write_timing_model`` writes, and changes three things in it:
 
-  At every input the views read 17 to 43 ps better than the block, in setup
-  and in hold. That is about half the spread between the early and late clock
-  arrivals (62 ps at the reference register at SS), so the views' checks
-  appear to take one clock insertion where the block's timing takes the early
-  one for setup and the late one for hold; the cause was not traced further.
-  At the outputs the views read worse than the block in setup (41 to 69 ps),
-  partly because OpenSTA applies the boundary file's 5% cell derate to the
-  view's arcs once more (without the derates, 19 to 36 ps in setup at SS, on
-  run 10d's views, whose slacks equal run 12's). Keep the input margin of the
-  table at the top, or time the interfaces flat from ``dromore.v`` and the
-  SPEF: the block's own hold at its inputs is 9.9 ps at FF (scan_in) and
-  12.7 ps (completion in), and inside the block 9.9 ps in func and 8.6 ps in
-  shift at FF.
-- The Liberty views give VDD and VSS as plain input pins, not as supply pins
-  (``pg_pin``). A netlist without supply pins leaves them unconnected.
-- The written SDC files are in ps and fF, like the kit's libraries and the
-  Liberty views. Sign-off's own copies (``timing/MODE/CORNER/effective.sdc``)
-  are in ns and pF and carry no units command; read against the Liberty views
-  their numbers would be taken as ps. The SRAM derates of the SDC name the
-  SRAM libraries, which a black-box session does not load (4 warnings).
+- The check values of every input (setup and hold against ``clk``) are the
+  block's own, timed flat on the extracted parasitics with the sign-off
+  constraints: data delay from the pin to each register, less the capture
+  clock's arrival counted from the ``clk`` pin, plus the register's setup or
+  hold time, the largest over the pin's endpoints. They include the block's
+  5% OCV and the SRAMs' 10%. The model writer sets the derates of the
+  constraints aside while it writes, and a parent's derates scale delay arcs
+  but not checks, so its own check values read every input about 5% of the
+  data and clock paths better than the block (17 to 43 ps on run 12).
+- Each value is also raised by whatever the black box would gain over the
+  block from its lumped pins: the trial's session drives each pin of the view
+  with the sign-off driving cell (``BUFx4_ASAP7_75t_R``) into the pin's whole
+  capacitance, and where that early arrival is later, or the clock's arrival
+  at ``clk`` earlier, than the block's own arrivals through its extracted port
+  wires, the hold value takes the difference (setup the other way round). A
+  stronger driver in the chip changes little; a much weaker one arrives later
+  at the pin than these values allow for, so time such an input flat.
+- The model writer gives each output one clock-to-output arc, with the latest
+  arrival, which a hold check would also take as the earliest. The hold view
+  lowers each arc by the spread between the latest and the earliest arrival
+  at that output, both without derates (297 ps at ``cpl1_ready`` at SS, whose
+  shortest path is much shorter than its longest).
 
-Port timing of run 12's Liberty views, functional mode, at the ``clk`` pin
+The delay arcs carry no OCV: your derates apply to them as to your own cells.
+VDD and VSS are ``pg_pin`` groups (``primary_power`` and ``primary_ground``),
+the library has a ``voltage_map`` at the corner's supply, and every signal pin
+names them as its related supply pins, so ``dromore.v``, the LEF and the views
+agree.
+
+The port budgets of ``sdc/func.sdc``, ``sdc/capture.sdc`` and the sign-off
+constraints count from the clock's arrival at a register inside the block
+(``set_input_delay -reference_pin``), the register that sign-off's SDC
+procedure finds nearest the mean arrival of the block's tree. A black box has
+no such pin, so each ``sdc/func_boundary_CORNER.sdc`` counts the same budgets
+from the clock at the ``clk`` pin: each input delay carries that register's
+clock arrival at the corner on top of its budget (the late arrival on
+``-max``, the early one on ``-min``), and each output delay has it taken off
+(the early arrival on ``-max``, the late one on ``-min``). It leaves out the
+SRAMs' derates, which the check values already carry. The written SDC files
+are in ps and fF, like the kit's libraries and the Liberty views. Sign-off's
+own copies (``timing/MODE/CORNER/effective.sdc``) are in ns and pF and carry no
+units command; read against the Liberty views their numbers would be taken as
+ps.
+
+What the views cost you
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The black-box trial (``make handoff-trial``) times a wrapper of the block, with
+its views and its boundary SDC, and compares every interface with the block
+timed flat in the session that wrote the view (whose figures equal sign-off's
+where sign-off reports the same path). It fails where the black box reads any
+interface better than the block. On run 13 (worst slack in ps, black box / flat;
+``runs/handoff-13.rst``):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 24 24 24
+
+   * - Interface
+     - SS setup, hold
+     - TT setup, hold
+     - FF setup, hold
+   * - ingress in
+     - 41.7 / 44.2, 54.9 / 54.9
+     - 210.8 / 214.2, 32.2 / 32.2
+     - 292.9 / 295.7, 17.4 / 17.4
+   * - completion in
+     - 125.5 / 128.1, 47.2 / 47.2
+     - 286.4 / 288.6, 24.6 / 24.6
+     - 372.8 / 374.8, 12.7 / 12.7
+   * - dispatch ready in
+     - 27.1 / 33.3, 54.1 / 54.1
+     - 156.4 / 160.8, 30.8 / 30.8
+     - 227.9 / 231.4, 19.8 / 19.8
+   * - scan_in
+     - 289.7 / 298.6, 12.9 / 12.9
+     - 356.4 / 363.0, 17.3 / 17.3
+     - 401.8 / 406.9, 9.9 / 9.9
+   * - rst_n
+     - 554.0 / 556.0, no hold check
+     - 699.3 / 700.6, no hold check
+     - 782.5 / 783.5, no hold check
+   * - ingress ready out
+     - 343.7 / 411.7, 49.6 / 108.7
+     - 416.1 / 467.5, 30.2 / 73.7
+     - 456.9 / 497.8, 18.9 / 52.7
+   * - completion ready out
+     - 27.6 / 96.4, 130.9 / 188.6
+     - 184.1 / 236.0, 93.5 / 136.0
+     - 277.4 / 318.8, 67.3 / 100.8
+   * - dispatch out
+     - 233.3 / 300.9, 11.1 / 69.8
+     - 324.2 / 375.3, 1.5 / 44.8
+     - 375.4 / 415.9, -5.5 / 28.2
+
+The inputs read a few ps worse in setup than they are, and their hold values
+equal the block's. The outputs read 34 to 69 ps worse, in setup and in hold,
+because a view's arc carries the clock insertion and the parent's derate then
+scales all of it, while the block's own timing takes back the derate on the
+clock path that the launching register shares with the reference register
+(clock reconvergence pessimism removal). At FF the dispatch outputs read
+-5.5 ps of hold in the black box, where the block has +28.2 ps: before you
+add delay to that interface, time it flat from ``dromore.v`` and the SPEF.
+Inside the block the hold margin is 9.9 ps in func and 8.6 ps in shift at FF
+(release 1.0), and a block inside a top can read its hold some ps worse than
+alone, so keep that margin if you time the block flat in the chip.
+
+Port timing of run 13's Liberty views, functional mode, at the ``clk`` pin
 (the clock insertion included; outputs into 1.44 fF):
 
 .. list-table::
@@ -774,14 +817,18 @@ Port timing of run 12's Liberty views, functional mode, at the ``clk`` pin
      - TT
      - FF
    * - ``ing0_valid`` setup (rise, fall)
-     - -46, -29 ps
-     - -55, -37 ps
-     - -55, -41 ps
+     - -4, 14 ps
+     - -23, -5 ps
+     - -30, -15 ps
    * - ``ing0_valid`` hold (rise, fall)
-     - 321, 326 ps
-     - 246, 255 ps
-     - 204, 214 ps
-   * - ``clk`` to ``dsp0_valid`` (rise, fall)
+     - 354, 359 ps
+     - 270, 278 ps
+     - 222, 232 ps
+   * - ``clk`` to ``dsp0_valid``, setup view (rise, fall)
      - 590, 591 ps
      - 433, 432 ps
      - 342, 341 ps
+   * - ``clk`` to ``dsp0_valid``, hold view (rise, fall)
+     - 568, 569 ps
+     - 418, 418 ps
+     - 331, 331 ps

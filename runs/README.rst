@@ -207,10 +207,21 @@ final layout. Area is the standard-cell area with taps.
      - +8.6 ps (shift FF), +9.9 ps (func FF)
      - 0
      - 0 (router); SIGNOFF PASS, also under the release bars
+   * - route-13
+     - every stage from a clean checkout of e40f197 (release 1.0's stage inputs), ``make signoff`` alone; the views of release 1.0.1
+     - 216.0 x 256.5
+     - 112,385
+     - 13,801
+     - 54.9%
+     - +10.6 (sign-off, func SS); shift +1,351
+     - 0 (func)
+     - +8.6 ps (shift FF), +9.9 ps (func FF)
+     - 0
+     - 0 (router); SIGNOFF PASS
 
 Records: ``synth-01-first.rst``, ``place-02.rst``, ``place-03.rst``,
 ``cts-04.rst``, ``route-05.rst``, ``route-06.rst``, ``route-07.rst``,
 ``route-08.rst``, ``synth-09-core-state.rst``, ``route-09.rst``, ``route-10.rst``, ``route-11.rst``,
 ``route-12.rst``; the hand-off of run 8 in ``handoff-08.rst``, of run 10c in ``handoff-10.rst``, of run
-12 in ``handoff-12.rst``, and the testability of run 8 in
+12 in ``handoff-12.rst``, run 13 and its hand-off in ``handoff-13.rst``, and the testability of run 8 in
 ``testability-08.rst``.

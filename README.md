@@ -8,7 +8,7 @@ flat ASAP7 block at 900 MHz with 14 SRAM macros and 32 scan chains in four
 stagger groups, built with OpenROAD-flow-scripts and the project's own hook
 scripts.
 
-![Run 12, routed](runs/layout-routed-12.png)
+![Run 13, routed: standard cells coloured by unit, SRAM macros outlined, signal wires](runs/layout-13.png)
 
 **Release 1.0** is the design of commit 4f6b566 as run 12 built it: a clean
 checkout of that commit, `make signoff JOBS=12` on an empty build folder, with
@@ -25,6 +25,17 @@ configuration and every input of the flow stages are those of commit 4f6b566
 so `make signoff` on a clean checkout of v1.0 runs the same stages as run 12.
 No build from scratch was made at v1.0 itself; `make handoff` at v1.0 on run
 12's build folder found every stage up to date and redid none.
+
+**Release 1.0.1** is release 1.0 with corrected hand-off views; its design,
+database and sign-off figures are release 1.0's. Run 12's build folder was
+gone, so run 13 rebuilt release 1.0 from a clean checkout of e40f197 (whose
+stage inputs are those of 4f6b566) with `make signoff JOBS=12`: SIGNOFF PASS,
+every own script passing, and the figures of the table below. The views of
+1.0.1 come from run 13's final database (`runs/handoff-13.rst`). Each corner
+has a setup and a hold Liberty view, whose check values are the block's own,
+with its OCV, so that the black-box trial reads no interface better than the
+block timed flat (it fails where one does); VDD and VSS are supply pins. The
+tag v1.0.1 marks the commit that records this release.
 
 **RTL freeze:** the RTL is frozen at commit `eb42763` ("Build the two-winner
 update and the credit turn only above 32 leaves", `runs/synth-09-core-state.rst`).
@@ -53,7 +64,7 @@ is recorded in `runs/`.
 | Hold buffers | under 10% of cell area | 5,312 buffers, 390 um2, 2.83% of the standard-cell area | route-12 at 4f6b566, `scripts/hold_buffer_area.tcl` |
 | Cell count | about 50,000 (estimate) | 106,364 at synthesis; 112,385 cells in the final database | route-12 at 4f6b566 sign-off |
 | Shift load against peak functional load | shift-mode drop if larger | 16.4 mW in shift over the simulated shift window against 132.8 mW at the functional peak, so the functional load sets the drop limit (`scripts/shift_load.tcl`) | route-12 at 4f6b566 |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS from `make signoff` on a clean checkout, 29 groups pass (5 not applicable); also with `--release` | route-12 at 4f6b566 |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS from `make signoff` on a clean checkout, 29 groups pass (5 not applicable); also with `--release`; again on run 13, a clean checkout of e40f197 | route-12 at 4f6b566, route-13 at e40f197 |
 
 Figures that involve the SRAMs rest on their typical-only timing views and the
 assigned macro power, so they are estimates.
@@ -84,10 +95,12 @@ the cores that the flow's 12 threads leave free, and prints the time of each:
 | `make synth`, `floorplan`, `global_place`, `place`, `cts`, `grt`, `route`, `eco`, `final` | the flow stages, each saved under `build/flow/` and redone when the content of its inputs changes, on 12 threads (global placement, and with it the scan stitching and the shift port groups, repeats exactly only at one thread count); `eco` is the post-route repair (`flow/eco.tcl`), and `FLOW_ECO=skip` passes the routed database on without it |
 | `make signoff` | the flow to GDS, `signoff run signoff/dromore.toml`, then the project's own scripts |
 | `make own-checks` | the project's own scripts on the final database |
-| `make handoff HANDOFF_RUN=route-NN` | the hand-off in `build/handoff/` (`flow/handoff.mk`): database, GDS, LEF, Liberty for SS, TT and FF (one session a corner), netlists with and without supply pins, SPEF for each corner, the SDC of each mode and a boundary SDC of each corner for the block as a black box, the chain and group map and table, the functional and shift IR results, a black-box trial of the views, and a manifest naming the run and commit; `make handoff-views` writes them from the final database as it stands |
+| `make handoff HANDOFF_RUN=route-NN` | the hand-off in `build/handoff/` (`flow/handoff.mk`): database, GDS, LEF, a setup and a hold Liberty view for each of SS, TT and FF (one session a corner), netlists with and without supply pins, SPEF for each corner, the SDC of each mode and a boundary SDC of each corner for the block as a black box, the chain and group map and table, the functional and shift IR results, a black-box trial of the views that fails where one reads an interface better than the block timed flat, and a manifest naming the run and commit; `make handoff-views` writes them from the final database as it stands |
 | `make power-sources` | rewrites `signoff/power_sources.toml`, sign-off's supply feed points under the bump pads, from the floorplan database (`make signoff` and CI stop if the committed file differs) |
 | `make shift-ports` | rewrites `constraints/shift_port_groups.tcl`, the shift clock of each functional port in shift mode, from the final netlist and scan map (CI checks it against the placed netlist, `make signoff` against the final one) |
 | `make model` | the two Murphi models of the migration protocol (outside CI) |
+| `make eco-rtl`, `eco-bench`, `eco-function` | the flow-table tag change (`eco/eco.mk`): a copy of `rtl/` and `tb/` in `build/eco/tag/` with `eco/tag_rtl.patch` and `eco/tag_tb.patch` applied, then the bench, or the bench with coverage and mutants, on that copy under `signoff/dromore_tag.toml` |
+| `make pictures` | draws `build/pictures/layout.png` (standard cells coloured by unit, the macros outlined and named, the density of the signal wires, the power grid left out) and `build/pictures/power.png` (the M8 and M9 mesh by supply net beside the rails and the M5 to M7 straps) from the final database, or from the database that `PICTURE_DB` names (`scripts/layout_picture.py`, run by KLayout) |
 | `make reference` | the Python reference model's throughput and stress runs |
 
 A flow stage can be judged on its own: `make grt` stops at global routing, with
@@ -178,15 +191,22 @@ open or weak:
   checks 4 to 5.5 minutes, the flow part the rest), against the aim of 20
   minutes. The flow part is synthesis (4.5 min), global placement (8 min), the
   floorplan's drop estimate (3 min) and the placed checks.
-- The hand-off's black-box trial times the Liberty views against a boundary
-  SDC of each corner, the port budgets counted from the `clk` pin. Against the
-  flat block the views read the inputs better than they are by some tens of ps
-  (`runs/handoff-12.rst`, `doc/integration.rst`), and they give VDD and VSS as
-  plain pins.
-- The pipeline model now follows the RTL's release rule and bounds a release's
+- The hand-off's Liberty views are never kinder than the block (the trial
+  fails where one is), but they cost the parent some margin: the outputs read
+  34 to 69 ps worse than the block in setup and hold, since a view cannot
+  carry the clock reconvergence credit (`doc/integration.rst`,
+  `runs/handoff-13.rst`). Their check values assume the sign-off driving cell
+  at every input.
+- The pipeline model follows the RTL's release rule and bounds a release's
   wait for stage F at 9 cycles under a full ingress stream, but it leaves out
   credits: that a release which finds its target without credits later gets
-  them is not proven. The flow-table tag is not stored (`doc/spec.rst`).
+  them is not proven.
+- Release 1.0's RTL writes the flow-table tag as zero. The tag rule of
+  `doc/interface.rst` is in the RTL and bench patches of `eco/` (`make
+  eco-bench`, `make eco-function`), whose function checks pass with mutants
+  27 and 104 surviving (not yet answered by a test). The layout ECO that would
+  bring the patch into release 1.0's database, and its sign-off as
+  `signoff/dromore_tag.toml`, have not been run.
 - Mutants pass (28 of 30 and 19 of 20 on commit `eb42763` with the bench of this
   commit, one and two more proved equivalent). Survivor 28 inverts bit 0 of the
   byte select in an in-flight bank's update stage. Every read, write and
@@ -196,5 +216,12 @@ open or weak:
   the specification leaves free. The configuration-packet rate (survivor 4
   before) is now a rule of `doc/interface.rst` that the bench checks.
 - The cell count is about twice the plan's estimate (`runs/synth-01-first.rst`).
+- The placement follows the floorplan of `doc/spec.rst` only in part
+  (`runs/layout-13.png`): the score lanes and final selects fill the east
+  region, but the placer spreads `u_core_state` north of the flow tables and
+  into their pin channels (about half of its cells lie outside the east
+  region), and lane 0's flow-table logic lies mostly along the west edge
+  rather than in its channel. Every target holds on this placement; the
+  specification still describes the plan.
 - Icarus cannot parse the RTL's named struct patterns, so the four-state reset
   simulation runs on netlists only.
