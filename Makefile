@@ -81,11 +81,25 @@ ci:
 	echo "ci: function checks exit $$function, flow exit $$flow"; \
 	[ "$$function" = 0 ] && [ "$$flow" = 0 ]
 
+# The tag ECO's RTL and bench patches are checked the same way, after the release's.
 ci-function:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/ci-function -j $(JOBS)
+	status=0; \
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/ci-function -j $(JOBS) || status=1; \
+	$(MAKE) --no-print-directory eco-function JOBS=$(JOBS) || status=1; \
+	exit $$status
 
-ci-flow: global_place power-sources-check shift-ports-check-placed
+# The flow builds the global placement on its own, then runs the checks of the
+# placed design side by side. Each check's output is printed whole when it ends.
+ci-flow: $(FLOW_WORK)/dromore_global_place.odb
+	$(MAKE) --no-print-directory -j 6 --output-sync=target ci-placed
+
+.PHONY: ci-placed floorplan-check-placed early-placed
+ci-placed: global_place power-sources-check shift-ports-check-placed floorplan-check-placed early-placed
+
+floorplan-check-placed: $(FLOW_WORK)/dromore_global_place.odb
 	python3 scripts/check_floorplan.py $(FLOW_WORK)/dromore_global_place.odb flow/config.mk flow/pins.tcl
+
+early-placed: $(FLOW_WORK)/dromore_global_place.odb
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_WORK)/dromore_global_place.odb --out build/signoff/early -j $(JOBS)
 
 # sign-off: the flow to GDS, the sign-off command, then the project's own scripts
@@ -96,7 +110,7 @@ ci-flow: global_place power-sources-check shift-ports-check-placed
 # SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv.
 SIGNOFF_FLAGS ?=
 
-signoff: final power-sources-check shift-ports-check
+signoff: drop-estimate final power-sources-check shift-ports-check
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j $(JOBS) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \

@@ -80,14 +80,19 @@ Verilog and Python 3. `make model` also needs the Debian package `rumur`, which
 The test command is `make ci`. It runs two parts side by side, the first on
 the cores that the flow's 12 threads leave free, and prints the time of each:
 
-1. `signoff run signoff/dromore.toml --only lock,design,bench,coverage,mutants`;
-2. the flow through global placement (`make global_place`), scan stitching
-   included, which stops on an unconstrained endpoint, a constraint that
-   matches nothing, an illegal macro or an unconnected supply; then
-   `scripts/check_floorplan.py` on the placed database, the checks that the
-   committed feed points and shift port groups are the placed design's, and
-   `signoff run signoff/dromore.toml --early` on the placed database, which
-   also judges that every mode is constrained.
+1. `signoff run signoff/dromore.toml --only lock,design,bench,coverage,mutants`,
+   then the same checks of the flow-table tag change (`make eco-function`);
+2. the flow through global placement, scan stitching included, and then the
+   checks of the placed design, which run side by side: the flow's checks in
+   the flow, functional and capture modes (`make global_place`), which stop on
+   an unconstrained endpoint, a constraint that matches nothing, an illegal
+   macro or an unconnected supply; `scripts/check_floorplan.py` on the placed
+   database; the checks that the committed feed points and shift port groups
+   are the placed design's; and `signoff run signoff/dromore.toml --early` on
+   the placed database, which also judges that every mode is constrained.
+
+The floorplan's drop estimate and the report on the global placement are
+left to `make signoff`, which runs the estimate right after the floorplan.
 
 | Command | What it does |
 |---|---|
@@ -96,6 +101,7 @@ the cores that the flow's 12 threads leave free, and prints the time of each:
 | `make signoff` | the flow to GDS, `signoff run signoff/dromore.toml`, then the project's own scripts |
 | `make own-checks` | the project's own scripts on the final database |
 | `make handoff HANDOFF_RUN=route-NN` | the hand-off in `build/handoff/` (`flow/handoff.mk`): database, GDS, LEF, a setup and a hold Liberty view for each of SS, TT and FF (one session a corner), netlists with and without supply pins, SPEF for each corner, the SDC of each mode and a boundary SDC of each corner for the block as a black box, the chain and group map and table, the functional and shift IR results, a black-box trial of the views that fails where one reads an interface better than the block timed flat, and a manifest naming the run and commit; `make handoff-views` writes them from the final database as it stands |
+| `make drop-estimate` | the static drop on the floorplan's grid at the planned macro and cell power (`flow/drop_estimate.tcl`), in `build/flow/drop_estimate.txt`; redone when the floorplan or the estimate's scripts change |
 | `make power-sources` | rewrites `signoff/power_sources.toml`, sign-off's supply feed points under the bump pads, from the floorplan database (`make signoff` and CI stop if the committed file differs) |
 | `make shift-ports` | rewrites `constraints/shift_port_groups.tcl`, the shift clock of each functional port in shift mode, from the final netlist and scan map (CI checks it against the placed netlist, `make signoff` against the final one) |
 | `make model` | the two Murphi models of the migration protocol (outside CI) |
@@ -186,11 +192,20 @@ open or weak:
 - Two constant nets of 256 and 259 loads come out of synthesis as an inverter
   on a tie cell; the floorplan stage (`flow/post_floorplan.tcl`) replaces each
   with a tie cell, but synthesis still makes them.
-- CI runs the function checks beside the flow. On this machine, each time
-  beside a flow run, it took 21 min 21 s, 23 min 32 s and 19 min 24 s (function
-  checks 4 to 5.5 minutes, the flow part the rest), against the aim of 20
-  minutes. The flow part is synthesis (4.5 min), global placement (8 min), the
-  floorplan's drop estimate (3 min) and the placed checks.
+- CI aims at 20 minutes. On this machine, each time beside a flow run, it
+  took 21 min 21 s, 23 min 32 s and 19 min 24 s (function checks 4 to 5.5
+  minutes, the flow part the rest), while the flow part still ran the
+  floorplan's drop estimate (2 min 35 s in a clean build), the report on the
+  global placement (32 s) and the placed checks one after another (1 min 7 s,
+  then `--early`). With the estimate and the report left to `make signoff`
+  and the placed checks side by side, `.ci/run` in a fresh clone took
+  17 min 10 s beside a 12-thread `make signoff` in its clock tree and global
+  routing stages (08:46 to 09:03 UTC on 25 December 2026, flow part 1,030 s,
+  function checks 251 s), and 14 min 31 s with nothing beside it (12:03 to
+  12:18 UTC, flow part 871 s, function checks 255 s). In the quiet run
+  synthesis took 4 min 24 s, global placement 6 min 33 s, the placed checks
+  25 s and `--early` 2 min 5 s. Both runs' databases through global placement
+  equal those of that `make signoff` byte for byte.
 - The hand-off's Liberty views are never kinder than the block (the trial
   fails where one is), but they cost the parent some margin: the outputs read
   34 to 69 ps worse than the block in setup and hold, since a view cannot
