@@ -205,7 +205,11 @@ open or weak:
   12:18 UTC, flow part 871 s, function checks 255 s). In the quiet run
   synthesis took 4 min 24 s, global placement 6 min 33 s, the placed checks
   25 s and `--early` 2 min 5 s. Both runs' databases through global placement
-  equal those of that `make signoff` byte for byte.
+  equal those of that `make signoff` byte for byte. With the tag change's
+  function checks added to the function part (commit 212731e), `.ci/run` in a
+  fresh clone took 15 min 54 s with nothing beside it (12:30 to 12:46 UTC,
+  flow part 954 s, function checks 567 s, of which the tag change's took
+  about 440 s).
 - The hand-off's Liberty views are never kinder than the block (the trial
   fails where one is), but they cost the parent some margin: the outputs read
   34 to 69 ps worse than the block in setup and hold, since a view cannot
@@ -218,8 +222,9 @@ open or weak:
   them is not proven.
 - Release 1.0's RTL writes the flow-table tag as zero. The tag rule of
   `doc/interface.rst` is in the RTL and bench patches of `eco/` (`make
-  eco-bench`, `make eco-function`), whose function checks pass with mutants
-  27 and 104 surviving (not yet answered by a test). The layout ECO that would
+  eco-bench`, `make eco-function`), whose function checks pass; the two survivors
+  (27 and 104 in the patched design's draw) are the same mutants as release
+  1.0's 28 and 101 below, on the same lines. The layout ECO that would
   bring the patch into release 1.0's database, and its sign-off as
   `signoff/dromore_tag.toml`, have not been run.
 - Mutants pass (28 of 30 and 19 of 20 on commit `eb42763` with the bench of this
