@@ -3,7 +3,7 @@
 ECO_TAG := build/eco/tag
 ECO_PATCH := patch -p0 -d $(ECO_TAG) --batch --fuzz=0 --no-backup-if-mismatch --reject-file=-
 
-.PHONY: eco-rtl eco-bench eco-function
+.PHONY: eco-rtl eco-bench eco-function eco-synth
 
 # copy the release RTL and bench and apply the patches
 # rtl/ and tb/ stay as release 1.0 has them, so that make still rebuilds its database.
@@ -29,3 +29,15 @@ eco-bench: eco-rtl
 # the function checks of the patched RTL: bench, coverage and mutants
 eco-function: eco-rtl
 	signoff run $(ECO_TAG_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/tag-function -j $(JOBS)
+
+# synthesis of the patched RTL, with the release's flow settings
+ECO_FLOW := $(CURDIR)/build/eco/tag_flow
+ECO_FLOW_RESULTS := $(ECO_FLOW)/results/asap7/dromore/base
+
+eco-synth: eco-rtl $(FLOW_WORK)/lib/fakeram7_2048x39_fast.lib $(FLOW_WORK)/lib/fakeregfile_128x64_fast.lib
+	rm -rf $(ECO_FLOW)
+	$(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(ECO_FLOW) \
+	  NUM_CORES=$(FLOW_THREADS) DONT_USE_CELLS='$(FLOW_DONT_USE) *_ASAP7_75t_SL' \
+	  VERILOG_FILES="$(CURDIR)/$(ECO_TAG)/rtl/dromore_pkg.sv $(filter-out %/dromore_pkg.sv,$(sort $(wildcard $(CURDIR)/$(ECO_TAG)/rtl/*.sv)))" synth
+	cp $(ECO_FLOW_RESULTS)/1_2_yosys.v $(ECO_FLOW)/dromore_synth.v
+	python3 scripts/cell_counts.py $(ECO_FLOW)/dromore_synth.v dromore | tee $(ECO_FLOW)/cell_counts.txt

@@ -223,5 +223,5 @@ Records: ``synth-01-first.rst``, ``place-02.rst``, ``place-03.rst``,
 ``cts-04.rst``, ``route-05.rst``, ``route-06.rst``, ``route-07.rst``,
 ``route-08.rst``, ``synth-09-core-state.rst``, ``route-09.rst``, ``route-10.rst``, ``route-11.rst``,
 ``route-12.rst``; the hand-off of run 8 in ``handoff-08.rst``, of run 10c in ``handoff-10.rst``, of run
-12 in ``handoff-12.rst``, run 13 and its hand-off in ``handoff-13.rst``, and the testability of run 8 in
+12 in ``handoff-12.rst``, run 13 and its hand-off in ``handoff-13.rst``, the synthesis of the tag ECO in ``eco-tag-01.rst``, and the testability of run 8 in
 ``testability-08.rst``.

@@ -105,7 +105,7 @@ left to `make signoff`, which runs the estimate right after the floorplan.
 | `make power-sources` | rewrites `signoff/power_sources.toml`, sign-off's supply feed points under the bump pads, from the floorplan database (`make signoff` and CI stop if the committed file differs) |
 | `make shift-ports` | rewrites `constraints/shift_port_groups.tcl`, the shift clock of each functional port in shift mode, from the final netlist and scan map (CI checks it against the placed netlist, `make signoff` against the final one) |
 | `make model` | the two Murphi models of the migration protocol (outside CI) |
-| `make eco-rtl`, `eco-bench`, `eco-function` | the flow-table tag change (`eco/eco.mk`): a copy of `rtl/` and `tb/` in `build/eco/tag/` with `eco/tag_rtl.patch` and `eco/tag_tb.patch` applied, then the bench, or the bench with coverage and mutants, on that copy under `signoff/dromore_tag.toml` |
+| `make eco-rtl`, `eco-bench`, `eco-function`, `eco-synth` | the flow-table tag change (`eco/eco.mk`): a copy of `rtl/` and `tb/` in `build/eco/tag/` with `eco/tag_rtl.patch` and `eco/tag_tb.patch` applied, then the bench, or the bench with coverage and mutants, on that copy under `signoff/dromore_tag.toml`, or its synthesis with the release's settings (`runs/eco-tag-01.rst`) |
 | `make pictures` | draws `build/pictures/layout.png` (standard cells coloured by unit, the macros outlined and named, the density of the signal wires, the power grid left out) and `build/pictures/power.png` (the M8 and M9 mesh by supply net beside the rails and the M5 to M7 straps) from the final database, or from the database that `PICTURE_DB` names (`scripts/layout_picture.py`, run by KLayout) |
 | `make reference` | the Python reference model's throughput and stress runs |
 
@@ -224,9 +224,10 @@ open or weak:
   `doc/interface.rst` is in the RTL and bench patches of `eco/` (`make
   eco-bench`, `make eco-function`), whose function checks pass; the two survivors
   (27 and 104 in the patched design's draw) are the same mutants as release
-  1.0's 28 and 101 below, on the same lines. The layout ECO that would
-  bring the patch into release 1.0's database, and its sign-off as
-  `signoff/dromore_tag.toml`, have not been run.
+  1.0's 28 and 101 below, on the same lines. Its synthesis adds 8,692 cells and 1,312 flip-flops
+  (`runs/eco-tag-01.rst`). The layout ECO that would bring the patch into
+  release 1.0's database, and its sign-off as `signoff/dromore_tag.toml`, have
+  not been run.
 - Mutants pass (28 of 30 and 19 of 20 on commit `eb42763` with the bench of this
   commit, one and two more proved equivalent). Survivor 28 inverts bit 0 of the
   byte select in an in-flight bank's update stage. Every read, write and
