@@ -443,6 +443,18 @@ then 354 to 356 long, 0.6% apart against the limit of 2%. If the ECO cannot
 place or clock the new flip-flops this way, the change cannot be an ECO and
 needs a new implementation run from the scan stitch.
 
+Registers outside the table
+^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The patched synthesis also gives four ungated registers names that the release
+does not have (``waiting`` in each ``final_select`` and ``stage_entry[19]`` in
+each ``flow_table``), so the ECO places 1,784 flip-flops, not 1,780.
+``flow/eco_tag_scan.tcl`` gives each register that the table does not list to
+the group with the fewest new flip-flops at that point. Groups 0 and 1 then
+take two each (445 and 444 new), every chain still takes 55 or 56 new cells,
+and the chains stay 354 to 356 long. The script names each such register in its
+output.
+
 Credits and the credit turn
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 

@@ -41,3 +41,100 @@ eco-synth: eco-rtl $(FLOW_WORK)/lib/fakeram7_2048x39_fast.lib $(FLOW_WORK)/lib/f
 	  VERILOG_FILES="$(CURDIR)/$(ECO_TAG)/rtl/dromore_pkg.sv $(filter-out %/dromore_pkg.sv,$(sort $(wildcard $(CURDIR)/$(ECO_TAG)/rtl/*.sv)))" synth
 	cp $(ECO_FLOW_RESULTS)/1_2_yosys.v $(ECO_FLOW)/dromore_synth.v
 	python3 scripts/cell_counts.py $(ECO_FLOW)/dromore_synth.v dromore | tee $(ECO_FLOW)/cell_counts.txt
+
+# layout ECO on release 1.0's final database
+# The patch is found from the two syntheses (scripts/eco_netlist.py), applied to the
+# routed database, placed and clocked, repaired on placement estimates and routed
+# over the release's wires. The release's post-route repair and final stage then run
+# on it, in a work folder of its own.
+ECO_LAYOUT := $(CURDIR)/build/eco/tag_layout
+ECO_LAYOUT_RESULTS := $(ECO_LAYOUT)/results/asap7/dromore/base
+ECO_LAYOUT_LOGS := $(ECO_LAYOUT)/logs/asap7/dromore/base
+ECO_LAYOUT_THREADS := 12
+ECO_NETLIST_INPUTS := eco/tag_rtl.patch scripts/eco_netlist.py $(FLOW_SYNTH_INPUTS)
+ECO_PATCH_INPUTS := flow/eco_tag_apply.py flow/eco_tag_place.tcl flow/eco_tag_scan.tcl
+ECO_REPAIR_INPUTS := flow/eco_tag_repair.tcl flow/eco_tag_nets.py flow/eco_sdc.tcl flow/eco_common.tcl
+ECO_ROUTE_INPUTS := flow/eco_tag_route.tcl flow/pre_global_route.tcl
+$(eval $(call flow_stamp,eco_tag_netlist,$$(ECO_NETLIST_INPUTS)))
+$(eval $(call flow_stamp,eco_tag_patch,$$(ECO_PATCH_INPUTS)))
+$(eval $(call flow_stamp,eco_tag_repair,$$(ECO_REPAIR_INPUTS)))
+$(eval $(call flow_stamp,eco_tag_route,$$(ECO_ROUTE_INPUTS)))
+ECO_RUN = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(ECO_LAYOUT) \
+  NUM_CORES=$(ECO_LAYOUT_THREADS) DONT_USE_CELLS='$(FLOW_DONT_USE)'
+ECO_RUN_CORNERS = CORNERS='WC BC TC' \
+  TC_LIB_FILES='$$(TC_NLDM_LIB_FILES) $(ECO_LAYOUT)/lib/fakeram7_2048x39_typ.lib $(ECO_LAYOUT)/lib/fakeregfile_128x64_typ.lib'
+
+.PHONY: eco-netlist eco-patch eco-route eco-layout eco-signoff eco-own-checks
+
+$(ECO_FLOW)/dromore_synth.v: $(FLOW_WORK)/eco_tag_netlist.sha
+	$(MAKE) --no-print-directory eco-synth
+
+# the patch: new cells, moved inputs, and the ECO's synthesised netlist
+eco-netlist: $(ECO_LAYOUT)/plan.json
+
+$(ECO_LAYOUT)/plan.json: $(ECO_FLOW)/dromore_synth.v $(FLOW_WORK)/dromore_final.odb $(FLOW_WORK)/eco_tag_netlist.sha
+	@mkdir -p $(ECO_LAYOUT)
+	openroad -python -exit flow/eco_tag_cells.py $(FLOW_RESULTS)/6_final.odb $(ECO_LAYOUT)/release_cells.json
+	set -o pipefail; python3 scripts/eco_netlist.py $(FLOW_RESULTS)/1_2_yosys.v $(ECO_FLOW)/dromore_synth.v \
+	  $(FLOW_HOME)/platforms/asap7/lib/NLDM $(ECO_LAYOUT)/release_cells.json \
+	  --patched flow_table.sv,final_select.sv,dromore.sv --hybrid $(ECO_LAYOUT)/dromore_eco_synth.v --plan $@.new \
+	  | tee $(ECO_LAYOUT)/netlist.log
+	mv $@.new $@
+
+# the patch in the release's final database, placed, clocked and chained
+eco-patch: $(ECO_LAYOUT)/tag_patched.odb
+
+$(ECO_LAYOUT)/tag_patched.odb: $(ECO_LAYOUT)/plan.json $(FLOW_WORK)/eco_tag_patch.sha
+	mkdir -p $(ECO_LAYOUT_RESULTS) $(ECO_LAYOUT_LOGS) $(ECO_LAYOUT)/lib
+	cp $(FLOW_WORK)/lib/*_typ.lib $(FLOW_WORK)/lib/*_fast.lib $(ECO_LAYOUT)/lib/
+	set -o pipefail; openroad -python -exit flow/eco_tag_apply.py $(FLOW_RESULTS)/6_final.odb $(ECO_LAYOUT)/plan.json \
+	  $(ECO_LAYOUT)/tag_netlist.odb $(ECO_LAYOUT)/apply_report.json | tee $(ECO_LAYOUT_LOGS)/eco_tag_apply.log
+	ECO_TAG_ODB_IN=$(ECO_LAYOUT)/tag_netlist.odb ECO_TAG_NEW_CELLS=$(ECO_LAYOUT)/tag_netlist.odb.new_cells \
+	  ECO_TAG_ODB_OUT=$(ECO_LAYOUT)/tag_placed.odb ECO_TAG_THREADS=$(ECO_LAYOUT_THREADS) \
+	  openroad -exit -threads $(ECO_LAYOUT_THREADS) flow/eco_tag_place.tcl > $(ECO_LAYOUT_LOGS)/eco_tag_place.log 2>&1
+	grep "^eco_tag_place" $(ECO_LAYOUT_LOGS)/eco_tag_place.log
+	ECO_TAG_ODB_IN=$(ECO_LAYOUT)/tag_placed.odb ECO_TAG_PLAN=$(ECO_LAYOUT)/plan.json \
+	  ECO_TAG_MAP_IN=$(FLOW_RESULTS)/scan_map_final.json ECO_TAG_ODB_OUT=$@.new ECO_TAG_MAP_OUT=$(ECO_LAYOUT)/scan_map_patched.json \
+	  ECO_TAG_THREADS=$(ECO_LAYOUT_THREADS) \
+	  openroad -exit -threads $(ECO_LAYOUT_THREADS) flow/eco_tag_scan.tcl > $(ECO_LAYOUT_LOGS)/eco_tag_scan.log 2>&1
+	grep "^eco_tag_scan" $(ECO_LAYOUT_LOGS)/eco_tag_scan.log | tail -n 12
+	mv $@.new $@
+
+# timing repair of the new logic on placement estimates, then routing
+eco-route: $(ECO_LAYOUT)/tag_route.odb
+
+$(ECO_LAYOUT)/tag_repaired.odb: $(ECO_LAYOUT)/tag_patched.odb $(FLOW_WORK)/eco_tag_repair.sha
+	cp $(ECO_LAYOUT)/tag_patched.odb $(ECO_LAYOUT_RESULTS)/5_0_eco_tag_placed.odb
+	cp $(FLOW_RESULTS)/5_route.sdc $(ECO_LAYOUT_RESULTS)/5_route.sdc
+	ECO_TAG_NEW_CELLS=$(ECO_LAYOUT)/tag_netlist.odb.new_cells $(ECO_RUN) $(ECO_RUN_CORNERS) \
+	  run RUN_SCRIPT=$(CURDIR)/flow/eco_tag_repair.tcl RUN_LOG_NAME_STEM=5_0_eco_tag_repair
+	set -o pipefail; grep -A3 "^eco: tag ECO" $(ECO_LAYOUT_LOGS)/5_0_eco_tag_repair.log | tee $(ECO_LAYOUT)/repair_summary.txt
+	cp $(ECO_LAYOUT_RESULTS)/5_0_eco_tag.odb $@
+
+$(ECO_LAYOUT)/tag_route.odb: $(ECO_LAYOUT)/tag_repaired.odb $(FLOW_WORK)/eco_tag_route.sha
+	set -o pipefail; openroad -python -exit flow/eco_tag_nets.py $(FLOW_RESULTS)/6_final.odb $(ECO_LAYOUT)/tag_repaired.odb \
+	  $(ECO_LAYOUT)/nets.txt | tee $(ECO_LAYOUT_LOGS)/eco_tag_nets.log
+	cp $(ECO_LAYOUT)/tag_repaired.odb $(ECO_LAYOUT_RESULTS)/5_0_eco_tag.odb
+	cp $(FLOW_RESULTS)/6_final.sdc $(ECO_LAYOUT_RESULTS)/5_0_eco_tag.sdc
+	ECO_TAG_NETS=$(ECO_LAYOUT)/nets.txt $(ECO_RUN) run RUN_SCRIPT=$(CURDIR)/flow/eco_tag_route.tcl RUN_LOG_NAME_STEM=5_0_eco_tag_route
+	grep "^eco_tag_route" $(ECO_LAYOUT_LOGS)/5_0_eco_tag_route.log
+	cp $(ECO_LAYOUT_RESULTS)/5_route.odb $@
+
+# the release's post-route repair and final stage, in the ECO's work folder
+# The routed ECO database stands in for the router's, and make is told not to
+# remake it from the earlier stages, which this folder does not hold.
+eco-layout: $(ECO_LAYOUT)/tag_route.odb
+	cp $(ECO_LAYOUT)/tag_route.odb $(ECO_LAYOUT)/dromore_route.odb
+	$(MAKE) --no-print-directory FLOW_WORK=$(ECO_LAYOUT) -o $(ECO_LAYOUT)/dromore_route.odb $(ECO_LAYOUT)/dromore_final.odb
+
+# sign-off of the ECO's database, then the project's own scripts on it
+ECO_SIGNOFF_CONFIG := signoff/dromore_tag.toml
+
+eco-signoff: eco-layout
+	status=0; \
+	signoff run $(ECO_SIGNOFF_CONFIG) -j $(JOBS) $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) --no-print-directory eco-own-checks || status=1; \
+	exit $$status
+
+eco-own-checks:
+	FLOW_RESULTS=$(ECO_LAYOUT_RESULTS) CHECK_WORK=build/checks/tag SCAN_MAP=$(ECO_LAYOUT)/scan_map.json scripts/own_checks.sh

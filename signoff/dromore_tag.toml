@@ -9,9 +9,26 @@ design = "build/eco/tag/design.json"
 # The flat block has about 125,000 cells, so every tool gets four times its time-out.
 patience = 4
 
-# synthesis of the patched RTL
+# The ECO's synthesised netlist is the patched RTL's synthesis for the changed
+# modules and release 1.0's for the rest (scripts/eco_netlist.py).
 [files]
-synth = "build/eco/tag_flow/dromore_synth.v"
+synth = "build/eco/tag_layout/dromore_eco_synth.v"
+odb = "build/eco/tag_layout/results/asap7/dromore/base/6_final.odb"
+gds = "build/eco/tag_layout/results/asap7/dromore/base/6_final.gds"
+
+# modes
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+[[mode]]
+name = "capture"
+sdc = ["constraints/capture.sdc"]
+
 
 # The ECO starts from the routed release and keeps its ports, pins and outline.
 [frozen]
@@ -33,3 +50,50 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*", "shift_clk*"]
 stage = "layout"
 reason = "scan flops, chains and the stagger-group clock muxes that read the shift clocks are inserted by the flow after synthesis"
+
+# reset input
+[[crossing]]
+scheme = "synchroniser"
+from = ["rst_n"]
+modes = ["func"]
+reason = "rst_n is asynchronous to clk and enters through the two-stage reset synchronizer"
+
+# In test mode the tester drives the reset through the synchronizer bypass, and
+# changes it only while the clocks are stopped.
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+modes = ["shift", "capture"]
+reason = "test_mode selects the synchronizer bypass, so the tester drives rst_n as a static input with the clocks stopped"
+
+# reserved dispatch bits
+[[allow]]
+what = "constant_output"
+names = ["dsp0_data[0]", "dsp0_data[1]", "dsp0_data[2]", "dsp0_data[3]",
+  "dsp0_data[4]", "dsp0_data[5]", "dsp0_data[6]", "dsp0_data[7]", "dsp0_data[8]",
+  "dsp0_data[9]", "dsp0_data[10]", "dsp0_data[11]", "dsp0_data[12]", "dsp0_data[13]",
+  "dsp0_data[14]", "dsp0_data[15]", "dsp0_data[16]", "dsp0_data[17]", "dsp0_data[18]",
+  "dsp0_data[19]", "dsp0_data[20]", "dsp0_data[21]", "dsp0_data[22]", "dsp0_data[23]",
+  "dsp0_data[24]", "dsp0_data[25]", "dsp0_data[26]", "dsp0_data[27]", "dsp0_data[28]",
+  "dsp0_data[29]", "dsp0_data[30]", "dsp0_data[31]", "dsp0_data[32]", "dsp0_data[33]",
+  "dsp0_data[34]", "dsp0_data[35]", "dsp0_data[36]", "dsp0_data[37]", "dsp0_data[38]",
+  "dsp0_data[39]", "dsp0_data[40]", "dsp0_data[41]", "dsp0_data[42]", "dsp1_data[0]",
+  "dsp1_data[1]", "dsp1_data[2]", "dsp1_data[3]", "dsp1_data[4]", "dsp1_data[5]",
+  "dsp1_data[6]", "dsp1_data[7]", "dsp1_data[8]", "dsp1_data[9]", "dsp1_data[10]",
+  "dsp1_data[11]", "dsp1_data[12]", "dsp1_data[13]", "dsp1_data[14]", "dsp1_data[15]",
+  "dsp1_data[16]", "dsp1_data[17]", "dsp1_data[18]", "dsp1_data[19]", "dsp1_data[20]",
+  "dsp1_data[21]", "dsp1_data[22]", "dsp1_data[23]", "dsp1_data[24]", "dsp1_data[25]",
+  "dsp1_data[26]", "dsp1_data[27]", "dsp1_data[28]", "dsp1_data[29]", "dsp1_data[30]",
+  "dsp1_data[31]", "dsp1_data[32]", "dsp1_data[33]", "dsp1_data[34]", "dsp1_data[35]",
+  "dsp1_data[36]", "dsp1_data[37]", "dsp1_data[38]", "dsp1_data[39]", "dsp1_data[40]",
+  "dsp1_data[41]", "dsp1_data[42]"]
+reason = "bits 42:0 of every dispatch word are reserved and always zero, as the interface specification defines the word"
+
+# reserved input bits
+[[allow]]
+what = "unread_input"
+names = ["cpl0_data[0]", "cpl0_data[1]", "cpl0_data[2]", "cpl0_data[3]", "cpl0_data[4]",
+  "cpl0_data[5]", "cpl0_data[6]", "cpl1_data[0]", "cpl1_data[1]", "cpl1_data[2]", "cpl1_data[3]",
+  "cpl1_data[4]", "cpl1_data[5]", "cpl1_data[6]", "ing0_data[64]", "ing0_data[65]",
+  "ing1_data[64]", "ing1_data[65]"]
+reason = "bits 6:0 of the completion word and bits 65:64 of the ingress word are reserved and ignored, as the interface specification defines the words"
