@@ -130,7 +130,7 @@ eco-layout: $(ECO_LAYOUT)/tag_route.odb
 # sign-off of the ECO's database, then the project's own scripts on it
 ECO_SIGNOFF_CONFIG := signoff/dromore_tag.toml
 
-eco-signoff: eco-layout
+eco-signoff: eco-layout eco-frozen-check
 	status=0; \
 	signoff run $(ECO_SIGNOFF_CONFIG) -j $(JOBS) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory eco-own-checks || status=1; \
@@ -138,3 +138,12 @@ eco-signoff: eco-layout
 
 eco-own-checks:
 	FLOW_RESULTS=$(ECO_LAYOUT_RESULTS) CHECK_WORK=build/checks/tag SCAN_MAP=$(ECO_LAYOUT)/scan_map.json scripts/own_checks.sh
+
+# the release cells that the ECO removed or moved, against the committed exceptions
+.PHONY: eco-frozen eco-frozen-check
+eco-frozen: eco-layout
+	openroad -python -exit flow/eco_tag_frozen.py $(FLOW_RESULTS)/6_final.odb $(ECO_LAYOUT_RESULTS)/6_final.odb $(ECO_LAYOUT)/frozen.toml
+
+eco-frozen-check: eco-frozen
+	cmp $(ECO_LAYOUT)/frozen.toml signoff/dromore_tag_frozen.toml || \
+	  { echo "eco: signoff/dromore_tag_frozen.toml is not the ECO database's; copy $(ECO_LAYOUT)/frozen.toml after review"; exit 1; }

@@ -186,6 +186,11 @@ def is_dead(inst):
     outputs = [it for it in inst.getITerms() if it.isOutputSignal()]
     if not outputs:
         return False
+    # the tree's dummy loads drive nothing, yet balance their clock net
+    for iterm in inst.getITerms():
+        net = iterm.getNet()
+        if iterm.isInputSignal() and net is not None and net.getSigType() == "CLOCK":
+            return False
     for iterm in outputs:
         net = iterm.getNet()
         if net is None:

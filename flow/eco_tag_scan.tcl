@@ -11,7 +11,6 @@ proc fail {message} {
 foreach variable {ECO_TAG_ODB_IN ECO_TAG_PLAN ECO_TAG_MAP_IN ECO_TAG_ODB_OUT ECO_TAG_MAP_OUT} {
   if {![info exists ::env($variable)]} { fail "$variable is not set" }
 }
-set leaf_load [expr {[info exists ::env(ECO_TAG_LEAF_LOAD)] ? $::env(ECO_TAG_LEAF_LOAD) : 5}]
 set thread_count [expr {[info exists ::env(ECO_TAG_THREADS)] ? $::env(ECO_TAG_THREADS) : 4}]
 set_thread_count $thread_count
 
@@ -74,16 +73,18 @@ foreach cell $plan_cells {
   if {[info exists member_group($name)]} { fail "plan flop $name is already in group $member_group($name)" }
   set clock [[$inst findITerm CLK] getNet]
   set source [dict get $cell pins CLK]
+  set gate_name ""
   if {[dict exists $source drv]} {
     set gate_name [lindex [dict get $source drv] 0]
     set gate [$block findInst $gate_name]
     if {$gate eq "NULL" || ![string match ICG* [[$gate getMaster] getName]]} { fail "$name: clock gate $gate_name is missing" }
     if {$clock ne [[$gate findITerm GCLK] getNet]} { fail "$name is not on the GCLK net of $gate_name" }
+    if {![info exists member_group($gate_name)]} { fail "clock gate $gate_name of $name is in no release group" }
     dict lappend gated_by $gate_name $inst
   } elseif {$clock ne $clk_net} {
     fail "$name is on [expr {$clock eq "NULL" ? "no net" : [$clock getName]}], not on clk"
   }
-  lappend new_flops [list $inst [dict get $cell unit] [dict exists $source drv]]
+  lappend new_flops [list $inst [dict get $cell unit] $gate_name]
 }
 if {![llength $new_flops]} { fail "the plan lists no new flops" }
 puts "eco_tag_scan: [llength $new_flops] new flops, [dict size $gated_by] clock gates behind them"
@@ -91,8 +92,8 @@ puts "eco_tag_scan: [llength $new_flops] new flops, [dict size $gated_by] clock 
 # assign stagger groups
 # Lane heads are the two 99-bit work_t words of lane_work, lane 0 in bits 0 to 98.
 # Each takes the group of the other lane's ingress side, as the stagger table sets.
-proc tag_group {name unit gated} {
-  if {$gated} { return 2 }
+# Gated flops go to group 2 behind clones of their clock gates.
+proc tag_group {name unit} {
   switch -glob -- $name {
     {u_ingress/lane_work\\\[*} {
       regexp {\\\[(\d+)\\\]} $name -> bit
@@ -116,8 +117,8 @@ array set added {0 0 1 0 2 0 3 0}
 set flop_group [dict create]
 set unlisted {}
 foreach entry $new_flops {
-  lassign $entry inst unit gated
-  set group [tag_group [$inst getName] $unit $gated]
+  lassign $entry inst unit gate_name
+  set group [expr {$gate_name ne "" ? 2 : [tag_group [$inst getName] $unit]}]
   if {$group < 0} {
     lappend unlisted $inst
     continue
@@ -162,11 +163,11 @@ foreach group $groups {
   set g [dict get $group group]
   set mux [$block findInst [dict get $group clock_mux]]
   if {$mux eq "NULL"} { fail "clock mux [dict get $group clock_mux] is missing" }
-  set pending [list [output_net $mux]]
+  set pending [list [list [output_net $mux] 0]]
   array unset seen
   set leaves($g) {}
   while {[llength $pending]} {
-    set net [lindex $pending end]
+    lassign [lindex $pending end] net level
     set pending [lrange $pending 0 end-1]
     if {$net eq "NULL" || [info exists seen($net)]} continue
     set seen($net) 1
@@ -175,7 +176,7 @@ foreach group $groups {
       if {![$iterm isInputSignal]} continue
       set master [[[$iterm getInst] getMaster] getName]
       if {[regexp {^(BUF|HB|INV|CKINV)} $master]} {
-        lappend pending [output_net [$iterm getInst]]
+        lappend pending [list [output_net [$iterm getInst]] [expr {$level + 1}]]
       } elseif {[string match SDFH* $master]} {
         incr sinks
       }
@@ -186,6 +187,7 @@ foreach group $groups {
     set leaf_group($net) $g
     set leaf_place($net) [center [$driver getInst]]
     set leaf_fanout($net) [expr {[llength [$net getITerms]] - 1}]
+    set leaf_level($net) $level
     set leaf_parent($net) [[[$driver getInst] findITerm A] getNet]
     if {$leaf_parent($net) eq "NULL"} { fail "leaf driver [[$driver getInst] getName] has no input net" }
   }
@@ -196,6 +198,15 @@ foreach group $groups {
   set masters [lsort -unique [lmap net $leaves($g) {[[[$net getFirstOutput] getInst] getMaster] getName}]]
   puts "eco_tag_scan: group $g has [llength $leaves($g)] ungated leaves of [join $masters {, }], median fanout $leaf_size($g)"
 }
+
+# A new leaf goes to another parent of its level when its own would exceed the
+# largest parent fanout of the release.
+set parent_limit 0
+foreach net [array names leaf_parent] {
+  set parent_limit [expr {max($parent_limit, [llength [$leaf_parent($net) getITerms]] - 1)}]
+}
+set parent_reach [expr {[$block getDbUnitsPerMicron] * ([info exists ::env(ECO_TAG_PARENT_REACH)] ? $::env(ECO_TAG_PARENT_REACH) : 60)}]
+puts "eco_tag_scan: largest parent fanout of the release leaves is $parent_limit"
 
 proc centroid {sites} {
   set x 0
@@ -295,29 +306,14 @@ proc connect_supplies {inst} {
   }
 }
 
-# Copy the group's release leaf nearest to place, so that the new leaf has its
-# master and parent net and sits at the same depth of the tree.
-array set new_leaf_count {0 0 1 0 2 0 3 0}
-set new_leaves {}
-proc add_leaf {group place} {
-  global block leaves leaf_place leaf_parent new_leaf_count new_leaves parent_before
-  set nearest ""
-  foreach net $leaves($group) {
-    set gap [distance $place $leaf_place($net)]
-    if {$nearest eq "" || $gap < $nearest_gap} {
-      set nearest $net
-      set nearest_gap $gap
-    }
-  }
-  set sibling [[$nearest getFirstOutput] getInst]
-  set parent $leaf_parent($nearest)
+# Copy a release leaf with its master and orientation onto parent at place.
+proc copy_leaf {sibling parent name net_name place} {
+  global block parent_before
   if {![info exists parent_before($parent)]} { set parent_before($parent) [expr {[llength [$parent getITerms]] - 1}] }
-
-  set number [incr new_leaf_count($group)]
-  set buffer [odb::dbInst_create $block [$sibling getMaster] eco_tag_clock_leaf_${group}_$number]
-  if {$buffer eq "NULL"} { fail "cannot create eco_tag_clock_leaf_${group}_$number" }
-  set net [odb::dbNet_create $block eco_tag_clknet_${group}_$number]
-  if {$net eq "NULL"} { fail "cannot create eco_tag_clknet_${group}_$number" }
+  set buffer [odb::dbInst_create $block [$sibling getMaster] $name]
+  if {$buffer eq "NULL"} { fail "cannot create $name" }
+  set net [odb::dbNet_create $block $net_name]
+  if {$net eq "NULL"} { fail "cannot create $net_name" }
   $net setSigType CLOCK
   $buffer setSourceType TIMING
   [$buffer findITerm A] connect $parent
@@ -329,77 +325,241 @@ proc add_leaf {group place} {
   $buffer setOrient [$sibling getOrient]
   $buffer setLocation [expr {$x - [$box getDX] / 2}] [expr {$y - [$box getDY] / 2}]
   $buffer setPlacementStatus PLACED
-  lappend new_leaves [list $group $buffer $net $parent]
-  return $net
+  return $buffer
 }
 
-# clone the pending-queue clock gates
-set clone_master [$db findMaster ICGx1_ASAP7_75t_R]
-set clones {}
-set clone_gate [dict create]
-dict for {gate_name members} $gated_by {
-  set gate [$block findInst $gate_name]
-  set clone_name "tag_clone_[regsub -all {((?:^|[^\\])(?:\\\\)*)/} $gate_name {\1_}]"
-  set clone [odb::dbInst_create $block $clone_master $clone_name]
-  if {$clone eq "NULL"} { fail "cannot create $clone_name" }
-  set gated_clock [odb::dbNet_create $block ${clone_name}_gclk]
-  $gated_clock setSigType CLOCK
-  [$clone findITerm ENA] connect [[$gate findITerm ENA] getNet]
-  [$clone findITerm SE] connect [[$gate findITerm SE] getNet]
-  [$clone findITerm GCLK] connect $gated_clock
-  connect_supplies $clone
-  foreach inst $members {
-    [$inst findITerm CLK] disconnect
-    [$inst findITerm CLK] connect $gated_clock
+# Copy the group's release leaf nearest to place, so that the new leaf has its
+# master and parent net and sits at the same depth of the tree. When that parent
+# is full, the next nearest leaf of the same level is copied instead if its
+# parent has room and drives from within parent_reach.
+array set new_leaf_count {0 0 1 0 2 0 3 0}
+set new_leaves {}
+set moved_leaves 0
+proc add_leaf {group place} {
+  global leaves leaf_place leaf_parent leaf_level new_leaf_count new_leaves parent_limit parent_reach moved_leaves
+  set ranked [lsort -integer -index 1 [lmap net $leaves($group) {list $net [distance $place $leaf_place($net)]}]]
+  set nearest [lindex $ranked 0 0]
+  set chosen $nearest
+  if {[llength [$leaf_parent($nearest) getITerms]] - 1 >= $parent_limit} {
+    foreach item [lrange $ranked 1 end] {
+      set net [lindex $item 0]
+      set parent $leaf_parent($net)
+      if {$leaf_level($net) != $leaf_level($nearest) || [llength [$parent getITerms]] - 1 >= $parent_limit} continue
+      set driver [$parent getFirstOutput]
+      if {$driver eq "NULL" || [distance $place [center [$driver getInst]]] > $parent_reach} continue
+      set chosen $net
+      incr moved_leaves
+      break
+    }
   }
-  set box [$gate getBBox]
-  $clone setOrient [$gate getOrient]
-  $clone setLocation [$box xMax] [$box yMin]
-  $clone setPlacementStatus PLACED
-  lappend clones $clone
-  dict set clone_gate $clone $gate_name
+
+  set number [incr new_leaf_count($group)]
+  set sibling [[$chosen getFirstOutput] getInst]
+  set buffer [copy_leaf $sibling $leaf_parent($chosen) eco_tag_clock_leaf_${group}_$number eco_tag_clknet_${group}_$number $place]
+  set net [output_net $buffer]
+  lappend new_leaves [list $group $buffer $net $leaf_parent($chosen)]
+  return $net
 }
 
 # A new leaf serves sinks within leaf_reach of its centroid, about the largest
 # spread of a release leaf.
 set leaf_reach [expr {[$block getDbUnitsPerMicron] * ([info exists ::env(ECO_TAG_LEAF_REACH)] ? $::env(ECO_TAG_LEAF_REACH) : 20)}]
 
-# clock the clones from a near group 2 leaf
-# A release leaf takes at most leaf_load clones and only within clone_reach. The
-# others share new group 2 leaves placed among them.
-set clone_reach [expr {[$block getDbUnitsPerMicron] * ([info exists ::env(ECO_TAG_CLONE_REACH)] ? $::env(ECO_TAG_CLONE_REACH) : 40)}]
-foreach net $leaves(2) { set leaf_added($net) 0 }
-set far_clones {}
-foreach clone $clones {
-  set place [center $clone]
-  set nearest ""
-  foreach net $leaves(2) {
-    if {$leaf_added($net) >= $leaf_load} continue
-    set gap [distance $place $leaf_place($net)]
-    if {$nearest eq "" || $gap < $nearest_gap} {
-      set nearest $net
-      set nearest_gap $gap
+# find the group 2 nets that clock the clones
+# A clone hangs clone_level levels above the group 2 leaves. With a root and a leaf
+# buffer below it, its flops then see one stage more than the group's own flops.
+# Each such net takes clone_load clones, so that the release tree keeps its load.
+set clone_level [expr {[info exists ::env(ECO_TAG_CLONE_LEVEL)] ? $::env(ECO_TAG_CLONE_LEVEL) : 2}]
+set clone_load [expr {[info exists ::env(ECO_TAG_CLONE_LOAD)] ? $::env(ECO_TAG_CLONE_LOAD) : 1}]
+
+# Only leaves at the usual depth count, because the few deeper ones would offer
+# nets a level lower.
+set levels [lmap net $leaves(2) {set leaf_level($net)}]
+set usual_level [lindex [lsort -integer $levels] [expr {[llength $levels] / 2}]]
+array set source_place {}
+foreach net $leaves(2) {
+  if {$leaf_level($net) != $usual_level} continue
+  set source $leaf_parent($net)
+  for {set step 1} {$step < $clone_level} {incr step} {
+    set driver [$source getFirstOutput]
+    if {$driver eq "NULL" || ![regexp {^(BUF|HB)} [[[$driver getInst] getMaster] getName]]} {
+      fail "[$source getName] is not driven by a buffer $clone_level levels above [$net getName]"
+    }
+    set source [[[$driver getInst] findITerm A] getNet]
+    if {$source eq "NULL"} { fail "[[$driver getInst] getName] has no input net" }
+  }
+  if {[info exists source_place($source)]} continue
+  set driver [$source getFirstOutput]
+  if {$driver eq "NULL"} { fail "[$source getName] has no driver" }
+  set source_place($source) [center [$driver getInst]]
+  set source_added($source) 0
+}
+puts "eco_tag_scan: [array size source_place] group 2 nets $clone_level levels above the leaves"
+
+# collect the branch taps above the sources, up to the group clock mux
+set tap_levels {}
+set level_nets [array names source_place]
+for {set level [expr {$clone_level + 1}]} {1} {incr level} {
+  set above {}
+  foreach net $level_nets {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![regexp {^(BUF|HB)} [[[$driver getInst] getMaster] getName]]} continue
+    set input [[[$driver getInst] findITerm A] getNet]
+    if {$input ne "NULL"} { dict set above $input 1 }
+  }
+  set level_nets {}
+  foreach net [dict keys $above] {
+    lappend level_nets $net
+    set tap_place($net) [center [[$net getFirstOutput] getInst]]
+  }
+  if {![llength $level_nets]} break
+  dict set tap_levels $level $level_nets
+}
+if {![dict size $tap_levels]} { fail "group 2 has no buffered net above its clone sources" }
+puts "eco_tag_scan: branch taps at levels [join [dict keys $tap_levels] {, }] above the group 2 leaves"
+
+# clone the pending-queue clock gates into group 2
+# Each clone stands at its tags and drives a root buffer beside it, which drives
+# one leaf at the tags' centroid, or two when the tags spread beyond gated_reach.
+set clone_master [$db findMaster ICGx1_ASAP7_75t_R]
+if {$clone_master eq "NULL"} { fail "ICGx1_ASAP7_75t_R is not in the libraries" }
+set clone_reach [expr {[$block getDbUnitsPerMicron] * ([info exists ::env(ECO_TAG_CLONE_REACH)] ? $::env(ECO_TAG_CLONE_REACH) : 60)}]
+set gated_reach [expr {[$block getDbUnitsPerMicron] * ([info exists ::env(ECO_TAG_GATED_REACH)] ? $::env(ECO_TAG_GATED_REACH) : 25)}]
+set clones {}
+set clone_roots {}
+set gated_leaves {}
+set far_clones [dict create]
+dict for {gate_name members} $gated_by {
+  if {![regexp {u_flow_table(\d+)/g_pending\\\[(\d+)\\\]} $gate_name -> lane slot]} { fail "$gate_name is not a pending-queue clock gate" }
+  set gate [$block findInst $gate_name]
+  set sites [lmap inst $members {concat [list $inst] [center $inst]}]
+  lassign [centroid $sites] x y
+
+  # pick the nearest source net with room
+  set ranked [lsort -integer -index 1 [lmap net [array names source_place] {list $net [distance [list $x $y] $source_place($net)]}]]
+  set source ""
+  foreach item $ranked {
+    set net [lindex $item 0]
+    if {$source_added($net) < $clone_load && [lindex $item 1] <= $clone_reach} {
+      set source $net
+      incr source_added($net)
+      break
     }
   }
-  if {$nearest eq "" || $nearest_gap > $clone_reach} {
-    lappend far_clones [concat [list $clone] $place]
-    continue
+
+  # create the clone on the entry's enable and scan enable
+  set clone_name eco_tag_clone_${lane}_$slot
+  set clone [odb::dbInst_create $block $clone_master $clone_name]
+  if {$clone eq "NULL"} { fail "cannot create $clone_name" }
+  set gated_clock [odb::dbNet_create $block ${clone_name}_gclk]
+  if {$gated_clock eq "NULL"} { fail "cannot create ${clone_name}_gclk" }
+  $gated_clock setSigType CLOCK
+  $clone setSourceType TIMING
+  if {$source ne ""} {
+    [$clone findITerm CLK] connect $source
+  } else {
+    dict lappend far_clones $lane $clone
   }
-  [$clone findITerm CLK] connect $nearest
-  incr leaf_added($nearest)
+  [$clone findITerm ENA] connect [[$gate findITerm ENA] getNet]
+  [$clone findITerm SE] connect [[$gate findITerm SE] getNet]
+  [$clone findITerm GCLK] connect $gated_clock
+  connect_supplies $clone
+  set box [$clone getBBox]
+  $clone setOrient [$gate getOrient]
+  $clone setLocation [expr {$x - [$box getDX]}] [expr {$y - [$box getDY] / 2}]
+  $clone setPlacementStatus PLACED
+  lappend clones [list $gate_name $clone]
+
+  # add the root buffer beside the clone
+  set nearest [lindex [lsort -integer -index 1 [lmap net $leaves(2) {list $net [distance [list $x $y] $leaf_place($net)]}]] 0 0]
+  set sibling [[$nearest getFirstOutput] getInst]
+  set root [copy_leaf $sibling $gated_clock ${clone_name}_root ${clone_name}_root_clk \
+    [list [expr {$x + [[$sibling getBBox] getDX] / 2}] $y]]
+  set root_clock [output_net $root]
+  lappend clone_roots [list $gate_name $root $root_clock $source $clone]
+
+  # split the tags when they spread too far
+  set clusters [list $sites]
+  if {[farthest $sites] > $gated_reach} {
+    set clusters [cluster_sites $sites [expr {([llength $sites] + 1) / 2}] [expr {2 * $gated_reach}]]
+  }
+  set number 0
+  foreach cluster $clusters {
+    incr number
+    set buffer [copy_leaf $sibling $root_clock ${clone_name}_leaf_$number ${clone_name}_leaf_clk_$number [centroid $cluster]]
+    set net [output_net $buffer]
+    foreach site $cluster {
+      set iterm [[lindex $site 0] findITerm CLK]
+      $iterm disconnect
+      $iterm connect $net
+    }
+    lappend gated_leaves [list $gate_name $buffer $net $root_clock]
+  }
 }
-if {[llength $far_clones]} {
-  foreach cluster [cluster_sites $far_clones $leaf_size(2) $leaf_reach] {
-    set net [add_leaf 2 [centroid $cluster]]
-    foreach site $cluster { [[lindex $site 0] findITerm CLK] connect $net }
+puts "eco_tag_scan: [llength $clones] clock gate clones in group 2 with [llength $gated_leaves] leaves"
+
+# give the far clones of each lane a branch of their own
+# A tree level above the sources is worth about one repeater and its 40 um of wire
+# at the slow corner (40 to 45 ps), so the tap climbs one level for every
+# branch_span to the clones. This lands the tags within about 30 ps of the group.
+set branch_master [$db findMaster BUFx12_ASAP7_75t_L]
+if {$branch_master eq "NULL"} { fail "BUFx12_ASAP7_75t_L is not in the libraries" }
+set units [$block getDbUnitsPerMicron]
+set branch_step [expr {$units * ([info exists ::env(ECO_TAG_BRANCH_STEP)] ? $::env(ECO_TAG_BRANCH_STEP) : 40)}]
+set branch_span [expr {$units * ([info exists ::env(ECO_TAG_BRANCH_SPAN)] ? $::env(ECO_TAG_BRANCH_SPAN) : 40)}]
+set branches {}
+set repeaters {}
+dict for {lane members} $far_clones {
+  set target [centroid [lmap clone $members {concat [list $clone] [center $clone]}]]
+  lassign $target target_x target_y
+
+  # climb until the tap is high enough for its distance
+  set tap ""
+  dict for {level nets} $tap_levels {
+    set ranked [lsort -real -index 1 [lmap net $nets {
+      lassign $tap_place($net) x y
+      list $net [expr {hypot($target_x - $x, $target_y - $y)}]
+    }]]
+    lassign [lindex $ranked 0] tap length
+    set tap_level $level
+    if {$clone_level + int(ceil($length / $branch_span)) <= $level} break
   }
+
+  # place the repeaters from the tap driver to the clones
+  set repeater_count [expr {1 + int(ceil($length / $branch_step))}]
+  lassign $tap_place($tap) tap_x tap_y
+  set input $tap
+  for {set n 1} {$n <= $repeater_count} {incr n} {
+    set fraction [expr {$repeater_count > 1 ? double($n - 1) / ($repeater_count - 1) : 1.0}]
+    set name eco_tag_branch_${lane}_$n
+    set repeater [odb::dbInst_create $block $branch_master $name]
+    if {$repeater eq "NULL"} { fail "cannot create $name" }
+    set net [odb::dbNet_create $block eco_tag_branch_net_${lane}_$n]
+    if {$net eq "NULL"} { fail "cannot create eco_tag_branch_net_${lane}_$n" }
+    $net setSigType CLOCK
+    $repeater setSourceType TIMING
+    [$repeater findITerm A] connect $input
+    [$repeater findITerm Y] connect $net
+    connect_supplies $repeater
+    set box [$repeater getBBox]
+    set x [expr {round($tap_x + $fraction * ($target_x - $tap_x)) - [$box getDX] / 2}]
+    set y [expr {round($tap_y + $fraction * ($target_y - $tap_y)) - [$box getDY] / 2}]
+    $repeater setLocation $x $y
+    $repeater setPlacementStatus PLACED
+    lappend repeaters $repeater
+    set input $net
+  }
+  foreach clone $members { [$clone findITerm CLK] connect $input }
+  lappend branches [list $lane $tap $tap_level $length $repeater_count [llength $members]]
+  puts [format "eco_tag_scan: lane %d branch taps %s (level %d), %.1f um, %d repeaters, %d clones" \
+    $lane [$tap getName] $tap_level [expr {$length / $units}] $repeater_count [llength $members]]
 }
 
 # give the ungated flops new leaves
 for {set g 0} {$g < 4} {incr g} { set new_sinks($g) {} }
 foreach entry $new_flops {
-  lassign $entry inst unit gated
-  if {$gated} continue
+  lassign $entry inst unit gate_name
+  if {$gate_name ne ""} continue
   lappend new_sinks([dict get $flop_group [$inst getName]]) [concat [list $inst] [center $inst]]
 }
 for {set g 0} {$g < 4} {incr g} {
@@ -414,6 +574,7 @@ for {set g 0} {$g < 4} {incr g} {
   }
   puts "eco_tag_scan: group $g, [llength $new_sinks($g)] flops on $new_leaf_count($g) new leaves"
 }
+puts "eco_tag_scan: $moved_leaves new leaves moved to another parent to stay within fanout $parent_limit"
 
 # connect scan enable from the nearest release flop of the group
 # Release flops are binned on a 20 um grid, and the search widens ring by ring.
@@ -560,14 +721,14 @@ for {set g 0} {$g < 4} {incr g} {
   }
 }
 
-# legalize the clones and the new leaves
+# legalize the clones and the new buffers
 # Fillers around each new cell make room for it. Every other cell is locked for
 # detailed placement, and fillers go back into the gaps afterwards.
 set filler_masters {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getType] eq "CORE_SPACER"} { dict set filler_masters [[$inst getMaster] getName] 1 }
 }
-set moving [concat $clones [lmap leaf $new_leaves {lindex $leaf 1}]]
+set moving [concat [lmap clone $clones {lindex $clone 1}] [lmap leaf [concat $clone_roots $gated_leaves $new_leaves] {lindex $leaf 1}] $repeaters]
 array set is_moving {}
 foreach inst $moving { set is_moving([$inst getName]) 1 }
 set window [expr {5 * [$block getDbUnitsPerMicron]}]
@@ -604,13 +765,52 @@ if {[llength $fill_cells]} { filler_placement $fill_cells }
 if {[catch {check_placement -verbose} message]} { fail "placement is not legal: $message" }
 
 # report the clock sources after legalization
-foreach clone $clones {
-  set net [[$clone findITerm CLK] getNet]
-  set driver [[$net getFirstOutput] getInst]
-  puts [format "eco_tag_scan: %s clones %s for %d flops, clocked from %s %.1f um away" [$clone getName] \
-    [dict get $clone_gate $clone] [llength [dict get $gated_by [dict get $clone_gate $clone]]] [$net getName] \
-    [expr {[distance [center $clone] [center $driver]] / 1000.0}]]
+puts ""
+puts [format "%-20s %-42s %14s %12s %18s" clone source "source (um)" "root (um)" "leaves, sinks"]
+foreach item $clone_roots {
+  lassign $item gate_name root root_clock source clone
+  set leaf_sinks {}
+  foreach leaf $gated_leaves {
+    lassign $leaf name buffer net
+    if {$name eq $gate_name} { lappend leaf_sinks [expr {[llength [$net getITerms]] - 1}] }
+  }
+  set clock [[$clone findITerm CLK] getNet]
+  set label [expr {$source eq "" ? [$clock getName] : "[$source getName] ($source_added($source))"}]
+  puts [format "%-20s %-42s %14.1f %12.1f %18s" [$clone getName] $label \
+    [expr {[distance [center $clone] [center [[$clock getFirstOutput] getInst]]] / 1000.0}] \
+    [expr {[distance [center $clone] [center $root]] / 1000.0}] "[llength $leaf_sinks], [join $leaf_sinks { + }]"]
 }
+puts "(source is the group 2 net or branch that clocks the clone, with the net's clone count)"
+puts ""
+puts [format "%-5s %-42s %6s %12s %10s %7s %22s" lane tap level "length (um)" repeaters clones "largest step (um)"]
+foreach branch $branches {
+  lassign $branch lane tap tap_level length repeater_count clone_count
+  set previous [center [[$tap getFirstOutput] getInst]]
+  set largest 0
+  for {set n 1} {$n <= $repeater_count} {incr n} {
+    set place [center [$block findInst eco_tag_branch_${lane}_$n]]
+    set largest [expr {max($largest, [distance $previous $place])}]
+    set previous $place
+  }
+  puts [format "%-5d %-42s %6d %12.1f %10d %7d %22.1f" $lane [$tap getName] $tap_level [expr {$length / 1000.0}] \
+    $repeater_count $clone_count [expr {$largest / 1000.0}]]
+}
+puts "(steps are Manhattan distances after legalization, the first from the tap driver)"
+puts ""
+puts [format "%-34s %5s %18s %14s" "gated leaf" sinks "sink to leaf (um)" "root (um)"]
+foreach leaf $gated_leaves {
+  lassign $leaf gate_name buffer net parent
+  set place [center $buffer]
+  set gaps {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} { lappend gaps [distance $place [center [$iterm getInst]]] }
+  }
+  puts [format "%-34s %5d %9.1f, %6.1f %14.1f" [$buffer getName] [llength $gaps] \
+    [expr {[tcl::mathop::+ {*}$gaps] / 1000.0 / [llength $gaps]}] [expr {[tcl::mathfunc::max {*}$gaps] / 1000.0}] \
+    [expr {[distance $place [center [[$parent getFirstOutput] getInst]]] / 1000.0}]]
+}
+puts "(average, largest)"
+puts ""
 for {set g 0} {$g < 4} {incr g} {
   set leaf_sizes($g) {}
   set sink_gaps($g) {}
@@ -647,6 +847,11 @@ for {set g 0} {$g < 4} {incr g} {
     [expr {[tcl::mathfunc::max {*}$parent_gaps($g)] / 1000.0}]]
 }
 puts "(average, largest; Manhattan distances between cell centres)"
+set parent_largest 0
+foreach net [array names leaf_parent] {
+  set parent_largest [expr {max($parent_largest, [llength [$leaf_parent($net) getITerms]] - 1)}]
+}
+puts "largest parent fanout of the ungated leaves: $parent_largest (release $parent_limit), $moved_leaves new leaves moved"
 
 # check that no new flop is left on clk
 foreach iterm [$clk_net getITerms] {
@@ -670,7 +875,7 @@ set longest [tcl::mathfunc::max {*}$lengths]
 set spread [expr {100.0 * ($longest - $shortest) / $shortest}]
 puts "all flops: $total ($release_total in release 1.0)"
 puts "chain lengths $shortest to $longest, spread [format %.2f $spread]%"
-puts "clock gate clones: [llength $clones]"
+puts "clock gate clones: [llength $clones], with [llength $gated_leaves] leaves"
 puts [format "scan wire added: %.0f um (Manhattan, between chain neighbours)" [expr {$added_wire / 1000.0}]]
 if {$spread > 2.0} { fail "chain lengths $shortest to $longest are [format %.2f $spread]% apart, limit 2%" }
 
@@ -688,7 +893,7 @@ foreach group $groups {
     if {[dict get $flop_group $name] == $g} { lappend flops $name }
   }
   set gates [dict get $group members clock_gates]
-  if {$g == 2} { lappend gates {*}[lmap clone $clones {$clone getName}] }
+  if {$g == 2} { lappend gates {*}[lmap clone $clones {[lindex $clone 1] getName}] }
   lappend group_objects [json::write object group $g \
     shift_clock [json::write string [dict get $group shift_clock]] \
     clock_mux [json::write string [dict get $group clock_mux]] \
@@ -715,4 +920,4 @@ puts $out [json::write object design [json::write string [dict get $scan_map des
   chains [json::write array {*}$chain_objects]]
 close $out
 puts "eco_tag_scan: wrote $::env(ECO_TAG_ODB_OUT) and $::env(ECO_TAG_MAP_OUT)"
-puts "eco_tag_scan: PASS new=[llength $new_flops] clones=[llength $clones] leaves=[llength $new_leaves] chain_lengths=$shortest..$longest"
+puts "eco_tag_scan: PASS new=[llength $new_flops] clones=[llength $clones] branches=[llength $branches] repeaters=[llength $repeaters] gated_leaves=[llength $gated_leaves] leaves=[llength $new_leaves] chain_lengths=$shortest..$longest"
