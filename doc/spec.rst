@@ -455,6 +455,28 @@ take two each (445 and 444 new), every chain still takes 55 or 56 new cells,
 and the chains stay 354 to 356 long. The script names each such register in its
 output.
 
+Clocking the new flip-flops
+^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The new flip-flops are placed beside their logic, so most of them lie away from
+the leaves of their group's tree. Hung on the nearest existing leaf, they sat 59
+to 131 um from its buffer on average (up to 310 um). The ECO therefore gives them
+new leaves. Each group's new ungated flip-flops are split into clusters of at most
+16 (the release's median leaf fanout), and each cluster gets a copy of the
+nearest release leaf of its group (same master, on the same parent net) at its
+centre. A new leaf moves to another parent of the same level when its own parent
+would exceed the release's largest parent fanout.
+
+Each pending-queue entry's 26 tags get a clone of the entry's gate in group 2,
+with a root buffer and one or two leaf buffers, as the release's gated trees
+have. A clone with no ungated tap of group 2 within 60 um (every clone of lane 0
+and entries 4 to 7 of lane 1) takes its clock from a repeated branch off a higher
+level of group 2's tree, because the tree of group 2 lies east of x = 149 um and
+lane 0's tags lie near x = 15 um. On placement estimates at the slow corner the
+tags of lane 1 then arrive 9 to 31 ps after the median of group 2's release
+flip-flops (589 ps), and those of lane 0 35 to 51 ps after it. Unbuffered clones
+on a leaf had given 170 to 330 ps. The rest is left to hold repair.
+
 Credits and the credit turn
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 

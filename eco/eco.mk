@@ -116,7 +116,7 @@ $(ECO_LAYOUT)/tag_route.odb: $(ECO_LAYOUT)/tag_repaired.odb $(FLOW_WORK)/eco_tag
 	  $(ECO_LAYOUT)/nets.txt | tee $(ECO_LAYOUT_LOGS)/eco_tag_nets.log
 	cp $(ECO_LAYOUT)/tag_repaired.odb $(ECO_LAYOUT_RESULTS)/5_0_eco_tag.odb
 	cp $(FLOW_RESULTS)/6_final.sdc $(ECO_LAYOUT_RESULTS)/5_0_eco_tag.sdc
-	ECO_TAG_NETS=$(ECO_LAYOUT)/nets.txt $(ECO_RUN) run RUN_SCRIPT=$(CURDIR)/flow/eco_tag_route.tcl RUN_LOG_NAME_STEM=5_0_eco_tag_route
+	$(ECO_RUN) run RUN_SCRIPT=$(CURDIR)/flow/eco_tag_route.tcl RUN_LOG_NAME_STEM=5_0_eco_tag_route
 	grep "^eco_tag_route" $(ECO_LAYOUT_LOGS)/5_0_eco_tag_route.log
 	cp $(ECO_LAYOUT_RESULTS)/5_route.odb $@
 
@@ -130,7 +130,7 @@ eco-layout: $(ECO_LAYOUT)/tag_route.odb
 # sign-off of the ECO's database, then the project's own scripts on it
 ECO_SIGNOFF_CONFIG := signoff/dromore_tag.toml
 
-eco-signoff: eco-layout eco-frozen-check
+eco-signoff: eco-layout eco-frozen-check eco-shift-ports-check eco-constraints
 	status=0; \
 	signoff run $(ECO_SIGNOFF_CONFIG) -j $(JOBS) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory eco-own-checks || status=1; \
@@ -147,3 +147,34 @@ eco-frozen: eco-layout
 eco-frozen-check: eco-frozen
 	cmp $(ECO_LAYOUT)/frozen.toml signoff/dromore_tag_frozen.toml || \
 	  { echo "eco: signoff/dromore_tag_frozen.toml is not the ECO database's; copy $(ECO_LAYOUT)/frozen.toml after review"; exit 1; }
+
+# shift-mode port groups of the ECO's netlist
+# The new tag flip-flops of the ingress ports are clocked in group 1, so some ports
+# change group in shift mode. Sign-off's shift mode reads a copy of the release's
+# constraints with the ECO's port groups (eco/shift_port_groups.tcl), which the
+# check below writes again from the ECO's final database.
+ECO_CONSTRAINTS := $(ECO_LAYOUT)/constraints
+.PHONY: eco-constraints eco-shift-ports eco-shift-ports-check
+
+eco-constraints:
+	mkdir -p $(ECO_CONSTRAINTS)
+	cp constraints/*.sdc $(ECO_CONSTRAINTS)/
+	cp eco/shift_port_groups.tcl $(ECO_CONSTRAINTS)/shift_port_groups.tcl
+
+eco-shift-ports: eco-layout
+	DROMORE_ODB=$(ECO_LAYOUT_RESULTS)/6_final.odb DROMORE_OUT=$(ECO_LAYOUT)/final.v \
+	  openroad -exit -no_splash scripts/write_netlist.tcl
+	python3 scripts/shift_port_groups.py $(ECO_LAYOUT)/final.v $(ECO_LAYOUT)/scan_map.json \
+	  $(ECO_LAYOUT)/shift_port_groups.tcl $(SHIFT_PORT_LEFS)
+
+eco-shift-ports-check: eco-shift-ports
+	cmp $(ECO_LAYOUT)/shift_port_groups.tcl eco/shift_port_groups.tcl || \
+	  { echo "eco: eco/shift_port_groups.tcl is not the ECO database's; copy $(ECO_LAYOUT)/shift_port_groups.tcl"; exit 1; }
+
+# hand-off views of the ECO's database, once make eco-signoff has ended
+# make eco-handoff HANDOFF_RUN=eco-tag-NN
+.PHONY: eco-handoff
+eco-handoff:
+	$(MAKE) --no-print-directory handoff-views FLOW_RESULTS=$(ECO_LAYOUT_RESULTS) FLOW_WORK=$(ECO_LAYOUT) \
+	  HANDOFF=build/handoff-tag HANDOFF_SIGNOFF=build/signoff/dromore-tag HANDOFF_CHECKS=build/checks/tag \
+	  HANDOFF_CONSTRAINTS=build/eco/tag_layout/constraints HANDOFF_RUN=$(HANDOFF_RUN)

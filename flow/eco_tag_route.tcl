@@ -4,30 +4,27 @@ source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_0_eco_tag.odb 5_0_eco_tag.sdc
 set block [ord::get_db_block]
 
+# The patch touches about a fifth of the nets, spread over the whole block. Routed
+# over the kept wires of the others, detailed routing left 73,000 violations after
+# its first pass and about 59,000 in the second (run A of eco-tag-02), because the
+# kept nets have no guides to reroute in. Every signal wire is therefore removed
+# and the block routed again as the route stage does.
+set destroyed 0
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+  if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire]; incr destroyed }
+}
+puts "eco_tag_route: wires of $destroyed signal nets removed"
+global_connect
+
 # routing layers and capacities of the route stage
 source [file join [file dirname [info script]] pre_global_route.tcl]
-global_route -start_incremental
-
-# Route again every net that the patch gave other pins. The wire goes, and one pin
-# is connected again, so that the incremental router counts the net as changed.
-set file [open $::env(ECO_TAG_NETS)]
-set names [split [string trim [read $file]] "\n"]
-close $file
-set destroyed 0
-foreach name $names {
-  set net [$block findNet $name]
-  if {$net eq "NULL"} { error "eco_tag_route: net $name is not in the database" }
-  if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire]; incr destroyed }
-  set iterms [$net getITerms]
-  if {[llength $iterms] > 0} {
-    set iterm [lindex $iterms 0]
-    $iterm disconnect
-    $iterm connect $net
-  }
-}
-puts "eco_tag_route: [llength $names] nets to route, $destroyed wires removed"
-global_connect
-global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/5_0_eco_tag_congestion.rpt
+set access_args {}
+if {[env_var_exists_and_non_empty dbProcessNode]} { lappend access_args -db_process_node $::env(dbProcessNode) }
+if {[env_var_exists_and_non_empty VIA_IN_PIN_MIN_LAYER]} { lappend access_args -via_in_pin_bottom_layer $::env(VIA_IN_PIN_MIN_LAYER) }
+if {[env_var_exists_and_non_empty VIA_IN_PIN_MAX_LAYER]} { lappend access_args -via_in_pin_top_layer $::env(VIA_IN_PIN_MAX_LAYER) }
+pin_access {*}$access_args
+global_route -congestion_report_file $::env(REPORTS_DIR)/5_0_eco_tag_congestion.rpt {*}$::env(GLOBAL_ROUTE_ARGS)
 
 # Detailed routing that stops on a pin without an access point (DRT-1231) runs again
 # with that pin's net unrouted too. The post-route repair (flow/eco.tcl) has its own

@@ -24,7 +24,8 @@ HANDOFF_CHECKS ?= build/checks/final
 HANDOFF_ODB = $(FLOW_RESULTS)/6_final.odb
 HANDOFF_SPEF = $(FLOW_RESULTS)/6_final.spef
 HANDOFF_OPENROAD = openroad -exit -no_init -no_splash -threads $(HANDOFF_THREADS)
-HANDOFF_ENV = FLOW_HOME=$(FLOW_HOME) HANDOFF_ODB=$(HANDOFF_ODB) HANDOFF_SPEF=$(HANDOFF_SPEF) \
+HANDOFF_CONSTRAINTS ?= constraints
+HANDOFF_ENV = FLOW_HOME=$(FLOW_HOME) HANDOFF_ODB=$(HANDOFF_ODB) HANDOFF_SPEF=$(HANDOFF_SPEF) HANDOFF_CONSTRAINTS=$(CURDIR)/$(HANDOFF_CONSTRAINTS) \
   HANDOFF_OUT=$(CURDIR)/$(HANDOFF) HANDOFF_WORK=$(CURDIR)/$(HANDOFF_WORK)/lib
 HANDOFF_COMMIT = $(shell git rev-parse --short=12 HEAD)$(shell git diff --quiet HEAD -- 2>/dev/null || echo -dirty)
 
@@ -55,8 +56,8 @@ handoff-views:
 	    > $(HANDOFF_WORK)/logs/sdc_$$mode.log 2>&1 || { tail -n 20 $(HANDOFF_WORK)/logs/sdc_$$mode.log; exit 1; }; \
 	  ! grep -E "\[(WARNING|ERROR) STA-[0-9]+\].*(not found|no valid objects)" $(HANDOFF_WORK)/logs/sdc_$$mode.log || exit 1; \
 	done
-	cp constraints/func.sdc constraints/shift.sdc constraints/capture.sdc constraints/core_ports.sdc \
-	  constraints/electrical.sdc constraints/shift_port_groups.tcl $(HANDOFF)/sdc/source/
+	cp $(addprefix $(HANDOFF_CONSTRAINTS)/,func.sdc shift.sdc capture.sdc core_ports.sdc electrical.sdc shift_port_groups.tcl) \
+	  $(HANDOFF)/sdc/source/
 	cp $(FLOW_WORK)/scan_map.json $(HANDOFF)/scan/
 	python3 scripts/scan_table.py $(HANDOFF)/scan/scan_map.json --run "$(HANDOFF_RUN)" --source scan_map.json \
 	  --out $(HANDOFF)/scan/scan_table.rst --csv $(HANDOFF)/scan/scan_chains.csv

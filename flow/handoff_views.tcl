@@ -49,6 +49,8 @@ proc setting {name {default ""}} {
 }
 
 set root [file dirname [file dirname [file normalize [info script]]]]
+# the sign-off constraints; the tag ECO's shift mode reads a copy with its own port groups
+set constraints [expr {[info exists ::env(HANDOFF_CONSTRAINTS)] ? $::env(HANDOFF_CONSTRAINTS) : "$root/constraints"}]
 set step [setting HANDOFF_STEP]
 set database [setting HANDOFF_ODB]
 set out [setting HANDOFF_OUT]
@@ -350,7 +352,7 @@ switch -- $step {
     }
     set ::ignored_driving_cells 0
     set ::driving_cells {}
-    if {[catch {read_sdc $root/constraints/func.sdc} message]} { fail "read_sdc func.sdc: $message" }
+    if {[catch {read_sdc $constraints/func.sdc} message]} { fail "read_sdc func.sdc: $message" }
     rename set_driving_cell {}
     rename handoff_set_driving_cell set_driving_cell
     if {$::ignored_driving_cells == 0} { fail "the functional constraints set no driving cell, so the filter is stale" }
@@ -374,7 +376,7 @@ switch -- $step {
     set mode [setting HANDOFF_MODE]
     if {$mode ni {func shift capture}} { fail "HANDOFF_MODE is $mode, not func, shift or capture" }
     load_timing SS
-    if {[catch {read_sdc $root/constraints/$mode.sdc} message]} { fail "read_sdc $mode.sdc: $message" }
+    if {[catch {read_sdc $constraints/$mode.sdc} message]} { fail "read_sdc $mode.sdc: $message" }
     set_propagated_clock [all_clocks]
     file mkdir $out/sdc
     write_sdc -no_timestamp $out/sdc/$mode.sdc.body

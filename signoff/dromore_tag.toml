@@ -1,6 +1,6 @@
 # Dromore-LBS flow-table tag ECO
 
-include = ["signoff/dromore.limits.toml", "signoff/power_sources.toml"]
+include = ["signoff/dromore.limits.toml", "signoff/power_sources.toml", "signoff/dromore_tag_frozen.toml"]
 name = "dromore-tag"
 
 # release 1.0 with the patches in eco/, made by make eco-rtl
@@ -21,19 +21,16 @@ gds = "build/eco/tag_layout/results/asap7/dromore/base/6_final.gds"
 name = "func"
 sdc = ["constraints/func.sdc"]
 
+# Shift mode reads the release's constraints with the ECO's port groups
+# (make eco-constraints).
 [[mode]]
 name = "shift"
-sdc = ["constraints/shift.sdc"]
+sdc = ["build/eco/tag_layout/constraints/shift.sdc"]
 
 [[mode]]
 name = "capture"
 sdc = ["constraints/capture.sdc"]
 
-
-# The ECO starts from the routed release and keeps its ports, pins and outline.
-[frozen]
-start = "build/flow/results/asap7/dromore/base/6_final.odb"
-keep = ["ports", "pins", "pin_order", "outline"]
 
 # macros, with the project's own behavioural models
 [[macro]]
@@ -97,3 +94,33 @@ names = ["cpl0_data[0]", "cpl0_data[1]", "cpl0_data[2]", "cpl0_data[3]", "cpl0_d
   "cpl1_data[4]", "cpl1_data[5]", "cpl1_data[6]", "ing0_data[64]", "ing0_data[65]",
   "ing1_data[64]", "ing1_data[65]"]
 reason = "bits 6:0 of the completion word and bits 65:64 of the ingress word are reserved and ignored, as the interface specification defines the words"
+
+# ECO size, bounded from what the change needs
+# The patch brings 15,099 cells (19,672 made, of which 4,597 are left unread and
+# swept, and 24 tie cells) and its clocking 160 buffers and gates; the bound
+# allows 40% more for the repairs' buffers.
+[[goal]]
+figure = "cells_added"
+max = 22000
+
+# the release's gates that the patch leaves unread, with their repair buffers
+# (2,302), and room for the repairs
+[[goal]]
+figure = "cells_removed"
+max = 2500
+
+# release cells that the repairs resize on the paths through the patch
+[[goal]]
+figure = "cells_resized"
+max = 3000
+
+# resized release cells that legalisation shifts; every other release cell is locked
+[[goal]]
+figure = "cells_moved"
+max = 1000
+
+# the 27,941 nets that the patch and its repair touch before routing, and the
+# post-route repair's
+[[goal]]
+figure = "nets_rerouted"
+max = 40000
