@@ -119,8 +119,8 @@ max = 3000
 figure = "cells_moved"
 max = 1000
 
-# the 27,941 nets that the patch and its repair touch before routing, and the
-# post-route repair's
+# the 26,499 nets that the patch and the repair before routing touch, with room
+# for the repairs after routing
 [[goal]]
 figure = "nets_rerouted"
 max = 40000

@@ -1,0 +1,136 @@
+Tag ECO 2: the layout ECO on release 1.0's final database
+=========================================================
+
+The flow-table tag change was brought into release 1.0's final database (run 13)
+by script, in three runs on 2026-12-25. Runs A and B were stopped in detailed
+routing; run C is the ECO's database.
+
+Netlist patch
+-------------
+
+``scripts/eco_netlist.py`` compares release 1.0's synthesis with the patched
+RTL's. The 45 modules whose RTL the patch leaves alone (``score_lane`` and
+``inflight`` among them) keep the release's synthesis, because Yosys numbers
+cells across the whole run and ABC gave those modules another structure. The
+three patched files (``flow_table``, ``final_select`` and the top) are matched
+cell by cell: by name in unchanged modules, by master and inputs, and by
+simulated value over 2,048 random patterns, where ABC must prove each match.
+
+.. code-block:: text
+
+   eco_netlist: ABC proved 5682 of 5957 matches by value; 275 are dropped
+   ...
+   eco_netlist: round 7: 17403 new cells, 5843 matched by value, 1143 inputs moved
+   eco_netlist: the patched netlist equals the new one on 2048 fresh random patterns at every net
+   eco_netlist: plan: 19672 new cells (1784 flip-flops, 2269 recreated), 1700 inputs moved
+
+The 2,269 recreated cells are release cells that the floorplan stage had removed
+as unloaded (the 468 ingress tag flip-flops and their logic), which the patch
+loads again. ``flow/eco_tag_apply.py`` applies the plan. 4,597 of the new cells
+turn out unread (their readers were matched by value) and are swept with the
+2,301 release gates and repair buffers that the patch leaves unread. The moves
+find their pin by the net that it reads, since repair may have swapped equal
+inputs (one such pin was found).
+
+.. code-block:: text
+
+   eco_tag_apply: 6898 cells swept, 4597 of them new cells that nothing reads
+   eco_tag_apply: created 19672 cells and 24 tie cells, moved 1326 inputs (374 already in place, 1 on a swapped pin)
+
+On the patched netlist, before any layout work, sign-off's ``equiv`` (against the
+ECO's synthesised netlist), ``rtl`` (against the patched RTL, 62 of 36,060 points
+on 20,000 random cycles), ``structure`` and ``crossings`` passed.
+
+Placement and clocks
+--------------------
+
+New cells start at the middle of what they connect to and are legalised with
+every release cell locked (7.9 um on average, 27.5 um at most). The new
+flip-flops keep the specification's stagger table (445, 444, 447 and 448 new
+flip-flops, chains 354 to 356 long). Their clocking changed between the runs:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 44 44
+
+   * - Run
+     - Clocks of the new flip-flops
+     - Result
+   * - A
+     - New leaves for ungated flip-flops; each pending entry's tags on an unbuffered clone of its gate, on a group-2 leaf. The sweep also removed the tree's 208 dummy loads (``clkload*``).
+     - Clone GCLK 263 ps plus 93 ps of wire: tags about 330 ps late, hold -266 ps at SS on placement estimates.
+   * - B and C
+     - Dummy loads kept. Clones with a root and leaf buffer; the far clusters (lane 0, lane 1 entries 4 to 7) on a repeated branch off a higher level of group 2's tree.
+     - Tags 9 to 51 ps after the group-2 median (589 ps at SS, placement estimates).
+
+Runs A and B routed only the 26,000 to 28,000 changed nets over the release's
+kept wires. Detailed routing left 73,062 violations after its first pass in run
+A (23.5 minutes) and 59,446 partway through the second, and 56,012 at 90% of the
+first pass in run B. The kept nets have no guides to be routed again in, so run
+C removes every signal wire and routes the whole block as the route stage does.
+
+Repair before routing
+---------------------
+
+Timing on placement estimates, the flow's constraints, func mode:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run C
+     - Setup WNS (ps, SS)
+     - Setup TNS (ps)
+     - Hold WNS (ps)
+   * - Placed, before repair
+     - -2,762.4
+     - -3,278,339
+     - -157.3
+   * - After round 1
+     - +11.3
+     - 0.0
+     - -24.8
+   * - After round 1 and legalisation
+     - -68.4
+     - -2,908.2
+     - -23.1
+   * - After round 2 and legalisation
+     - -5.3
+     - -7.7
+     - +9.4
+
+The unrepaired netlist carries synthesis' high-fanout nets (357 loads on one
+flip-flop output), which ``repair_design`` buffered (1,771 buffers in 725
+nets). ``repair_clock_nets`` buffered 7 long clock wires to new leaves.
+
+Checks of the placed and repaired database
+------------------------------------------
+
+Before routing, run C's repaired database (``tag_repaired.odb``) was given to
+the sign-off command and the own scripts in place of a final database. Checks
+that need wires, parasitics or a GDS were not run on it.
+
+.. code-block:: text
+
+   PASS  size         2 of 2 items passed
+   PASS  equiv        6 of 6 items passed
+   PASS  rtl          7 of 7 items passed   (62 of 36,060 points on 20,000 random cycles)
+   PASS  gatesim      24 of 24 items passed
+   PASS  structure    7 of 7 items passed
+   PASS  crossings    6 of 6 items passed
+   PASS  frozen       6 of 6 items passed   (frozen.except allows 2,622 changes)
+   PASS  placement    4 of 4 items passed
+   PASS  macros       11 of 11 items passed
+   goals: cells_added 18,157 (at most 22,000), cells_removed 2,302 (2,500),
+          cells_resized 1,987 (3,000), cells_moved 320 (1,000)
+
+   scan_balance: PASS groups=4 chains=32 flops=11353 chain_lengths=354..356 spread=0.56%
+   scan_shift: PASS chains=32 cycles=372
+   check floorplan: PASS
+   slvt share: PASS, 3.0% of 128240 cells are SLVT, limit 25%
+   hold_buffer_area: PASS 6073 hold buffers, 445.54 um2 of 16044.63 um2 standard-cell area, 2.78%
+   reset_xsim: PASS netlist repaired.v
+
+The shift-mode port groups of the ECO's netlist differ from the release's: the
+ingress tag flip-flops of group 1 move 87 input ports to group 1
+(``eco/shift_port_groups.tcl``, read by sign-off's shift mode through ``make
+eco-constraints``).
