@@ -131,6 +131,6 @@ that need wires, parasitics or a GDS were not run on it.
    reset_xsim: PASS netlist repaired.v
 
 The shift-mode port groups of the ECO's netlist differ from the release's: the
-ingress tag flip-flops of group 1 move 87 input ports to group 1
+ingress tag flip-flops of group 1 move 54 input ports from group 0 to group 1
 (``eco/shift_port_groups.tcl``, read by sign-off's shift mode through ``make
 eco-constraints``).
