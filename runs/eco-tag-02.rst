@@ -134,3 +134,9 @@ The shift-mode port groups of the ECO's netlist differ from the release's: the
 ingress tag flip-flops of group 1 move 54 input ports from group 0 to group 1
 (``eco/shift_port_groups.tcl``, read by sign-off's shift mode through ``make
 eco-constraints``).
+
+.. figure:: layout-eco-tag-02c.png
+
+   Run C's repaired database before routing (``make pictures
+   PICTURE_DB=build/eco/tag_layout/tag_repaired.odb``): cells by unit, with the
+   release's wires of the nets that the patch left alone.
