@@ -218,10 +218,21 @@ final layout. Area is the standard-cell area with taps.
      - +8.6 ps (shift FF), +9.9 ps (func FF)
      - 0
      - 0 (router); SIGNOFF PASS
+   * - eco-tag-02 C
+     - the tag ECO on route-13's final database: patch, placement, clocks and repair, then global routing of every net; stopped there
+     - 216.0 x 256.5
+     - 128,240
+     - 16,045
+     - 58.5%
+     - -5.3 (placement estimate, func SS)
+     - -0.008
+     - +9.4 ps (func, placement estimate)
+     - 71,089
+     - not run
 
 Records: ``synth-01-first.rst``, ``place-02.rst``, ``place-03.rst``,
 ``cts-04.rst``, ``route-05.rst``, ``route-06.rst``, ``route-07.rst``,
 ``route-08.rst``, ``synth-09-core-state.rst``, ``route-09.rst``, ``route-10.rst``, ``route-11.rst``,
 ``route-12.rst``; the hand-off of run 8 in ``handoff-08.rst``, of run 10c in ``handoff-10.rst``, of run
-12 in ``handoff-12.rst``, run 13 and its hand-off in ``handoff-13.rst``, the synthesis of the tag ECO in ``eco-tag-01.rst``, and the testability of run 8 in
+12 in ``handoff-12.rst``, run 13 and its hand-off in ``handoff-13.rst``, the synthesis of the tag ECO in ``eco-tag-01.rst``, its layout runs in ``eco-tag-02.rst``, and the testability of run 8 in
 ``testability-08.rst``.

@@ -3,7 +3,8 @@ Tag ECO 2: the layout ECO on release 1.0's final database
 
 The flow-table tag change was brought into release 1.0's final database (run 13)
 by script, in three runs on 2026-12-25. Runs A and B were stopped in detailed
-routing; run C is the ECO's database.
+routing, and run C stopped at global routing with overflow, so no routed ECO
+database exists yet.
 
 Netlist patch
 -------------
@@ -140,3 +141,67 @@ eco-constraints``).
    Run C's repaired database before routing (``make pictures
    PICTURE_DB=build/eco/tag_layout/tag_repaired.odb``): cells by unit, with the
    release's wires of the nets that the patch left alone.
+
+Routing of run C
+----------------
+
+With every signal wire removed, global routing of run C (the route stage's
+settings, layer adjustments of 0.60, 0.45, 0.20 and 0.15 on M2 to M7) ran all 30
+extra iterations, from 16:00 to 17:44 UTC, and stopped with overflow:
+
+.. code-block:: text
+
+   Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+   M2              528759        344147           65.09%            10 /  1 / 9600
+   M3              964711        732045           75.88%             2 / 12 / 14962
+   M4             1095795        626472           57.17%             9 /  2 / 12318
+   M5             1282445        729603           56.89%             1 / 16 / 13467
+   M6             1066611        483736           45.35%             9 /  1 / 13632
+   M7              948116        295211           31.14%             2 /  7 / 7110
+   Total          5886437       3211214           54.55%            33 / 39 / 71089
+   [INFO GRT-0018] Total wirelength: 2273407 um
+   [INFO GRT-0014] Routed nets: 129160
+   [ERROR GRT-0116] Global routing finished with congestion.
+
+Release 1.0 routed 112,257 nets in 1,125,754 um at 27.3% use with no overflow
+(run 13). The placement's wirelength grew only from 1.10 to 1.20 million um
+(half-perimeter, at the legalisation of the new cells), so the doubled global
+route is detour around congested tiles, not long nets. The first 20,000 entries
+of the congestion report fall in these tiles (44 by 52 um, north at the top,
+west on the left):
+
+.. code-block:: text
+
+       0     0     0     0     0
+      24     0     0     0     0
+    1374     0    80  3462  1397
+    7392     0   111   455   291
+    1862     0    26     2  3524
+
+The west column holds lane 0's flow-table logic along the die's edge, where its
+5,756 new cells and 656 new flip-flops were legalised into the free sites nearest
+their connections; the east tiles hold lane 1's flow table and the final selects.
+Legalisation with every release cell locked fills the free sites next to each
+new cell's connections and leaves the open channels empty, so the new logic
+packs the regions that the release had already filled.
+
+What failed or was not run
+--------------------------
+
+* No routed ECO database exists. Runs A and B were stopped in detailed routing,
+  and run C stopped at global routing with 71,089 overflows. The post-route
+  repair, the final stage, the ECO's sign-off, IR, the hand-off views and release
+  1.1 were therefore not run.
+* The goal on rerouted nets (at most 40,000) cannot hold once every net is routed
+  again; a new incremental attempt (guides for every net, or spread placement
+  first) is needed before that goal is judged.
+* ``make signoff`` does not run the ECO. Release 1.0's build takes about 3 h 45 min
+  at 12 threads (run 13), and the ECO up to routing took about 1 h 10 min here
+  before routing (netlist 2 min, patch 5 min, repair 18 min) plus 1 h 45 min of
+  global routing, so both do not fit one session; ``make eco-signoff`` starts
+  from release 1.0's saved final database instead.
+
+Next step: spread the new cells before legalisation (an incremental global
+placement of the new cells with every release cell fixed and a density target,
+or placement of lane 0's new write-buffer logic in the open channel beside its
+macros), and judge the result at global routing before any detailed routing.

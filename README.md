@@ -231,10 +231,11 @@ open or weak:
   `runs/eco-tag-02.rst`). Its patched, placed and repaired database passes
   sign-off's equiv, rtl, structure, frozen, placement, macros and size checks
   and the own scan, reset, floorplan, SLVT and hold-buffer scripts, but no
-  routed ECO database has been signed off yet, so there is no release 1.1.
-  Routing only the changed nets over the release's wires did not converge, and
-  the whole block is now routed again, which global routing found congested
-  (see the record).
+  routed ECO database exists yet, so there is no release 1.1. Routing only the
+  changed nets over the release's wires did not converge, and routing the whole
+  block again stopped at global routing with 71,089 overflows, because
+  legalisation packs the new cells into the regions that the release had already
+  filled (lane 0's flow table on the west edge above all).
 - Mutants pass (28 of 30 and 19 of 20 on commit `eb42763` with the bench of this
   commit, one and two more proved equivalent). Survivor 28 inverts bit 0 of the
   byte select in an in-flight bank's update stage. Every read, write and
