@@ -123,11 +123,32 @@ $(ECO_LAYOUT)/tag_route.odb: $(ECO_LAYOUT)/tag_repaired.odb $(FLOW_WORK)/eco_tag
 
 # the release's post-route repair and final stage, in the ECO's work folder
 # The routed ECO database stands in for the router's, and make is told not to
-# remake it from the earlier stages, which this folder does not hold.
+# remake it from the earlier stages, which this folder does not hold. Where the
+# post-route repair stops with routing violations (its report lists them), make
+# eco-drc routes the block again and runs the final stage.
+ECO_REPAIR_DRC := $(ECO_LAYOUT)/reports/asap7/dromore/base/5_4_eco_drc.rpt
 eco-layout: $(ECO_LAYOUT)/tag_route.odb
 	cp $(ECO_LAYOUT)/tag_route.odb $(ECO_LAYOUT)/dromore_route.odb
 	cp $(ECO_LAYOUT)/scan_map_patched.json $(ECO_LAYOUT_RESULTS)/scan_map.json
-	$(MAKE) --no-print-directory FLOW_WORK=$(ECO_LAYOUT) -o $(ECO_LAYOUT)/dromore_route.odb $(ECO_LAYOUT)/dromore_final.odb
+	$(MAKE) --no-print-directory FLOW_WORK=$(ECO_LAYOUT) -o $(ECO_LAYOUT)/dromore_route.odb $(ECO_LAYOUT)/dromore_final.odb || \
+	  { grep -q "violation type" $(ECO_REPAIR_DRC) && $(MAKE) --no-print-directory eco-drc; }
+
+# a second round of the release's post-route repair, on the database that make
+# eco-drc routed again, and the final stage
+# The first round times the cells and wires that it adds on estimates; in
+# eco-tag-04 the block routed again after it read -65.5 ps setup at SS and 218
+# pins over the slew limit on extracted parasitics. As in the release's stage, the
+# second round reads a fresh extraction and leaves the clock sinks alone.
+.PHONY: eco-second
+eco-second:
+	cp $(ECO_LAYOUT)/dromore_eco.odb $(ECO_LAYOUT_RESULTS)/5_route.odb
+	rm -f $(ECO_LAYOUT_RESULTS)/5_4_eco.done $(ECO_LAYOUT_RESULTS)/5_4_eco_after.*
+	$(ECO_RUN) $(ECO_RUN_CORNERS) run RUN_SCRIPT=$(CURDIR)/flow/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_extract_after ECO_SPEF=after
+	$(ECO_RUN) $(ECO_RUN_CORNERS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco_second ECO_SPEF=after ECO_CLOCK_SINKS=0
+	test -f $(ECO_LAYOUT_RESULTS)/5_4_eco.done
+	cp $(ECO_LAYOUT_RESULTS)/5_route.odb $(ECO_LAYOUT)/dromore_eco.odb
+	rm -f $(ECO_LAYOUT)/dromore_final.odb
+	$(MAKE) --no-print-directory FLOW_WORK=$(ECO_LAYOUT) -o $(ECO_LAYOUT)/dromore_eco.odb $(ECO_LAYOUT)/dromore_final.odb
 
 # sign-off of the ECO's database, then the project's own scripts on it
 ECO_SIGNOFF_CONFIG := signoff/dromore_tag.toml
@@ -138,8 +159,12 @@ eco-signoff: eco-layout eco-frozen-check eco-shift-ports-check eco-constraints
 	$(MAKE) --no-print-directory eco-own-checks || status=1; \
 	exit $$status
 
+# The shift load is weighed against the peak power of the ECO's sign-off report,
+# in shift mode with the ECO's port groups, so this runs after the sign-off.
 eco-own-checks:
-	FLOW_RESULTS=$(ECO_LAYOUT_RESULTS) CHECK_WORK=build/checks/tag SCAN_MAP=$(ECO_LAYOUT)/scan_map.json scripts/own_checks.sh
+	FLOW_RESULTS=$(ECO_LAYOUT_RESULTS) CHECK_WORK=build/checks/tag SCAN_MAP=$(ECO_LAYOUT)/scan_map.json \
+	  DROMORE_SIGNOFF_REPORT=$(CURDIR)/build/signoff/dromore-tag/report.json DROMORE_SDC=$(ECO_CONSTRAINTS)/shift.sdc \
+	  scripts/own_checks.sh
 
 # the release cells that the ECO removed or moved, against the committed exceptions
 .PHONY: eco-frozen eco-frozen-check
@@ -181,17 +206,17 @@ eco-handoff:
 	  HANDOFF=build/handoff-tag HANDOFF_SIGNOFF=build/signoff/dromore-tag HANDOFF_CHECKS=build/checks/tag \
 	  HANDOFF_CONSTRAINTS=build/eco/tag_layout/constraints HANDOFF_RUN=$(HANDOFF_RUN)
 
-# routing violations left by the post-route repair, routed again in place
-# (flow/eco_tag_drc.tcl), then the final stage. make eco-layout stops when the
-# post-route repair leaves violations; its routed database is kept, with them, as
-# 5_4_eco_violations.odb, the input of this target.
+# routing violations left by the post-route repair: the block routed again
+# (flow/eco_tag_drc.tcl), then the final stage. The post-route repair's routed
+# database is kept, with its violations, as 5_4_eco_violations.odb, the input here.
 .PHONY: eco-drc
 eco-drc:
 	if [ ! -f $(ECO_LAYOUT_RESULTS)/5_4_eco_violations.odb ] || \
-	    [ $(ECO_LAYOUT)/reports/asap7/dromore/base/5_4_eco_drc.rpt -nt $(ECO_LAYOUT_RESULTS)/5_4_eco_violations.odb ]; then \
+	    [ $(ECO_REPAIR_DRC) -nt $(ECO_LAYOUT_RESULTS)/5_4_eco_violations.odb ]; then \
 	  cp $(ECO_LAYOUT_RESULTS)/5_route.odb $(ECO_LAYOUT_RESULTS)/5_4_eco_violations.odb; fi
-	ECO_TAG_DRC_REPORT=$(ECO_LAYOUT)/reports/asap7/dromore/base/5_4_eco_drc.rpt \
+	ECO_TAG_DRC_REPORT=$(ECO_REPAIR_DRC) \
 	  $(ECO_RUN) run RUN_SCRIPT=$(CURDIR)/flow/eco_tag_drc.tcl RUN_LOG_NAME_STEM=5_4_eco_tag_drc > /dev/null
 	grep "^eco_tag_drc" $(ECO_LAYOUT_LOGS)/5_4_eco_tag_drc.log
 	cp $(ECO_LAYOUT_RESULTS)/5_route.odb $(ECO_LAYOUT)/dromore_eco.odb
+	rm -f $(ECO_LAYOUT)/dromore_final.odb
 	$(MAKE) --no-print-directory FLOW_WORK=$(ECO_LAYOUT) -o $(ECO_LAYOUT)/dromore_eco.odb $(ECO_LAYOUT)/dromore_final.odb
