@@ -273,7 +273,8 @@ What failed, and why
 * **Slew.** All 40 pins at SS are loads of net ``net34896``: 82 sinks in flow
   table 1, driven by one BUFx24 (``wire34897``) over the spread of the new cells.
   At FF, 44 of the 57 are on that net and 13 are scan-enable pins of new
-  ``buffer_tag`` flip-flops in flow table 1.
+  ``buffer_tag`` flip-flops in flow table 1. The net's pins span 35 by 39 um
+  (x 161 to 196 um, y 15 to 54 um), and 80 of its 82 sinks are new cells.
   The flow's extraction sees it (448 ps at FF), yet neither round's
   ``repair_design`` changed it: its slew read the same before and after the second round. Why
   the repair leaves that net alone was not found.
