@@ -282,25 +282,35 @@ What failed, and why
   bits of ``u_ingress`` (``g_stage``, ``lane_work``), which hang on leaves that
   arrive late. ``flow/eco_tag_scan.tcl`` clusters each stagger group's new
   flip-flops by location under new leaf buffers, each on a nearby parent of the
-  release's tree, without regard to the clock arrival there.
+  release's tree, without regard to the clock arrival there. Read from the
+  sign-off's sink arrivals (func, SS) and the final database: the latest sinks
+  sit under new leaves ``eco_tag_clock_leaf_1_*`` (0.569 to 0.579 ns), which
+  share one parent, ``clkbuf_3_4_0_scan_group1_clock_regs`` (BUFx12), that
+  drives 38 loads in the final database. The scan stage held each parent to
+  the release's largest fanout, 26; where the other 12 loads came from was not
+  traced. Release leaves arrive later too: ``clkbuf_leaf_81`` and
+  ``clkbuf_leaf_79`` of group 1 at 0.571 and 0.569 ns against 0.542 ns in
+  release 1.0, and the mean of all sinks moved from 0.476 to 0.512 ns.
 * **Utilization, 59.6% against 56% ± 3.** The die and outline stay release
-  1.0's, as the change requires, and the change adds 2,570 um2 of cells (1,312
-  flip-flops of tag storage, with their scan, clocking and repair). An own check,
+  1.0's, as the change requires, and the change adds 2,570 um2 of cells (its synthesis adds 1,312
+  flip-flops, eco-tag-01; then come their scan, clocking and repair). An own check,
   so it is listed as a miss.
 * **Rerouted nets.** Listed as pending under ``dromore-tag`` (``signoff/pending``):
   three ways of routing only the changed nets failed, so the ECO routes the
   block again whole and every signal net counts.
 
-Run E took, on 12 threads: ``make eco-drc`` 52 minutes (global routing 35 s,
-detailed routing 42 min 28 s, final stage about 2 minutes), ``make eco-second``
+Run E took, on 12 threads: ``make eco-drc`` 52 minutes (detailed routing 42 min
+28 s, final stage about 2 minutes), ``make eco-second``
 40 minutes, sign-off 27 minutes, own scripts about 10 minutes.
 
 Next step
 ---------
 
-* New port registers: in ``flow/eco_tag_scan.tcl``, give them leaves of their
-  own on parents whose arrival lies near the mean of the port registers, and
-  judge the arrivals with the flow's clock report before routing.
+* New leaves: in ``flow/eco_tag_scan.tcl``, spread the new leaves over more
+  parents (or add a buffer level above them), check parent fanout again after
+  the post-route repair, put the new port registers on
+  parents whose arrival lies near the mean of the port registers, and judge the
+  arrivals with the flow's clock report before routing.
 * ``net34896``: split it by location into a buffer tree in the ECO's own repair
   before routing (``flow/eco_tag_repair.tcl``), as the post-route repair does
   for slow clock sinks.
