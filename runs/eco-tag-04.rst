@@ -275,9 +275,11 @@ What failed, and why
   At FF, 44 of the 57 are on that net and 13 are scan-enable pins of new
   ``buffer_tag`` flip-flops in flow table 1. The net's pins span 35 by 39 um
   (x 161 to 196 um, y 15 to 54 um), and 80 of its 82 sinks are new cells.
-  The flow's extraction sees it (448 ps at FF), yet neither round's
-  ``repair_design`` changed it: its slew read the same before and after the second round. Why
-  the repair leaves that net alone was not found.
+  The post-route repair's own report before its second round lists these pins
+  first (448 ps at FF), with the inputs of two repair buffers also over
+  (``load_slew34896/A`` 395 ps, ``wire34895/A`` 366 ps), yet neither round's
+  ``repair_design`` changed the net: its slew read the same before and after
+  the second round. Why the repair leaves that net alone was not found.
 * **Port skew.** As on the first database: the worst port registers are new tag
   bits of ``u_ingress`` (``g_stage``, ``lane_work``), which hang on leaves that
   arrive late. ``flow/eco_tag_scan.tcl`` clusters each stagger group's new
