@@ -54,10 +54,11 @@ the ECO's capacities, over the kept wires of every other net. 12 threads, peak
 
 The retry takes the first pin that the error names, so the second pin (named in
 the same attempt) cost a further attempt of about 27 minutes. From the sixth pass of the
-third attempt on, each pass took under a second: the 6,628 violations left
-(3,286 end-of-line keep-outs, 1,271 shorts, 1,092 spacing, 637 end-of-line
-spacing, 204 cut) lie between wires that the router keeps, so no pass reroutes
-them, as with the post-route repair's 490. They cluster where the 490 did, at x
+third attempt on, each pass took under a second, so no pass reworked the 6,628
+violations left (3,286 end-of-line keep-outs, 1,271 shorts, 1,092 spacing, 637
+end-of-line spacing, 204 cut, 138 rechecks). That points to violations between
+kept wires, which have no guides to reroute in, as with the post-route repair's
+490; it was not traced further. They cluster where the 490 did, at x
 120 to 200 um and y 40 to 180 um. The run took 1 h 40 min and was not kept.
 
 Second way: the whole block routed again
@@ -87,7 +88,7 @@ stage: three). Detailed routing (12 threads) went 34,727, 7,043, 6,144, 366, 21,
 2, 2, 0 over eight passes and ended clean in 42 min 28 s, with no pin lacking an
 access point; antenna checks found nothing to repair. 1.18 million um of signal
 wire, as in run E's route stage (1,182,781 um), against release 1.0's 923,604 um.
-The release's final stage then wrote ``6_final.odb`` and the GDS in about two
+The release's final stage then wrote ``6_final.odb`` and the GDS in a few
 minutes.
 
 Sign-off of that database
@@ -121,18 +122,19 @@ patched RTL, frozen placement, LVS, DRC, routing, IR and hold at every corner
   the block read -65.5 ps (flow extraction and sign-off agree). The worst path
   runs from the core-state load registers through the new final-select compare
   (``eco_5353_``, an AND4 driving 21.7 fF at 0.24 ns slew, then ``eco_5369_``
-  at 23.0 fF), long wires from new cells that were kept out of the final selects'
-  region. The slew misses are the A2 pins of new flow-table cells on long nets.
+  at 23.0 fF, each with one or two loads, so the load is mostly wire). The worst
+  slew misses are A2 pins of new flow-table cells.
   As in the release's stage, a second round of the post-route repair on a fresh
   extraction was the next step (``make eco-second``, below).
 * **Port skew.** Of the 1,784 new flip-flops, 561 have a clock arrival more
   than 55.5 ps after the mean at SS in func mode, against 60 of the release's
-  9,569; the release's own sinks arrive 28.6 ps later on average than in release
-  1.0, since every clock wire was routed again in a fuller block and the leaves
-  carry the new flops. The new port registers (the tag bits of the ingress
-  stages, ``g_stage`` and ``lane_work``) are the ones that the port-skew check
-  counts: ``flow/eco_tag_scan.tcl`` clusters the new flip-flops by location
-  under new leaf buffers on nearby parents, without regard to the arrival.
+  9,569, and the release's own sinks arrive 28.6 ps later on average than in
+  release 1.0. Every clock wire was routed again in a fuller block and release
+  parents now also drive new leaves; the two causes were not separated. The
+  worst port registers that the check names are new tag bits of the ingress
+  stages (``g_stage``, ``lane_work``): ``flow/eco_tag_scan.tcl`` clusters the
+  new flip-flops by location under new leaf buffers on nearby parents, without
+  regard to the arrival.
 * **Rerouted nets.** 88,950 against the goal of 40,000, since the block is routed
   again whole: routing only the changed nets over the release's wires has now
   failed three ways (eco-tag-02 runs A and B, and the first way above).
