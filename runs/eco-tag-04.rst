@@ -281,7 +281,14 @@ What failed, and why
   first (448 ps at FF), with the inputs of two repair buffers also over
   (``load_slew34896/A`` 395 ps, ``wire34895/A`` 366 ps), yet neither round's
   ``repair_design`` changed the net: its slew read the same before and after
-  the second round. Why the repair leaves that net alone was not found.
+  the second round. A probe afterwards (an OpenROAD session on the final
+  database with its SPEF, one slow corner, ``repair_design -verbose``; the
+  script is not kept) gave the same picture: the net carries 41.8 fF of wire and
+  up to 88.6 fF in all, ``[INFO RSZ-0034] Found 1 slew violations.``, and then
+  no buffer and the same 423.0 ps at ``eco_17870_/A2``. Why the repair finds the
+  violation and leaves it was not found; one explanation that fits, not
+  checked, is that it plans its buffers on its own wire estimate of the net
+  rather than on the extracted wire.
 * **Port skew.** As on the first database: the worst port registers are new tag
   bits of ``u_ingress`` (``g_stage``, ``lane_work``), which hang on leaves that
   arrive late. ``flow/eco_tag_scan.tcl`` clusters each stagger group's new
