@@ -222,6 +222,12 @@ capture; shift passes), setup in func and capture at SS. Figures from the run's
    * - Placed cells
      - 130,214
      - 112,385
+   * - Hold buffers (own script)
+     - 7,192, 527 um2, 3.22% of cell area
+     - 5,312, 390 um2, 2.83%
+   * - Scan chains (own script)
+     - 32 chains of 354 to 356 cells (0.56%)
+     - 298 to 300 cells (0.67%)
    * - Standard-cell area with taps
      - 16,371 um2
      - 13,801 um2
