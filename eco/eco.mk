@@ -140,6 +140,7 @@ eco-layout: $(ECO_LAYOUT)/tag_route.odb
 # pins over the slew limit on extracted parasitics. As in the release's stage, the
 # second round reads a fresh extraction and leaves the clock sinks alone.
 .PHONY: eco-second
+ECO_ROUND_OUT := dromore_second.odb
 eco-second:
 	cp $(ECO_LAYOUT)/dromore_eco.odb $(ECO_LAYOUT_RESULTS)/5_route.odb
 	rm -f $(ECO_LAYOUT_RESULTS)/5_4_eco.done $(ECO_LAYOUT_RESULTS)/5_4_eco_after.*
@@ -147,8 +148,25 @@ eco-second:
 	$(ECO_RUN) $(ECO_RUN_CORNERS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco_second ECO_SPEF=after ECO_CLOCK_SINKS=0
 	test -f $(ECO_LAYOUT_RESULTS)/5_4_eco.done
 	cp $(ECO_LAYOUT_RESULTS)/5_route.odb $(ECO_LAYOUT)/dromore_eco.odb
+	cp $(ECO_LAYOUT_RESULTS)/5_route.odb $(ECO_LAYOUT)/$(ECO_ROUND_OUT)
 	rm -f $(ECO_LAYOUT)/dromore_final.odb
 	$(MAKE) --no-print-directory FLOW_WORK=$(ECO_LAYOUT) -o $(ECO_LAYOUT)/dromore_eco.odb $(ECO_LAYOUT)/dromore_final.odb
+
+# the clock trees and high-fanout nets of the second round's database
+# (flow/eco_tag_trees.tcl), then a third round of the release's post-route repair
+# and the final stage. The clock nets' rules come from release 1.0's
+# detailed-routing database (flow/eco_tag_clock_rules.py).
+.PHONY: eco-trees
+eco-trees:
+	test -f $(ECO_LAYOUT)/dromore_second.odb
+	openroad -python -exit flow/eco_tag_clock_rules.py $(FLOW_RESULTS)/5_2_route.odb $(ECO_LAYOUT)/clock_rules.tsv
+	cp $(ECO_LAYOUT)/dromore_second.odb $(ECO_LAYOUT_RESULTS)/5_route.odb
+	$(ECO_RUN) $(ECO_RUN_CORNERS) run RUN_SCRIPT=$(CURDIR)/flow/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_extract_trees ECO_SPEF=trees
+	ECO_TAG_CLOCK_RULES=$(ECO_LAYOUT)/clock_rules.tsv \
+	  $(ECO_RUN) $(ECO_RUN_CORNERS) run RUN_SCRIPT=$(CURDIR)/flow/eco_tag_trees.tcl RUN_LOG_NAME_STEM=5_4_eco_tag_trees
+	grep "^eco_tag_trees" $(ECO_LAYOUT_LOGS)/5_4_eco_tag_trees.log
+	cp $(ECO_LAYOUT_RESULTS)/5_route.odb $(ECO_LAYOUT)/dromore_eco.odb
+	$(MAKE) --no-print-directory eco-second ECO_ROUND_OUT=dromore_third.odb
 
 # sign-off of the ECO's database, then the project's own scripts on it
 ECO_SIGNOFF_CONFIG := signoff/dromore_tag.toml

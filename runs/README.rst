@@ -262,10 +262,21 @@ final layout. Area is the standard-cell area with taps.
      - +9.4 ps (sign-off, func FF)
      - 0
      - 0
+   * - eco-tag-05 A
+     - run E's second-round database: clock rules restored, late new leaves moved to new parents, six slow nets buffered (``make eco-trees``), a third round of the post-route repair, final, sign-off: SIGNOFF FAIL (setup, slew, port skew; rerouted nets pending)
+     - 216.0 x 256.5
+     - 130,698
+     - 16,414
+     - 59.6%
+     - -18.0 (sign-off, func SS)
+     - -0.61
+     - +4.6 ps (sign-off, func FF)
+     - 0
+     - 0
 
 Records: ``synth-01-first.rst``, ``place-02.rst``, ``place-03.rst``,
 ``cts-04.rst``, ``route-05.rst``, ``route-06.rst``, ``route-07.rst``,
 ``route-08.rst``, ``synth-09-core-state.rst``, ``route-09.rst``, ``route-10.rst``, ``route-11.rst``,
 ``route-12.rst``; the hand-off of run 8 in ``handoff-08.rst``, of run 10c in ``handoff-10.rst``, of run
-12 in ``handoff-12.rst``, run 13 and its hand-off in ``handoff-13.rst``, the synthesis of the tag ECO in ``eco-tag-01.rst``, its layout runs in ``eco-tag-02.rst``, ``eco-tag-03.rst`` and ``eco-tag-04.rst``, and the testability of run 8 in
+12 in ``handoff-12.rst``, run 13 and its hand-off in ``handoff-13.rst``, the synthesis of the tag ECO in ``eco-tag-01.rst``, its layout runs in ``eco-tag-02.rst``, ``eco-tag-03.rst``, ``eco-tag-04.rst`` and ``eco-tag-05.rst``, and the testability of run 8 in
 ``testability-08.rst``.

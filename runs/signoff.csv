@@ -38,16 +38,16 @@ dromore-tag,bench_idle_latency_cycles,12
 dromore-tag,bench_peak_end_ns,10738.6
 dromore-tag,bench_peak_start_ns,7402.58
 dromore-tag,bench_placements_per_cycle,1.785
-dromore-tag,cell_area_um2,16371.2
+dromore-tag,cell_area_um2,16414.2
 dromore-tag,core_area_um2,55404
 dromore-tag,die_area_um2,57463.9
 dromore-tag,excepted_endpoints,12
 dromore-tag,exceptions,12
-dromore-tag,hold_slack_ns,0.009407
+dromore-tag,hold_slack_ns,0.004576
 dromore-tag,max_delays_ns,11.111
 dromore-tag,period_ns,1.111
-dromore-tag,power_mw,141.71
-dromore-tag,setup_slack_ns,-0.030723
+dromore-tag,power_mw,141.868
+dromore-tag,setup_slack_ns,-0.018013
 dromore-tag,synth_cells,115364
 dromore-tag,timed_endpoints,71777
-dromore-tag,wire_length_um,1.18458e+06
+dromore-tag,wire_length_um,1.18704e+06
