@@ -15,30 +15,30 @@
 #      by flow/eco_tag_clock_rules.py) and are routed again.
 #   2. New leaves whose clock arrives late: parents that drive up to 38 loads over
 #      330 um, and leaves behind the wire buffers that the pre-route repair put on
-#      long clock wires. Each new leaf whose output switches later than the release
-#      leaves of its group (ECO_TAG_LEAF_LATE_PS over their median) moves
-#      to a new parent, a copy of the nearest parent of that group (a BUFx12 where
-#      its wire is longer than ECO_TAG_LONG_WIRE um), driven from a net of the group's
-#      tree above the parents: the one whose driver's output arrival plus
-#      ECO_TAG_WIRE_PS ps for each um to the leaves is least. The upper nets, which
-#      carry the release's rule and feed the whole group, serve only a cluster whose
-#      nearest lower net's driver is more than ECO_TAG_FAR um away, one cluster to a
-#      net; of those, the one with the latest score below the best lower net's, so
-#      that the leaves come out no earlier than they need. Trials of eco-tag-05, on
-#      placement estimates: taking the earliest upper net brought group 2's far
-#      leaves out 43 ps before the release leaves' median, with hold at -112 ps;
-#      letting the upper nets feed any cluster at 0.3 ps/um brought the new leaves'
-#      median up to 83 ps early and made the release leaves of group 0 27 ps later;
-#      letting them feed clusters that the lower nets reach late (two to a net) made
-#      the release leaves 12 ps later and setup 43 ps worse; with no upper net at
-#      all, the 7 new leaves of group 2, 190 um from the nearest lower net, stayed
-#      67 ps late. Clusters hold at most ECO_TAG_PARENT_FANOUT leaves within
-#      ECO_TAG_PARENT_SPAN um. The new parent stands within ECO_TAG_PARENT_REACH um of that driver, on the way to its
-#      leaves, so that the long wire hangs on the new parent and not on the net
-#      above: in a trial with the new parents among their leaves, fed over up to
-#      207 um from the level above, the release leaves of group 2 arrived 21 ps later
-#      at their 90th percentile (eco-tag-05, placement estimates). Buffers left
-#      driving nothing are removed.
+#      long clock wires. The clock-sink buffers of the post-route repair
+#      (eco_clock_buffer_*) that hang, through buffers alone, below a stagger
+#      group's tree count as leaves too (run A left a release register 66 ps late
+#      behind one). Each such leaf whose output switches later than the release
+#      leaves of its group (ECO_TAG_LEAF_LATE_PS over their median) moves to a new
+#      parent, a copy of the nearest parent of that group (a BUFx12 where its wire
+#      is longer than ECO_TAG_LONG_WIRE um), driven from a net of the group's tree
+#      above the parents and below the upper nets that carry the release's rule:
+#      the one whose driver's output arrival plus ECO_TAG_WIRE_PS ps for each um to
+#      the leaves is least. Clusters hold at most ECO_TAG_PARENT_FANOUT leaves
+#      within ECO_TAG_PARENT_SPAN um. The new parent stands within
+#      ECO_TAG_PARENT_REACH um of that driver, on the way to its leaves, so that the
+#      long wire hangs on the new parent and not on the net above, with a BUFx12
+#      repeater for each ECO_TAG_REPEATER_SPAN um of the way. Buffers left driving
+#      nothing are removed. Trials and runs of eco-tag-05 (placement estimates
+#      unless said): new parents among their leaves, fed over up to 207 um, made
+#      the release leaves of group 2 21 ps later at their 90th percentile; choosing
+#      the net above at 0.3 ps/um up to the group roots brought the new leaves'
+#      median up to 83 ps early and made group 0's release leaves 27 ps later;
+#      letting the upper nets feed late clusters made the release leaves 12 ps later
+#      and setup 43 ps worse; in run A, three of group 2's upper nets fed far
+#      clusters and its release sinks arrived 26 ps later than in release 1.0 on
+#      sign-off's extraction (setup -18.0 ps from group 2 to group 3), and one new
+#      parent drove 170 um unrepeated to a leaf input at 0.3214 ns of slew.
 #   3. Signal nets whose sinks switch slower than ECO_TAG_SLEW_PS at the slow corner
 #      (one net of 82 sinks in eco-tag-04 E, where repair_design counted the
 #      violation and inserted nothing) get a buffer for each cluster of at most
@@ -69,7 +69,7 @@ set parent_span [expr {[setting ECO_TAG_PARENT_SPAN 60] * $dbu}]
 set parent_reach [expr {[setting ECO_TAG_PARENT_REACH 15] * $dbu}]
 set wire_ps [setting ECO_TAG_WIRE_PS 0.6]
 set long_wire [expr {[setting ECO_TAG_LONG_WIRE 60] * $dbu}]
-set far [expr {[setting ECO_TAG_FAR 150] * $dbu}]
+set repeater_span [expr {[setting ECO_TAG_REPEATER_SPAN 80] * $dbu}]
 set slew_ps [setting ECO_TAG_SLEW_PS 300]
 set slew_fanout [setting ECO_TAG_SLEW_FANOUT 24]
 
@@ -154,9 +154,25 @@ proc leaf_groups {} {
       dict lappend release $group $inst
     } elseif {[regexp {^eco_tag_clock_leaf_([0-9])_[0-9]+$} $name -> group]} {
       dict lappend new $group $inst
+    } elseif {[regexp {^eco_clock_buffer_[0-9]+$} $name]} {
+      # a clock-sink buffer of the post-route repair: its group from the tree above
+      set group [tree_group $inst]
+      if {$group ne ""} { dict lappend new $group $inst }
     }
   }
   list $release $new
+}
+# the stagger group of a clock buffer, from the first buffer above it that names one
+proc tree_group {inst} {
+  for {set depth 0} {$depth < 12} {incr depth} {
+    set iterm [$inst findITerm A]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} { return "" }
+    set driver [[$iterm getNet] getFirstOutput]
+    if {$driver eq "NULL"} { return "" }
+    set inst [$driver getInst]
+    if {[regexp {scan_group([0-9])_clock} [$inst getName] -> group]} { return $group }
+  }
+  return ""
 }
 proc input_net {inst} {
   set net [[$inst findITerm A] getNet]
@@ -264,7 +280,6 @@ puts "eco_tag_trees: [llength $slow_nets] signal nets over $slew_ps ps, $slew_bu
 lassign [leaf_groups] release new
 set parent_count 0
 set moved_leaves 0
-set taps {}
 set emptied {}
 foreach group [lsort [dict keys $new]] {
   if {![dict exists $release $group]} { fail "group $group has new leaves and no release leaves" }
@@ -305,38 +320,18 @@ foreach group [lsort [dict keys $new]] {
     dict for {name parent} $parents {
       if {$model eq "" || [distance $place [center $parent]] < [distance $place [center $model]]} { set model $parent }
     }
-    # the best lower net; an upper one where the nearest lower net is far
-    set nearest_lower ""
+    # the best of the lower nets (the upper ones, with the release's rule, are left alone)
+    set source ""
+    set source_distance 0
+    set source_score 0
     dict for {name net} $above {
       set driver [driver_inst $net]
       if {[dict exists $ruled_drivers [$driver getName]]} continue
       set gap [distance $place [center $driver]]
-      if {$nearest_lower eq "" || $gap < $nearest_lower} { set nearest_lower $gap }
-    }
-    set far_cluster [expr {$nearest_lower eq "" || $nearest_lower > $far}]
-    set source ""
-    set source_distance 0
-    set source_score 0
-    foreach upper [expr {$far_cluster ? {0 1} : {0}}] {
-      set lower_score $source_score
-      dict for {name net} $above {
-        set driver [driver_inst $net]
-        if {[dict exists $ruled_drivers [$driver getName]] != $upper} continue
-        if {$upper && [dict exists $taps $name]} continue
-        set gap [distance $place [center $driver]]
-        set score [expr {[arrival [output_iterm $driver]] + $wire_ps * $gap / $dbu}]
-        if {$upper} {
-          # the latest upper net that still beats the best lower one
-          if {$score < $lower_score && ($source_score >= $lower_score || $score > $source_score)} {
-            set source $net; set source_distance $gap; set source_score $score
-          }
-        } elseif {$source eq "" || $score < $source_score} {
-          set source $net; set source_distance $gap; set source_score $score
-        }
-      }
+      set score [expr {[arrival [output_iterm $driver]] + $wire_ps * $gap / $dbu}]
+      if {$source eq "" || $score < $source_score} { set source $net; set source_distance $gap; set source_score $score }
     }
     if {$source eq ""} { fail "no net above the parents of group $group for a cluster of [llength $cluster] leaves" }
-    if {[dict exists $ruled_drivers [[driver_inst $source] getName]]} { dict set taps [$source getName] 1 }
     set master [$model getMaster]
     if {$source_distance > $long_wire} { set master [$::db findMaster BUFx12_ASAP7_75t_L] }
     set name eco_tag_clock_parent_${group}_$parent_count
@@ -356,6 +351,27 @@ foreach group [lsort [dict keys $new]] {
     [$buffer findITerm Y] connect $net
     connect_supplies $buffer
     lappend rerouted $net $source
+    # repeaters on the way to the leaves, one for each ECO_TAG_REPEATER_SPAN um
+    set target [centroid $cluster]
+    set span [distance $place $target]
+    set repeaters [expr {int($span / $repeater_span)}]
+    for {set k 1} {$k <= $repeaters} {incr k} {
+      set f [expr {double($k) / ($repeaters + 1)}]
+      set spot [list [expr {round([lindex $place 0] + $f * ([lindex $target 0] - [lindex $place 0]))}] \
+        [expr {round([lindex $place 1] + $f * ([lindex $target 1] - [lindex $place 1]))}]]
+      set repeater [odb::dbInst_create $::block [$::db findMaster BUFx12_ASAP7_75t_L] ${name}_repeater_$k]
+      if {$repeater eq "NULL"} { fail "cannot create ${name}_repeater_$k" }
+      set next [odb::dbNet_create $::block eco_tag_clock_pnet_${group}_${parent_count}_$k]
+      if {$next eq "NULL"} { fail "cannot create the net of ${name}_repeater_$k" }
+      $next setSigType CLOCK
+      $repeater setSourceType TIMING
+      place_at $repeater $spot
+      [$repeater findITerm A] connect $net
+      [$repeater findITerm Y] connect $next
+      connect_supplies $repeater
+      lappend rerouted $next
+      set net $next
+    }
     foreach site $cluster {
       set leaf [lindex $site 2]
       set old [input_net $leaf]
@@ -365,9 +381,9 @@ foreach group [lsort [dict keys $new]] {
       [$leaf findITerm A] connect $net
       incr moved_leaves
     }
-    puts [format "eco_tag_trees: %s (%s) at %.1f %.1f um for %d leaves, from %s (driver %.1f um from the leaves' centre, score %.1f ps)" $name \
+    puts [format "eco_tag_trees: %s (%s) at %.1f %.1f um for %d leaves, from %s (driver %.1f um from the leaves' centre, score %.1f ps), %d repeaters" $name \
       [$master getName] [expr {[lindex $place 0] / double($dbu)}] [expr {[lindex $place 1] / double($dbu)}] \
-      [llength $cluster] [$source getName] [expr {$source_distance / double($dbu)}] $source_score]
+      [llength $cluster] [$source getName] [expr {$source_distance / double($dbu)}] $source_score $repeaters]
     incr parent_count
   }
 }

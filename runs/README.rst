@@ -273,6 +273,17 @@ final layout. Area is the standard-cell area with taps.
      - +4.6 ps (sign-off, func FF)
      - 0
      - 0
+   * - eco-tag-05 B
+     - as A, with no new parent on the upper clock nets, repeaters on long new-parent wires and the post-route clock-sink buffers moved as leaves; third round, final, sign-off: SIGNOFF FAIL (setup, slew, capture port skew; rerouted nets pending)
+     - 216.0 x 256.5
+     - 130,562
+     - 16,409
+     - 59.6%
+     - -8.0 (sign-off, func SS)
+     - -0.02
+     - +6.1 ps (sign-off, func FF)
+     - 0
+     - 0
 
 Records: ``synth-01-first.rst``, ``place-02.rst``, ``place-03.rst``,
 ``cts-04.rst``, ``route-05.rst``, ``route-06.rst``, ``route-07.rst``,

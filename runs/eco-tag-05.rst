@@ -7,7 +7,7 @@ pins on one net at SS). This record covers the causes read from that run's
 sign-off reports and databases on 2026-12-26, the stage that
 ``make eco-trees`` (``flow/eco_tag_trees.tcl``) now runs on the database of the
 second post-route round, the trials that chose its rules, and the sign-off of
-the result. Placement, the patch, the first routing and the first two repair
+its two runs, A and B; the committed stage is run B's. Placement, the patch, the first routing and the first two repair
 rounds are run E's.
 
 What the reports show
@@ -186,6 +186,13 @@ estimates: setup +1.7 ps, hold -3.5 ps.
      - 558.3 / 566.7
      - 533.7 / 551.2
      - -35.2 / -94.3
+   * - run B
+     - as 5, with repeaters every 80 um on a new parent's wire, and the post-route clock-sink buffers as leaves
+     - 552.5 / 557.6
+     - 547.9 / 542.5
+     - 551.9 / 621.8
+     - 533.9 / 550.0
+     - -23.0 / -40.3
 
 Trials 1 and 2 (not in the table) judged lateness at the leaf's input, which
 misses the slew that a loaded parent passes on; in trial 1 the new parents stood
@@ -353,14 +360,101 @@ against 56% ± 3), as in run E: chains, shift simulation through 32 chains,
 reset, SLVT (2.3%), hold buffers, testability and shift load (18.4 mW against
 141.9 mW).
 
+Run B
+-----
+
+Three changes to step 2, from run A's sign-off, in the committed
+``flow/eco_tag_trees.tcl``:
+
+* No new parent hangs on an upper net: they carry every sink of the group, and
+  in run A three of group 2's fed far clusters and its release sinks arrived 26 ps
+  later than in release 1.0 (the setup path).
+* A new parent's wire to far leaves gets a BUFx12 repeater for each 80 um (run
+  A's slew pin was at the end of an unrepeated 170 um wire).
+* The post-route repair's clock-sink buffers (``eco_clock_buffer_*``) that hang,
+  through buffers alone, under a stagger group's tree count as leaves
+  (``credits[341]`` of run A sat behind one).
+
+The stage session ran on the same second-round database and extraction, started
+by hand with the recipe's command, and then the recipe's third round (``make
+eco-second ECO_ROUND_OUT=dromore_third.odb``), also by hand. Run A's databases
+and reports were kept aside first.
+
+.. code-block:: text
+
+   eco_tag_trees: 6 signal nets over 300 ps, 18 buffers
+   eco_tag_trees: clkbuf_leaf_17_scan_group2_clock_regs drives nothing and is removed
+   eco_tag_trees: 111 leaves moved to 35 new parents; 3 buffers removed
+   eco_tag_trees: 102 clock nets routed again with the release's non-default rule
+   eco_tag_trees: 199 nets to route again, 136 wires removed
+   [INFO DRT-0267] cpu time = 06:40:48, elapsed time = 00:51:36, memory = 43028.95 (MB), peak = 47785.24 (MB)
+   eco_tag_trees: routed, no violations
+
+111 leaves (six of them clock-sink buffers) moved to 35 new parents, six of
+them with repeaters (10 in all); a release leaf whose only load was such a buffer
+was removed, so the ECO now removes 2,302 release cells. Detailed routing went
+2,583, 664, 641, 122, 71, 46, 41, 41, 6, 0. The third round read -37.9 ps setup
+and -63.2 ps hold on its extraction, resized 465 cells (141 up, 324 threshold
+swaps) and inserted 192 hold buffers, ended at +10.2 and +10.0 ps on its
+estimates, and routed clean (4,311, 228, 108, 9, 1, 1, 0; 24 min 46 s). Its log
+reads ``wires of 0 changed nets removed`` for 1,495 nets that changed pins (run
+A: 762); the repair had removed those wires itself, and sign-off's routing check
+finds no open net.
+
+Sign-off of run B's final database
+----------------------------------
+
+With the frozen-placement exceptions written again (the removed release leaf
+added) and the shift port groups unchanged, ``signoff run
+signoff/dromore_tag.toml -j 12`` (31 minutes, without ``--record``: the rows of
+``runs/signoff.csv`` stay run A's):
+
+.. code-block:: text
+
+   FAIL  electrical   16 of 19 items passed, 607 s
+           fail slew/func/SS: 8 pins over; worst u_flow_table1/g_pending[3].stored_tag[2]$_DFF_P_/D 0.3215 ns (at most 0.32), u_flow_table1/g_pending[1].stored_tag[2]$_DFF_P_/D 0.3214 ns (at most 0.32)
+   FAIL  slack        52 of 54 items passed, 610 s
+           fail setup/func/SS: -0.00798 ns (at least 0), u_parking1/u_ram/u_macro/rdata_out[61] to u_inflight/g_bank[7].forward$_SDFF_PP0_/D; 4 of 23737 endpoints miss, by 0.02113 ns in all
+   FAIL  clocks       21 of 24 items passed, 1483 s
+           fail port_skew/capture/SS/clk: 0.10491 ns (at most 0.05555), u_flow_table0/writeback_tag[18]$_DFF_P_/CLK at 0.5966, mean 0.4916; 9 of 1067 port registers over
+   SIGNOFF FAIL dromore-tag (not signed off): 26 passed; failed: slack, clocks, electrical; open: goals; not applicable: antenna, rebuilt, levels, faults
+
+* **Setup** at SS: -8.0 ps, 4 endpoints, 21 ps in all (run A -18.0 ps, 95
+  endpoints). The worst path starts at parking buffer 1's read data.
+* **Port skew**, func: passes at SS, TT and FF (49.5 ps at SS).
+* **Port skew**, capture: 104.9 ps at SS, 9 registers over (TT 6, FF 3; run A
+  13): the two group-2 tag registers at the far west edge (``writeback_tag[18]``
+  at 0.597 ns, ``stage_alias[3]`` at 0.583 ns, now behind repeaters from a lower
+  net 176 to 197 um away), six pending-tag registers under the scan stage's gate
+  clones (0.556 to 0.579 ns) and ``flow_table1/stage_entry[19]`` (0.567 ns). The
+  ``lane_work`` bits and ``credits[341]`` are within the limit.
+* **Slew**: 8 pins at SS, at most 0.3215 ns against 0.32, D pins of flow table
+  1's pending-tag registers (run A: one clock-leaf input at 0.3214 ns); none at TT
+  or FF. Their net (9 sinks, driven by an INVx1) has fewer than the 24 sinks
+  that step 3 looks at, and the third round's ``repair_design`` found no slew
+  violation on its extraction.
+* **Goals**: cells added 20,479, removed 2,302, moved 215, resized 2,183 (all
+  within their goals); nets rerouted 89,681, open under its pending row.
+* **Hold** +6.1 ps at FF (func and capture), +9.9 ps in shift. IR 2.12% (14.8
+  mV) at 141.9 mW. Placed cells 130,562, standard-cell area 16,409 um2, signal
+  wire 1,186,670 um.
+
+Equivalence and the RTL check against the patched RTL, the bench, frozen
+placement, LVS, DRC, routing, IR, hold and clock-pin slew (42.9 ps at TT) pass.
+The own scripts (``make eco-own-checks``) pass except the floorplan's utilization
+(59.6% against 56% ± 3): chains of 354 to 356 cells (0.56%), the shift simulation
+through 32 chains, reset, SLVT (2.5%), hold buffers (7,480, 548 um2, 3.34%),
+testability, and shift load (18.5 mW against 141.9 mW). Picture:
+``runs/layout-eco-tag-05b.png``.
+
 Next
 ----
 
-* Feed no new parent from the upper nets: they carry every sink of the group,
-  and loading three of group 2's made its release sinks later (setup).
-* Put repeaters on a new parent's wire where its leaves are far (the slew pin),
-  and treat the post-route clock-sink buffers that arrive late as leaves
-  (``credits[341]``).
 * The capture-mode port registers under the gate clones and at the far west
-  edge need an earlier feed than any lower net gives; how to reach them without
-  the upper nets is open.
+  edge need an earlier clock than any lower net gives them; the upper nets gave
+  it at the cost of the group's other sinks (run A). A feed from the upper tree
+  through its own buffer, or moving these registers' leaves nearer their group's
+  tree, are the open choices.
+* Step 3 with a lower sink count, or the post-route repair's ``repair_design``
+  with a slew margin, for the last slew pins.
+* The 4 setup endpoints (-8.0 ps) are for the post-route repair's next round.

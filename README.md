@@ -106,7 +106,7 @@ left to `make signoff`, which runs the estimate right after the floorplan.
 | `make shift-ports` | rewrites `constraints/shift_port_groups.tcl`, the shift clock of each functional port in shift mode, from the final netlist and scan map (CI checks it against the placed netlist, `make signoff` against the final one) |
 | `make model` | the two Murphi models of the migration protocol (outside CI) |
 | `make eco-rtl`, `eco-bench`, `eco-function`, `eco-synth` | the flow-table tag change (`eco/eco.mk`): a copy of `rtl/` and `tb/` in `build/eco/tag/` with `eco/tag_rtl.patch` and `eco/tag_tb.patch` applied, then the bench, or the bench with coverage and mutants, on that copy under `signoff/dromore_tag.toml`, or its synthesis with the release's settings (`runs/eco-tag-01.rst`) |
-| `make eco-netlist`, `eco-patch`, `eco-route`, `eco-layout`, `eco-drc`, `eco-second`, `eco-trees`, `eco-signoff`, `eco-handoff` | the layout ECO of the tag change on release 1.0's final database (`eco/eco.mk`, `runs/eco-tag-02.rst` to `runs/eco-tag-05.rst`): the patch from the two syntheses (`scripts/eco_netlist.py`, which also writes the ECO's synthesised netlist), applied, spread by global placement with the release's cells fixed, clocked and chained (`flow/eco_tag_apply.py`, `eco_tag_place.tcl`, `eco_tag_scan.tcl`), repaired on placement estimates (`flow/eco_tag_repair.tcl`) and routed whole (`flow/eco_tag_route.tcl`) in `build/eco/tag_layout/`, then the release's post-route repair and final stage there; where that repair leaves routing violations, `eco-layout` goes on with `eco-drc`, which routes the repaired block again whole (`flow/eco_tag_drc.tcl`) and runs the final stage; `eco-second` runs a second round of the release's post-route repair on that database, and the final stage; `eco-trees` (`runs/eco-tag-05.rst`) then gives the clock nets that release 1.0 routed with a non-default rule their rule back (`flow/eco_tag_clock_rules.py`), moves late new clock leaves to new parents and buffers slow high-fanout nets (`flow/eco_tag_trees.tcl`), routes those nets again over the kept wires, and runs a third round of the repair and the final stage; `eco-signoff` runs `signoff/dromore_tag.toml` and then the own scripts on it, after checking that the committed frozen-placement exceptions and shift port groups are the ECO database's. They start from release 1.0's saved final database. Run E's final database came from `make eco-layout` (which went on with `eco-drc`) and then `make eco-second`, and run A of eco-tag-05 from that and the steps of `make eco-trees`; on 12 threads its routing took about 45 minutes, the first post-route round about an hour, `eco-drc` 52 minutes, `eco-second` 40 minutes, the tree step about 55 minutes and its third round about 40, and the sign-off about 30 minutes, so `make signoff` stays release 1.0's and the ECO has these targets of its own |
+| `make eco-netlist`, `eco-patch`, `eco-route`, `eco-layout`, `eco-drc`, `eco-second`, `eco-trees`, `eco-signoff`, `eco-handoff` | the layout ECO of the tag change on release 1.0's final database (`eco/eco.mk`, `runs/eco-tag-02.rst` to `runs/eco-tag-05.rst`): the patch from the two syntheses (`scripts/eco_netlist.py`, which also writes the ECO's synthesised netlist), applied, spread by global placement with the release's cells fixed, clocked and chained (`flow/eco_tag_apply.py`, `eco_tag_place.tcl`, `eco_tag_scan.tcl`), repaired on placement estimates (`flow/eco_tag_repair.tcl`) and routed whole (`flow/eco_tag_route.tcl`) in `build/eco/tag_layout/`, then the release's post-route repair and final stage there; where that repair leaves routing violations, `eco-layout` goes on with `eco-drc`, which routes the repaired block again whole (`flow/eco_tag_drc.tcl`) and runs the final stage; `eco-second` runs a second round of the release's post-route repair on that database, and the final stage; `eco-trees` (`runs/eco-tag-05.rst`) then gives the clock nets that release 1.0 routed with a non-default rule their rule back (`flow/eco_tag_clock_rules.py`), moves late new clock leaves to new parents and buffers slow high-fanout nets (`flow/eco_tag_trees.tcl`), routes those nets again over the kept wires, and runs a third round of the repair and the final stage; `eco-signoff` runs `signoff/dromore_tag.toml` and then the own scripts on it, after checking that the committed frozen-placement exceptions and shift port groups are the ECO database's. They start from release 1.0's saved final database. Run E's final database came from `make eco-layout` (which went on with `eco-drc`) and then `make eco-second`, and runs A and B of eco-tag-05 from that and the steps of `make eco-trees`; on 12 threads its routing took about 45 minutes, the first post-route round about an hour, `eco-drc` 52 minutes, `eco-second` 40 minutes, the tree step about an hour and its third round about 40 minutes, and the sign-off about 30 minutes, so `make signoff` stays release 1.0's and the ECO has these targets of its own |
 | `make pictures` | draws `build/pictures/layout.png` (standard cells coloured by unit, the macros outlined and named, the density of the signal wires, the power grid left out) and `build/pictures/power.png` (the M8 and M9 mesh by supply net beside the rails and the M5 to M7 straps) from the final database, or from the database that `PICTURE_DB` names (`scripts/layout_picture.py`, run by KLayout) |
 | `make reference` | the Python reference model's throughput and stress runs |
 
@@ -235,28 +235,27 @@ open or weak:
   the repair (`make eco-second`) routes clean too (run E, `runs/eco-tag-04.rst`).
   On that database, `make eco-trees` restores the release's clock rules, moves
   late new leaves and buffers slow nets, and a third round of the repair follows
-  (run A of `runs/eco-tag-05.rst`, `runs/layout-eco-tag-05.png`).
-  `signoff run signoff/dromore_tag.toml` on run A's final database gives SIGNOFF
-  FAIL, with three checks failing and one goal open:
-  - setup -18.0 ps at SS in func and capture (95 endpoints; run E -30.7 ps), on
-    paths from stagger group 2 to group 3, whose release sinks arrive 26 ps and
-    0.3 ps later than in release 1.0;
-  - slew: one clock-leaf input at 0.3214 ns against 0.32 at SS (run E: 40 pins),
-    at the end of a new parent's 170 um wire;
-  - port skew 65.7 ps in func mode (one release register behind a clock-sink
-    buffer of the post-route repair; TT and FF pass) and 123.5 ps in capture
-    mode (13 registers: new ingress `lane_work` bits and group-2 tag bits far
-    from any lower tree net, pending-tag bits under the scan stage's gate
-    clones), against 55.6 ps;
-  - the rerouted-nets goal: 89,781 against 40,000, pending in `signoff/pending`,
+  (runs A and B of `runs/eco-tag-05.rst`; the committed stage is run B's,
+  `runs/layout-eco-tag-05b.png`). `signoff run signoff/dromore_tag.toml` on run
+  B's final database gives SIGNOFF FAIL, with three checks failing and one goal
+  open:
+  - setup -8.0 ps at SS in func and capture (4 endpoints; run E -30.7 ps, run A
+    -18.0 ps);
+  - slew: 8 D pins of flow table 1's pending-tag registers at up to 0.3215 ns
+    against 0.32 at SS, on one 9-sink net (none at TT or FF);
+  - port skew in capture mode, 104.9 ps at SS against 55.6 ps: 9 registers, two
+    new group-2 tag bits far from their group's tree and seven registers under
+    the scan stage's gate clones or at a stage entry. Port skew in func mode
+    passes at every corner (49.5 ps at SS);
+  - the rerouted-nets goal: 89,681 against 40,000, pending in `signoff/pending`,
     since routing only the changed nets failed three ways.
 
   Equivalence and the RTL check against the patched RTL, the bench, frozen
-  placement, LVS, DRC, routing, hold (+4.6 ps) and IR (2.12%) pass. Of the own
+  placement, LVS, DRC, routing, hold (+6.1 ps) and IR (2.12%) pass. Of the own
   scripts (`make eco-own-checks`), the floorplan check fails: utilization is
   59.6% against 56% ± 3, since the die stays release 1.0's and the change adds
-  2,613 um2 of cells. Chains (0.56%), stagger groups, the shift simulation,
-  reset, SLVT share, hold buffers (3.41%), testability and shift load pass. The
+  2,608 um2 of cells. Chains (0.56%), stagger groups, the shift simulation,
+  reset, SLVT share, hold buffers (3.34%), testability and shift load pass. The
   next steps are in the record.
 - Mutants pass (28 of 30 and 19 of 20 on commit `eb42763` with the bench of this
   commit, one and two more proved equivalent). Survivor 28 inverts bit 0 of the
