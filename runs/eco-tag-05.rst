@@ -95,8 +95,8 @@ detailed-routing database by their drivers (``flow/eco_tag_clock_rules.py``),
 extracts the second round's database (``flow/eco_extract.tcl``,
 ``ECO_SPEF=trees``), runs ``flow/eco_tag_trees.tcl`` on it, and then a third
 round of the release's post-route repair and the final stage (``make
-eco-second ECO_ROUND_OUT=dromore_third.odb``). The script's header gives its
-rules; in short:
+eco-second ECO_ROUND_OUT=dromore_third.odb``). The committed script's header gives
+run B's rules; run A's were, in short:
 
 1. The 102 nets get their release rule back and are routed again.
 2. Each new leaf whose output arrives more than 10 ps after the median of its
@@ -229,7 +229,7 @@ Detailed routing of the 176 nets over the kept wires went 2,834, 746, 705, 184,
 found nothing. The session had written ``5_route.odb`` and its clean report when
 it stopped on the last line: the script's comments had been edited while it ran,
 and the shifted text was read as a command after its last one (the code was not
-changed; the committed script is that code with those comments). The database was
+changed; commit 21f2570 holds that code with those comments). The database was
 taken on from there by the recipe's remaining commands, run by hand: ``make
 eco-second ECO_ROUND_OUT=dromore_third.odb``.
 
