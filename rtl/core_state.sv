@@ -27,7 +27,9 @@ module core_state #(
   output logic [63:0][5:0]       credits,
   output logic [63:0][7:0]       depth,
   output logic [63:0][10:0]      load,
+  output logic [63:0][2:0]       load_room,
   output logic [63:0]            eligible,
+  output logic [63:0]            eligible_spare,
   output logic [1:0]             previous_win_valid,
   output logic [1:0][5:0]        previous_win_core,
   output logic                   turn
@@ -40,6 +42,10 @@ module core_state #(
   // 32 leaves or fewer no core can win in both lanes in one cycle, and the
   // two-winner candidates and the credit turn are built only above that.
   localparam bit SHARED_CORES = TREE_LEAVES > CORES / 2;
+
+  // Stage F corrects a fetched load for the winners of two cycles, at most one a
+  // lane per cycle, so it needs to know how many more dispatches raise the depth term.
+  localparam int ROOM_LIMIT = SHARED_CORES ? 4 : 2;
 
   // clamp a signed depth sum to 0..255
   function automatic logic [DEPTH_BITS-1:0] clamp_depth(input logic signed [9:0] value);
@@ -194,12 +200,42 @@ module core_state #(
       load[core] <= load_score(credits[core], depth[core], configuration.credit_weight, configuration.depth_weight);
     end
 
+    // count the dispatches that still raise the depth term of the load
+    logic [2:0] room;
+
+    assign room = (depth[core] >= 8'(63 - ROOM_LIMIT)) ? 3'(8'd63 - ((depth[core] > 8'd63) ? 8'd63 : depth[core])) : 3'(ROOM_LIMIT);
+
+    if (SHARED_CORES) begin : g_room_wide
+      always_ff @(posedge clk) begin
+        load_room[core] <= room;
+      end
+    end else begin : g_room
+      always_ff @(posedge clk) begin
+        load_room[core][1:0] <= room[1:0];
+      end
+
+      assign load_room[core][2] = 1'b0;
+    end
+
     always_ff @(posedge clk) begin
       if (reset) begin
         eligible[core] <= 1'b0;
       end else begin
         eligible[core] <= configuration.enable[core] && (credits[core] != '0);
       end
+    end
+
+    // Where both lanes search a core, the lane without the turn needs two credits.
+    if (SHARED_CORES) begin : g_spare
+      always_ff @(posedge clk) begin
+        if (reset) begin
+          eligible_spare[core] <= 1'b0;
+        end else begin
+          eligible_spare[core] <= configuration.enable[core] && (credits[core] > CREDIT_BITS'(1));
+        end
+      end
+    end else begin : g_no_spare
+      assign eligible_spare[core] = eligible[core];
     end
   end
 

@@ -105,6 +105,10 @@ module dromore #(
   logic [63:0][7:0]  depth;
   logic [63:0][10:0] load;
   logic [63:0]       eligible;
+  logic [63:0]       eligible_spare;
+  logic [63:0][2:0]  load_room;
+  logic [1:0]        previous_win_valid;
+  logic [1:0][5:0]   previous_win_core;
   logic              turn;
   logic [1:0]        win_valid;
   logic [1:0][5:0]   win_core;
@@ -157,11 +161,11 @@ module dromore #(
     .credits            (credits),
     .depth              (depth),
     .load               (load),
+    .load_room          (load_room),
     .eligible           (eligible),
-    /* verilator lint_off PINCONNECTEMPTY */
-    .previous_win_valid (),
-    .previous_win_core  (),
-    /* verilator lint_on PINCONNECTEMPTY */
+    .eligible_spare     (eligible_spare),
+    .previous_win_valid (previous_win_valid),
+    .previous_win_core  (previous_win_core),
     .turn               (turn)
   );
 
@@ -251,6 +255,8 @@ module dromore #(
     .in_last_domain (score_last_domain[0]),
     .load           (load),
     .eligible       (eligible),
+    .eligible_spare (eligible_spare),
+    .turn           (turn),
     .configuration  (configuration),
     .survivor_valid (survivor_valid[0]),
     .survivor_core  (survivor_core[0])
@@ -267,8 +273,11 @@ module dromore #(
     .epoch             (epoch),
     .credits           (credits),
     .load              (load),
+    .load_room         (load_room),
     .lane_win_valid    (win_valid),
     .lane_win_core     (win_core),
+    .previous_win_valid (previous_win_valid),
+    .previous_win_core  (previous_win_core),
     .turn              (turn),
     .credit_valid      (credit_valid),
     .credit_core       (credit_core),
@@ -375,6 +384,8 @@ module dromore #(
     .in_last_domain (score_last_domain[1]),
     .load           (load),
     .eligible       (eligible),
+    .eligible_spare (eligible_spare),
+    .turn           (turn),
     .configuration  (configuration),
     .survivor_valid (survivor_valid[1]),
     .survivor_core  (survivor_core[1])
@@ -391,8 +402,11 @@ module dromore #(
     .epoch             (epoch),
     .credits           (credits),
     .load              (load),
+    .load_room         (load_room),
     .lane_win_valid    (win_valid),
     .lane_win_core     (win_core),
+    .previous_win_valid (previous_win_valid),
+    .previous_win_core  (previous_win_core),
     .turn              (turn),
     .credit_valid      (credit_valid),
     .credit_core       (credit_core),

@@ -15,8 +15,11 @@ module final_select #(
   // per-core registers
   input  logic [63:0][5:0]              credits,
   input  logic [63:0][10:0]             load,
+  input  logic [63:0][2:0]              load_room,
   input  logic [1:0]                    lane_win_valid,
   input  logic [1:0][5:0]               lane_win_core,
+  input  logic [1:0]                    previous_win_valid,
+  input  logic [1:0][5:0]               previous_win_core,
   /* verilator lint_off UNUSEDSIGNAL */
   input  logic                          turn,
   /* verilator lint_on UNUSEDSIGNAL */
@@ -80,6 +83,15 @@ module final_select #(
   localparam int LAST = 4;
   localparam int FIRST_LEAF = (LANE == 0) ? 0 : CORES - TREE_LEAVES;
   localparam int PARKING = 64;
+
+  // A candidate can win once a lane per cycle, and twice a cycle only where the
+  // two lanes search the same cores.
+  localparam bit SHARED_CORES = TREE_LEAVES > CORES / 2;
+  localparam int VARIANTS = SHARED_CORES ? 3 : 2;
+
+  // With 32 leaves or fewer every core that a lane can choose lies in its own
+  // half, so the winners of the other lane are left out of the compares.
+  localparam logic [1:0] WINNER_LANES = SHARED_CORES ? 2'b11 : 2'(1 << LANE);
 
   // register the reset
   logic reset;
@@ -159,6 +171,38 @@ module final_select #(
     end
   endfunction
 
+  function automatic logic [2:0] pick_room(input logic [63:0] select,
+                                            input logic [63:0][2:0] value);
+    pick_room = '0;
+    for (int core = 0; core < CORES; core++) begin
+      pick_room |= select[core] ? value[core] : '0;
+    end
+  endfunction
+
+  // lower a load for more dispatches, then add an offset
+  // Each dispatch takes one credit and raises the depth term while the depth is
+  // below 63, and the load stops at zero.
+  function automatic logic [SCORE_BITS:0] lowered(input logic [LOAD_BITS-1:0] core_load,
+                                                  input logic [2:0] room,
+                                                  input logic [2:0] dispatches,
+                                                  input logic [3:0] credit_weight,
+                                                  input logic [3:0] depth_weight,
+                                                  input logic [SCORE_BITS:0] offset);
+    logic [2:0] steps;
+    logic [6:0] drop;
+    steps = (dispatches < room) ? dispatches : room;
+    drop = 7'({4'd0, dispatches} * {3'd0, credit_weight}) + 7'({4'd0, steps} * {3'd0, depth_weight});
+    if ({4'd0, drop} >= core_load) begin
+      return offset;
+    end
+    return offset + {1'b0, core_load} - {5'd0, drop};
+  endfunction
+
+  // map a winner count to its precomputed variant
+  function automatic int pick_variant(input logic [1:0] taken);
+    return (int'(taken) < VARIANTS) ? int'(taken) : VARIANTS - 1;
+  endfunction
+
   // gather the F0 candidates
   // Groups of 16 cores outside the lane's search window never have a survivor.
   logic [CANDIDATES-1:0][CORE_BITS-1:0] fetch_core;
@@ -178,15 +222,19 @@ module final_select #(
   assign fetch_present[LAST] = fetch_valid && fetch_entry_valid;
 
   // fetch scores and credit checks at F0
-  // Scores come from the registered load and may lag by two cycles, which the
-  // search allows. Credit checks are exact once F corrects them for the
-  // winners of the cycle before.
+  // The registered load lags the counters by a cycle, so each score is lowered
+  // here for the winners of the cycle before, and for each count of this
+  // cycle's winners, which then picks one. Credit checks are exact once F
+  // corrects them for the winners of the cycle before.
   logic [CANDIDATES-1:0][LOAD_BITS-1:0]   fetch_load;
-  logic [LAST-1:0][SCORE_BITS-1:0]        fetch_score;
+  logic [CANDIDATES-1:0][2:0]             fetch_room;
+  logic [CANDIDATES-1:0][1:0]             fetch_before;
+  logic [LAST-1:0][VARIANTS-1:0][SCORE_BITS-1:0] fetch_score;
   logic [CANDIDATES-1:0][3:0]             fetch_credit;
   logic [CANDIDATES-1:0]                  fetch_enable;
   logic [CANDIDATES-1:0][DOMAIN_BITS-1:0] fetch_domain;
   logic [CANDIDATES-1:0][1:0]             fetch_taken;
+  logic [LAST-1:0][SCORE_BITS-1:0]        fetch_score_now;
 
   for (genvar candidate = 0; candidate < CANDIDATES; candidate++) begin : g_fetch
     logic [CREDIT_BITS-1:0] core_credits;
@@ -198,35 +246,37 @@ module final_select #(
       assign member = fetch_core[candidate][3:0];
       assign core_credits = credits[{2'(candidate), member}];
       assign fetch_load[candidate] = load[{2'(candidate), member}];
+      assign fetch_room[candidate] = load_room[{2'(candidate), member}];
       assign fetch_enable[candidate] = configuration.enable[{2'(candidate), member}];
       assign fetch_domain[candidate] = configuration.domain[{2'(candidate), member}];
     end else begin : g_last
       assign core_credits = pick_credits(fetch_last_select, credits);
       assign fetch_load[candidate] = pick_load(fetch_last_select, load);
+      assign fetch_room[candidate] = pick_room(fetch_last_select, load_room);
       assign fetch_enable[candidate] = |(fetch_last_select & configuration.enable);
       assign fetch_domain[candidate] = pick_domain_of(fetch_last_select, configuration.domain);
     end
 
-    // add either bonus, then pick
+    // count the winners of the cycle before on the candidate
+    assign fetch_before[candidate] = taken_count(fetch_core[candidate], previous_win_valid & WINNER_LANES, previous_win_core);
+
+    // add either bonus to the load lowered for each winner count
     if (candidate < LAST) begin : g_score
       logic                  core_match;
       logic                  domain_match;
-      logic [SCORE_BITS-1:0] with_core_bonus;
-      logic [SCORE_BITS-1:0] with_domain_bonus;
+      logic [7:0]            bonus;
 
       assign core_match = fetch_entry_valid && (fetch_core[candidate] == fetch_last_core);
       assign domain_match = fetch_entry_valid && (fetch_domain[candidate] == fetch_last_domain);
-      assign with_core_bonus = fetch_load[candidate] + {3'b000, configuration.core_bonus};
-      assign with_domain_bonus = fetch_load[candidate] + {3'b000, configuration.domain_bonus};
+      assign bonus = core_match ? configuration.core_bonus : (domain_match ? configuration.domain_bonus : 8'd0);
 
-      always_comb begin
-        if (core_match) begin
-          fetch_score[candidate] = with_core_bonus;
-        end else if (domain_match) begin
-          fetch_score[candidate] = with_domain_bonus;
-        end else begin
-          fetch_score[candidate] = fetch_load[candidate];
-        end
+      for (genvar variant = 0; variant < VARIANTS; variant++) begin : g_variant
+        logic [SCORE_BITS:0] score;
+
+        assign score = lowered(fetch_load[candidate], fetch_room[candidate],
+                               3'(fetch_before[candidate]) + 3'(variant),
+                               configuration.credit_weight, configuration.depth_weight, {4'd0, bonus});
+        assign fetch_score[candidate][variant] = score[SCORE_BITS-1:0];
       end
     end
 
@@ -235,18 +285,29 @@ module final_select #(
                                                    core_write_valid, core_write_core, core_write_size);
 
     // count this cycle's winners on the candidate
-    // The count is registered, so the late winners never reach the F logic.
-    assign fetch_taken[candidate] = taken_count(fetch_core[candidate], lane_win_valid, lane_win_core);
+    // The count is registered for the credit check, so the late winners never reach the F logic.
+    assign fetch_taken[candidate] = taken_count(fetch_core[candidate], lane_win_valid & WINNER_LANES, lane_win_core);
+
+    // select the score for this cycle's winners
+    // The winners arrive late, so only this select sits between them and the
+    // F registers, and the loop through F keeps its compare from registers.
+    if (candidate < LAST) begin : g_now
+      assign fetch_score_now[candidate] = fetch_score[candidate][pick_variant(fetch_taken[candidate])];
+    end
   end
 
   // add the hysteresis to the last core
   // Add the bonus to the hysteresis first, because both are ready long before
   // the fetched load.
-  logic [SCORE_BITS:0] limit_offset;
-  logic [SCORE_BITS:0] fetch_limit;
+  logic [SCORE_BITS:0]                    limit_offset;
+  logic [VARIANTS-1:0][SCORE_BITS:0]      fetch_limit;
 
   assign limit_offset = {1'b0, configuration.hysteresis} + {4'd0, fetch_entry_valid ? configuration.core_bonus : 8'd0};
-  assign fetch_limit = {1'b0, fetch_load[LAST]} + limit_offset;
+
+  for (genvar variant = 0; variant < VARIANTS; variant++) begin : g_limit
+    assign fetch_limit[variant] = lowered(fetch_load[LAST], fetch_room[LAST], 3'(fetch_before[LAST]) + 3'(variant),
+                                          configuration.credit_weight, configuration.depth_weight, limit_offset);
+  end
 
   // register stage F
   logic                                   stage_valid;
@@ -279,10 +340,10 @@ module final_select #(
     stage_present <= fetch_present;
     stage_enable <= fetch_enable;
     stage_domain <= fetch_domain;
-    stage_score <= fetch_score;
+    stage_score <= fetch_score_now;
     stage_credit <= fetch_credit;
     stage_taken <= fetch_taken;
-    stage_limit <= fetch_limit;
+    stage_limit <= fetch_limit[pick_variant(fetch_taken[LAST])];
   end
 
   assign final_valid = stage_valid;
@@ -453,7 +514,7 @@ module final_select #(
     release_core <= release_target;
     release_domain <= pick_domain_of(release_seen_select, configuration.domain);
     release_index <= slot_index[release_seen_slot];
-    release_taken <= taken_count(release_target, lane_win_valid, lane_win_core);
+    release_taken <= taken_count(release_target, lane_win_valid & WINNER_LANES, lane_win_core);
     release_credit <= credit_levels(pick_credits(release_seen_select, credits), release_target,
                                     credit_valid, credit_core, credit_count,
                                     core_write_valid, core_write_core, core_write_size);
@@ -469,20 +530,30 @@ module final_select #(
   assign win_valid = dispatch_new || release_fire;
   assign win_core = stage_valid ? pick_core : release_core;
 
-  // keep the turn while a descriptor waits
-  logic waiting;
+  // keep the turn while a descriptor waits for the last credit of a core
+  // Waits of any other kind pass the turn, because holding it would only keep
+  // the other lane from the cores that have a single credit.
+  logic [CANDIDATES-1:0] short_of_credit;
+  logic                  credit_fail;
+  logic                  waiting;
+
+  for (genvar candidate = 0; candidate < CANDIDATES; candidate++) begin : g_short
+    assign short_of_credit[candidate] = stage_present[candidate] && stage_enable[candidate]
+                                      && !credit_ok(stage_credit[candidate], stage_taken[candidate], holds_turn);
+  end
+
+  assign credit_fail = fail && !place_stall && !any_match && (|short_of_credit);
 
   always_ff @(posedge clk) begin
     if (reset) begin
       waiting <= 1'b0;
-    end else if (fail) begin
-      waiting <= 1'b1;
     end else if (stage_valid) begin
-      waiting <= 1'b0;
+      waiting <= credit_fail;
     end
   end
 
-  assign lane_stuck = fail || (waiting && !stage_valid) || (release_ready && !stage_valid && !release_fire);
+  assign lane_stuck = credit_fail || (waiting && !stage_valid)
+                    || (release_ready && !stage_valid && !place_stall && !release_fire);
 
   // track the migration slots
   for (genvar slot = 0; slot < SLOTS; slot++) begin : g_slot

@@ -28,6 +28,8 @@ module ingress
 );
 
   // Two stage entries carry a stream at full rate behind a registered ready.
+  // Work and configuration packets have stage entries of their own, so that a
+  // packet never waits behind work that its lane cannot take.
   localparam int STAGE_DEPTH = 2;
   localparam int LANE_DEPTH = 6;
   localparam int LANE_COUNT_BITS = $clog2(LANE_DEPTH + 1);
@@ -36,7 +38,6 @@ module ingress
   // hashed word waiting in a stream
   // The mark counts the work words for the same lane that the other stream had taken in before it.
   typedef struct packed {
-    logic [1:0] opcode;
     work_t work;
     logic [1:0] mark;
   } staged_t;
@@ -46,15 +47,21 @@ module ingress
   logic [1:0] port_valid;
   logic [1:0] port_ready;
   logic [1:0][127:0] port_data;
+  logic [1:0][1:0] port_opcode;
   logic [1:0] transfer;
 
   staged_t [1:0] incoming;
   logic [1:0] incoming_work;
+  logic [1:0] incoming_config;
   logic [1:0] incoming_lane;
+  config_packet_t [1:0] incoming_packet;
 
   logic [1:0] stage_write;
   logic [1:0] stage_read;
   logic [1:0][1:0] stage_held;
+  logic [1:0] packet_write;
+  logic [1:0] packet_read;
+  logic [1:0][1:0] packet_held;
   logic [1:0][1:0][1:0] lane_written;
   logic [1:0][1:0][1:0] lane_taken;
   logic [1:0] head_valid;
@@ -89,12 +96,16 @@ module ingress
 
   // hash on the way into the stage entry
   for (genvar s = 0; s < 2; s++) begin : g_hash
-    assign incoming[s].opcode = port_data[s][127:126];
+    assign port_opcode[s] = port_data[s][127:126];
     assign incoming[s].work.index = flow_index(port_data[s][63:0]);
     assign incoming[s].work.tag = flow_tag(port_data[s][63:0]);
     assign incoming[s].work.payload = port_data[s][125:66];
-    assign incoming_work[s] = transfer[s] && incoming[s].opcode == OP_WORK;
+    assign incoming_work[s] = transfer[s] && port_opcode[s] == OP_WORK;
+    assign incoming_config[s] = transfer[s] && port_opcode[s] != OP_WORK;
     assign incoming_lane[s] = incoming[s].work.index[INDEX_BITS-1];
+    assign incoming_packet[s].opcode = port_opcode[s];
+    assign incoming_packet[s].address = incoming[s].work.payload[43:32];
+    assign incoming_packet[s].data = incoming[s].work.payload[31:0];
   end
 
   // An ing0 word taken in the same cycle counts as older than the ing1 word.
@@ -105,18 +116,30 @@ module ingress
   // stage buffers, which are also the port registers
   for (genvar s = 0; s < 2; s++) begin : g_stage
     staged_t [STAGE_DEPTH-1:0] entry;
+    config_packet_t [STAGE_DEPTH-1:0] packet;
     logic [1:0] used;
+    logic [1:0] packets_used;
 
     assign head_valid[s] = stage_held[s] != '0;
     assign head[s] = entry[stage_read[s]];
 
     for (genvar i = 0; i < STAGE_DEPTH; i++) begin : g_entry
       always_ff @(posedge clk) begin
-        if (transfer[s] && stage_write[s] == 1'(i)) begin
+        if (incoming_work[s] && stage_write[s] == 1'(i)) begin
           entry[i] <= incoming[s];
         end
       end
+
+      always_ff @(posedge clk) begin
+        if (incoming_config[s] && packet_write[s] == 1'(i)) begin
+          packet[i] <= incoming_packet[s];
+        end
+      end
     end
+
+    assign config_valid[s] = packet_held[s] != '0;
+    assign config_packet[s] = packet[packet_read[s]];
+    assign to_config[s] = config_valid[s] && config_ready[s];
 
     // move the pointers and the lane counts
     always_ff @(posedge clk) begin
@@ -124,12 +147,18 @@ module ingress
         stage_write[s] <= 1'b0;
         stage_read[s] <= 1'b0;
         stage_held[s] <= '0;
+        packet_write[s] <= 1'b0;
+        packet_read[s] <= 1'b0;
+        packet_held[s] <= '0;
         lane_written[s] <= '0;
         lane_taken[s] <= '0;
       end else begin
-        stage_write[s] <= stage_write[s] ^ transfer[s];
+        stage_write[s] <= stage_write[s] ^ incoming_work[s];
         stage_read[s] <= stage_read[s] ^ pop[s];
-        stage_held[s] <= stage_held[s] - 2'(pop[s]) + 2'(transfer[s]);
+        stage_held[s] <= stage_held[s] - 2'(pop[s]) + 2'(incoming_work[s]);
+        packet_write[s] <= packet_write[s] ^ incoming_config[s];
+        packet_read[s] <= packet_read[s] ^ to_config[s];
+        packet_held[s] <= packet_held[s] - 2'(to_config[s]) + 2'(incoming_config[s]);
         if (incoming_work[s]) begin
           lane_written[s][incoming_lane[s]] <= lane_written[s][incoming_lane[s]] + 2'd1;
         end
@@ -139,15 +168,16 @@ module ingress
       end
     end
 
-    // Admit a word only if it still fits when nothing leaves after this cycle.
+    // Admit a word only if it still fits, whatever its kind, when nothing leaves after this cycle.
     // port_reset enters directly, so ready clears at the fourth reset edge.
     assign used = stage_held[s] - 2'(pop[s]) + 2'(port_ready[s]);
+    assign packets_used = packet_held[s] - 2'(to_config[s]) + 2'(port_ready[s]);
 
     always_ff @(posedge clk) begin
       if (reset) begin
         port_ready[s] <= 1'b0;
       end else begin
-        port_ready[s] <= open && !port_reset && used < 2'(STAGE_DEPTH);
+        port_ready[s] <= open && !port_reset && used < 2'(STAGE_DEPTH) && packets_used < 2'(STAGE_DEPTH);
       end
     end
   end
@@ -157,7 +187,7 @@ module ingress
   for (genvar s = 0; s < 2; s++) begin : g_head
     logic [1:0] other_taken;
 
-    assign head_work[s] = head_valid[s] && head[s].opcode == OP_WORK;
+    assign head_work[s] = head_valid[s];
     assign head_lane[s] = head[s].work.index[INDEX_BITS-1];
     assign other_taken = lane_taken[1-s][head_lane[s]];
     assign head_clear[s] = head[s].mark == other_taken;
@@ -165,13 +195,7 @@ module ingress
 
     assign drop[s] = head_work[s] && !accept && head_clear[s];
     assign to_lane[s] = sends[0][s] || sends[1][s];
-    assign pop[s] = drop[s] || to_lane[s] || to_config[s];
-
-    assign config_valid[s] = head_valid[s] && head[s].opcode != OP_WORK;
-    assign config_packet[s].opcode = head[s].opcode;
-    assign config_packet[s].address = head[s].work.payload[43:32];
-    assign config_packet[s].data = head[s].work.payload[31:0];
-    assign to_config[s] = config_valid[s] && config_ready[s];
+    assign pop[s] = drop[s] || to_lane[s];
   end
 
   always_ff @(posedge clk) begin

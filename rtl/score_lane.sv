@@ -15,6 +15,8 @@ module score_lane #(
   /* verilator lint_off UNUSEDSIGNAL */
   input  logic [63:0][10:0]      load,
   input  logic [63:0]            eligible,
+  input  logic [63:0]            eligible_spare,
+  input  logic                   turn,
   input  dromore_pkg::config_t   configuration,
   /* verilator lint_on UNUSEDSIGNAL */
   output logic [3:0]             survivor_valid,
@@ -40,7 +42,19 @@ module score_lane #(
   // compares fold away, so with 32 leaves only two survivors can be valid.
   localparam int FIRST_LEAF = (LANE == 0) ? 0 : CORES - TREE_LEAVES;
 
+  // Where both lanes search every core, a core with a single credit is live only
+  // for the lane that holds the credit turn, because stage F refuses it to the
+  // other lane and it would hide the rest of its group.
+  localparam bit SHARED_CORES = TREE_LEAVES > CORES / 2;
+
   logic [CORES-1:0][RANK_BITS-1:0] leaf_rank;
+  logic [CORES-1:0]                live;
+
+  if (SHARED_CORES) begin : g_live_turn
+    assign live = eligible_spare | (eligible & {CORES{turn == 1'(LANE)}});
+  end else begin : g_live
+    assign live = eligible;
+  end
 
   for (genvar core = 0; core < CORES; core++) begin : g_leaf
     if (core >= FIRST_LEAF && core < FIRST_LEAF + TREE_LEAVES) begin : g_searched
@@ -62,7 +76,7 @@ module score_lane #(
         if (reset) begin
           leaf_rank[core][RANK_BITS-1] <= 1'b0;
         end else if (!hold) begin
-          leaf_rank[core][RANK_BITS-1] <= in_valid && eligible[core];
+          leaf_rank[core][RANK_BITS-1] <= in_valid && live[core];
         end
       end
 
