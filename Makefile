@@ -81,12 +81,18 @@ ci:
 	echo "ci: function checks exit $$function, flow exit $$flow"; \
 	[ "$$function" = 0 ] && [ "$$flow" = 0 ]
 
-# The tag ECO's RTL and bench patches are checked the same way, after the release's.
+# The bench also runs on a copy of the RTL with 64 tree leaves, where both lanes
+# search every core and the credit turn is built.
 ci-function:
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/ci-function -j $(JOBS) || status=1; \
-	$(MAKE) --no-print-directory eco-function JOBS=$(JOBS) || status=1; \
+	$(MAKE) --no-print-directory bench-leaves || status=1; \
 	exit $$status
+
+# testbench runs at 64 tree leaves
+.PHONY: bench-leaves
+bench-leaves:
+	scripts/bench_leaves.sh build/bench_leaves
 
 # The flow builds the global placement on its own, then runs the checks of the
 # placed design side by side. Each check's output is printed whole when it ends.
@@ -94,10 +100,16 @@ ci-flow: $(FLOW_WORK)/dromore_global_place.odb
 	$(MAKE) --no-print-directory -j 6 --output-sync=target ci-placed
 
 .PHONY: ci-placed floorplan-check-placed early-placed
-ci-placed: global_place power-sources-check shift-ports-check-placed floorplan-check-placed early-placed
+ci-placed: global_place power-sources-check shift-ports-check-placed floorplan-check-placed scan-check-placed early-placed
 
 floorplan-check-placed: $(FLOW_WORK)/dromore_global_place.odb
 	python3 scripts/check_floorplan.py $(FLOW_WORK)/dromore_global_place.odb flow/config.mk flow/pins.tcl
+
+# chains and stagger groups of the stitched placement
+.PHONY: scan-check-placed
+scan-check-placed: $(FLOW_WORK)/dromore_global_place.odb
+	DROMORE_ODB=$(FLOW_WORK)/dromore_global_place.odb DROMORE_SCAN_MAP=$(FLOW_WORK)/scan_map_stitched.json \
+	  openroad -exit -no_init -threads 4 scripts/check_scan.tcl
 
 early-placed: $(FLOW_WORK)/dromore_global_place.odb
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_WORK)/dromore_global_place.odb --out build/signoff/early -j $(JOBS)

@@ -15,6 +15,10 @@ specification and the interface document state their fixes. The RTL and
 bench of the change are patches in ``eco/`` (``make eco-bench``), and the
 checks that need the ECO's database are still to be run.
 
+DR28 to DR30 are faults of release 1.0's RTL against the specification and
+the interface document, each shown by a failing input. The RTL, the
+specification and the interface document now carry their fixes.
+
 A test named by its plusarg is a run of the top-level testbench, and the
 reference model's figure comes from its throughput run. This table records coverage only, not results,
 which are kept in ``runs/``.
@@ -101,8 +105,8 @@ which are kept in ``runs/``.
    * - DR15
      - A core has a single credit. Lane 1 needs two under the fixed rule, so a lane 1 migration to that core never releases its head and the lane hangs. With credits returned one at a time, lane 0 takes each one and lane 1 starves.
      - High
-     - A registered credit turn. The holder needs one credit and the other lane two. The turn passes every cycle unless the holder is stuck. With 32 tree leaves each lane searches its own half of the cores, so no core is shared and a lane needs one credit; the turn is built only above 32 leaves (``runs/synth-09-core-state.rst``).
-     - ``+test=limits`` with cores of a one-entry queue and both lanes loaded, at 32 leaves. The turn above 32 leaves is checked by lint only.
+     - A registered credit turn. The holder needs one credit and the other lane two. The turn passes every cycle unless the holder waits for the last credit of a core (DR30). With 32 tree leaves each lane searches its own half of the cores, so no core is shared and a lane needs one credit; the turn is built only above 32 leaves (``runs/synth-09-core-state.rst``).
+     - ``+test=limits`` with cores of a one-entry queue and both lanes loaded, at 32 leaves. ``+test=turn`` at 64 leaves (``make bench-leaves``).
    * - DR16
      - A flow is migrating to core T when software disables T. The released head needs an eligible target and never leaves, so the parking queue blocks every flow behind it and no slot frees.
      - High
@@ -116,7 +120,7 @@ which are kept in ``runs/``.
    * - DR18
      - ``rst_n`` falls at an arbitrary time and the asynchronous gate forces a ``ready`` output low just before a neighbour's sampling edge. The neighbour may see a transfer that the block does not, or go metastable.
      - High
-     - ``rst_n`` is synchronized on assertion as well as release. The outputs fall from clocked registers at the 4th edge and the logic resets two edges later.
+     - ``rst_n`` is synchronized on assertion as well as release. ``cpl*_ready`` fall at the 3rd edge and the other ready and valid outputs, which are clocked registers, at the 4th (one edge later when the synchronizer's first stage resolves late), and the logic resets two edges later.
      - ``+test=reset`` with a reset at each offset from a transfer. Four-state reset simulation ``scripts/reset_xsim.py`` and sign-off's constrained check.
    * - DR19
      - A new flow's A0 is at D0 while C0 of another index is at F. D0 was to read the writer's tag from the oldest pending entry, which by then can be C0's, so A0's entry gets C0's tag and A's next descriptor becomes an alias of its own flow.
@@ -163,3 +167,18 @@ which are kept in ``runs/``.
      - Low
      - Both documents say that the two are never decided in the same cycle, because a release takes F only without a new descriptor, and that the slot stays held until a descriptor parked under it has been released.
      - ``make model`` pipeline model (release path of the RTL). ECO bench ``+test=tag`` (phase ``tag_migrating``, aliases sent while the index's last parked descriptors are released).
+   * - DR28
+     - Lane 0's cores are all disabled and 16 of its descriptors wait on ``ing0``, or ``dsp1_ready`` is held low behind lane 1's work. A read taken on ``ing0`` behind that work is not answered until the lane moves, because each stream's stage entries were one queue for work and packets.
+     - High
+     - Each stream holds work and configuration packets in stage entries of their own, so a packet that the stream has taken goes to the configuration unit whatever the lanes hold. A packet is still taken only after the words ahead of it on its stream.
+     - ``+test=config``: a read behind work for a lane without enabled cores, reads behind work for a stopped dispatch stream, an enable written on the other stream while a stream is full of stalled work, and the Rate bounds with writes of ``CORE[c]`` on both streams.
+   * - DR29
+     - Case C9. C0 goes to core 0, and A0, one or two cycles behind it in the same lane, goes to core 0 too, because F0 scored both candidates from the registered load, which had not yet seen C0's dispatch.
+     - Medium
+     - F0 lowers each fetched load for the winners of the cycle before and for each count of the winners of its own cycle, and the late count selects the score before the F registers.
+     - ``+test=migrate``, phase C9, with A0 one and two cycles behind C0 in each lane.
+   * - DR30
+     - Above 32 leaves, a lane that waits for a reason other than credits (a dispatch stream not ready, no enabled core, no free slot) kept the turn, so the other lane could not use any core with a single credit, and a released descriptor waited for its target while the turn stayed away. A core with one credit that F refuses to the lane without the turn also won its group of 16 in the search and hid every eligible core of the group.
+     - High
+     - The holder keeps the turn only while it waits for the last credit of a core. The search counts a core with one credit only for the lane that holds the turn.
+     - ``+test=turn`` at 64 leaves (``make bench-leaves``), phases T1 to T4.

@@ -151,9 +151,12 @@ Reset and start-up
 
 ``rst_n`` can come from any source and needs no relation to ``clk``, but
 ``clk`` must run while it is low. Hold it low for at least 8 cycles of ``clk``.
-A shorter pulse may or may not reset the block. Transfers can still complete on
-the first three edges after ``rst_n`` falls, and none completes from the fourth.
-The ready outputs rise at most 2,060 cycles after ``rst_n`` rises.
+A shorter pulse may or may not reset the block. Counted from the first rising
+edge of ``clk`` at which ``rst_n`` is low, ``cpl*_ready`` are cleared at edge 3
+and ``ing*_ready`` and ``dsp*_valid`` at edge 4, each one edge later when the
+first synchronizer stage resolves late at edge 1. A transfer can still complete
+at the edge where its ready or valid output is cleared, and none completes after
+it. The ready outputs rise at most 2,060 cycles after ``rst_n`` rises.
 
 After every reset, software brings an instance up in this order:
 
@@ -678,11 +681,12 @@ same database.
    * - ``trial/``
      - the black-box trial: what a fresh session read and did not read
 
-The Liberty views and the SDC carry the sign-off constraints only. The flow's
-extra margins (25 ps more hold uncertainty at the SRAM clock pins from
-``flow/macro_hold_margin.tcl``, the setup and slew margins of the repair steps)
-are not in them. They time the functional mode only: the shift and capture
-modes are the tester's, in the netlist, SPEF and ``sdc/`` views. The
+The Liberty views and the SDC carry the sign-off constraints only. The setup,
+hold and slew margins of the repair steps are not in them. The flow's extra hold
+margin at the SRAM clock pins (``flow/macro_hold_margin.tcl``) is 0, so those
+pins carry the clock's own 8 ps of hold uncertainty, as in the sign-off
+constraints. The Liberty views time the functional mode only: the shift and
+capture modes are the tester's, in the netlist, SPEF and ``sdc/`` views. The
 standard-cell views that the Liberty views are made from are the kit's, with
 the clock-gate cells' clock-to-output arcs read without their ``when``
 condition, as sign-off reads them.

@@ -178,7 +178,7 @@ Dispatch word
      - Chosen core (zero in a response)
    * - 59:57
      - domain
-     - Cache domain of the chosen core at the time of the decision (zero in a response)
+     - Cache domain of the chosen core at the time of the decision, and for a released descriptor the target's domain at its release (zero in a response)
    * - 56:44
      - index
      - Flow index (zero in a response)
@@ -268,7 +268,9 @@ The load score of a core is
    load[c] = max(0, 512 + credit_weight * credits[c] - depth_weight * min(depth[c], 63))
 
 and the score of core ``c`` for the owner of its index's valid entry (a
-descriptor with the entry's tag), with last core ``L`` in domain ``D``, is
+descriptor with the entry's tag), with last core ``L`` in domain ``D`` (``D``
+is the domain held in the entry, written with ``L`` and refreshed by the owner
+under rule 3), is
 
 .. code-block:: text
 
@@ -293,13 +295,23 @@ Eligibility and the credit turn
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 A core is eligible for a new choice by a lane when it is enabled and has enough
-credits. The lane that holds the credit turn needs one credit, the other lane
-needs two. So both lanes can choose one core in the same cycle without
+credits. With 32 tree leaves the lanes search disjoint halves of the cores, and
+one credit is enough. Above 32 leaves both lanes search every core, and a
+credit turn decides. The lane that holds the turn needs one credit, the other
+lane needs two. So both lanes can choose one core in the same cycle without
 overdrawing it, and either lane can use a core's last credit when it holds the
-turn. After reset lane 0 holds the turn. The turn passes to the other lane
-after every cycle, except a cycle in which the holder has a descriptor at its
-decision stage that it can neither dispatch nor park. A lane that waits for a
-credit therefore keeps the turn until it gets one.
+turn. After reset lane 0 holds the turn.
+
+The turn passes to the other lane after every cycle, except while the holder
+waits for the last credit of a core. The holder keeps the turn in a cycle in
+which its descriptor at the decision stage can neither be dispatched nor parked
+while one of the enabled cores among its candidates has no credit, in the
+cycles until that descriptor comes back to the decision stage, and in a cycle
+in which its released parked descriptor waits for the credit of its target. A
+lane that waits for anything else (a dispatch stream that is not ready, no
+enabled core, no free migration slot or a full parking queue) passes the turn.
+Each lane's core search counts a core with a single credit only while that
+lane holds the turn, because the lane without the turn cannot take it.
 
 A released parked descriptor (see Migration) does not make a new choice. It goes
 to its migration's target core once that core has the credits that the lane
@@ -403,22 +415,33 @@ Configuration
 -------------
 
 Configuration packets of one ingress stream are executed in order and answered
-in that order on the dispatch stream with the same number. They never wait for
-work in the lanes, and they are executed whatever ``accept`` is. A write is
-applied before its response leaves, so every decision made after the response's
-dispatch transfer uses the new value. Descriptors already past their decision
-are not changed by it.
+in that order on the dispatch stream with the same number. Packets of different
+streams are executed in an order of the block's choosing, each one between its
+ingress transfer and its response. A packet that a stream has taken never
+waits for work in the lanes, and it is executed whatever ``accept`` is. The
+words of one stream are taken in order, and a stream takes no word while two
+work descriptors that it has taken wait for room in their lane queue. Send a
+packet that must reach the block while a lane is stalled (a write that enables
+its cores again, for example) on a stream that has no such work ahead of it. A write is applied before its response
+leaves, so every decision made after the response's dispatch transfer uses the
+new value. Decisions made before that transfer may use the old value, the new
+one or, for a write of several fields or enable bits, some of each. Descriptors
+already past their decision are not changed by it.
 
-Rate: the block takes at most one configuration packet a cycle over both
-streams. While a stream offers configuration packets back to back and its
-dispatch stream is ready in every cycle, each packet is taken at most 4 cycles
-after the one before it on that stream, and its response is transferred on the
-dispatch stream at most 11 cycles after the packet was taken (cycles counted
-between the two transfers), whatever the lanes and the other ingress stream
-carry. A write of ``CORE[c]`` stops the intake of both streams for the three
-cycles after it is taken. The testbench measures the rule with reads, in
-``+test=config``: on one stream with full-rate work on the other, and on both
-streams at once, with both lanes loaded.
+Rate: the configuration unit executes at most one packet a cycle, and the two
+streams may each take a packet at the same edge. The unit executes no packet in
+the three cycles after a write of ``CORE[c]``, and when packets wait on both
+streams it serves the stream that it did not serve last. While a packet's
+dispatch stream is ready in every cycle, the packet is taken at most 8 cycles
+after the word before it on its stream, unless two work descriptors taken
+before it wait for room in their lane queue. Its response is transferred on the
+dispatch stream at most 21 cycles after the packet was taken (cycles counted
+between the two transfers). Both bounds hold whatever the lanes and the other
+ingress stream carry, and both are reached when the two streams send writes of
+``CORE[c]`` back to back while placements wait on the dispatch stream. The
+testbench measures both for every packet in ``+test=config``, with reads and
+writes of ``CORE[c]`` on one stream and on both, beside full-rate work and
+behind work for a stalled lane.
 
 .. list-table::
    :header-rows: 1
@@ -464,9 +487,9 @@ the reserved opcode, is answered with an error response whose data is zero and
 changes nothing.
 
 While ``accept`` is 0, work descriptors and completion words are taken from the
-ports and dropped, and each one raises ``DROPPED``. Completion words whose epoch
-differs from the block's epoch are dropped and counted in the same way, whatever
-``accept`` is.
+ports and dropped, and each one raises ``DROPPED``. Completion and credit-return
+words whose epoch differs from the block's epoch are dropped and counted in the
+same way, whatever ``accept`` is.
 
 Reset
 -----
@@ -481,20 +504,23 @@ at which ``rst_n`` is low:
 
    * - Edge
      - Effect
-   * - 1 to 3
-     - The synchronizer sees the reset. Transfers may still complete.
+   * - 1 to 2
+     - The synchronizer takes the reset. Transfers may still complete.
+   * - 3
+     - ``cpl0_ready`` and ``cpl1_ready`` are cleared at this edge, or at edge 4 when the first synchronizer stage resolves late at edge 1. A completion or credit return can still be taken at that edge, and none is taken after it.
    * - 4
-     - Every ``valid`` and ``ready`` output register is cleared at this edge. A transfer can still complete at this edge, and none completes after it.
+     - ``ing0_ready``, ``ing1_ready``, ``dsp0_valid`` and ``dsp1_valid`` are cleared at this edge, or at edge 5 when the first synchronizer stage resolves late at edge 1. A transfer can still complete at that edge, and none completes after it.
    * - 5 to 6
-     - The reset reaches the registers through the distribution tree.
+     - The reset reaches the registers through the distribution tree, one edge later when the first synchronizer stage resolves late.
    * - 7
      - Every register that reset clears has been cleared.
 
 The minimum reset length is 8 cycles of ``clk``. A shorter pulse may be ignored,
 or may reset the block. After ``rst_n`` rises, the block clears the flow table and
-the in-flight counts in 2,048 cycles and inverts its epoch bit. Every entry is
-then invalid, so the first descriptor of each index after the reset is decided
-by rule 2 and its tag becomes the entry's. The block raises
+the in-flight counts in 2,048 cycles. Every entry is then invalid, so the first
+descriptor of each index after the reset is decided by rule 2 and its tag
+becomes the entry's. The block inverts its epoch bit at every release of
+``rst_n``, a release during the clear of an earlier reset included. It raises
 ``ing0_ready``, ``ing1_ready``, ``cpl0_ready`` and ``cpl1_ready`` at most 2,060
 cycles after ``rst_n`` rises, and none before the clear is done.
 
@@ -511,6 +537,10 @@ order:
    (the write loads the core's credits with its queue size).
 3. Write ``ENABLE_LOW`` and ``ENABLE_HIGH``.
 4. Write ``CONTROL`` with ``accept`` set.
+
+Clear ``accept`` only while no dispatched work is outstanding. Returns taken
+while it is 0 are lost, and the flows whose counts they would have lowered can
+move again only after a reset.
 
 A write of ``CORE[c]`` while work is outstanding on core ``c`` makes the
 credits disagree with the core's queue. Software writes it only while the core
@@ -553,6 +583,18 @@ Latency and throughput
 With no contention and ``dsp*_ready`` high, a work descriptor that makes a
 placement decision at once leaves no later than the 13th rising edge of ``clk``
 after the edge of its ingress transfer (its dispatch transfer edge).
-The limit is 14. With both ingress streams carrying work
-of many flows spread evenly over both lanes, both completion streams busy and
-enough credits, the block places at least 1.5 descriptors a cycle.
+The limit is 14.
+
+In the uniform workload the block places at least 1.5 descriptors a cycle,
+counted over 3,000 cycles after the first 800 cycles of traffic. The workload
+has these settings, those of the testbench's ``+test=workload`` run:
+
+* A work descriptor is offered on both ingress streams in every cycle, its key
+  drawn at random from 1,024 random flow keys, and ``dsp0_ready`` and
+  ``dsp1_ready`` stay high.
+* Every core is enabled, with queue size 63 and core ``c`` in domain ``c / 8``.
+  ``WEIGHTS`` is 0x082011 and ``HYSTERESIS`` is 64.
+* For each dispatch the core owes a credit return 8 to 40 cycles later and a
+  completion 16 to 96 cycles after that credit return. Both completion streams
+  send whatever is owed as soon as they are free, up to 15 descriptors in one
+  word.

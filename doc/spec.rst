@@ -28,10 +28,11 @@ same flow index in one cycle, the descriptor from ``ing0`` goes first.
 
 Each lane reads the flow's entry, scores candidate cores and chooses one. Lane 0
 sends its placements on ``dsp0`` and lane 1 on ``dsp1``, whichever stream the
-work came in on. Configuration packets skip the lanes. The packets of one
-ingress stream reach the configuration unit in order, and their responses leave
-on the dispatch stream with the same number, so a configuration access never
-waits behind a stalled lane.
+work came in on. Configuration packets skip the lanes. Each ingress stream holds work and
+configuration packets in stage entries of their own, the packets of one stream
+reach the configuration unit in order, and their responses leave on the
+dispatch stream with the same number, so a configuration access that a stream
+has taken never waits behind a stalled lane.
 
 Two 32-bit streams from the north return completions and credits. Completions
 lower the in-flight count of a flow and the queue depth of a core. Credit
@@ -86,7 +87,7 @@ ingress transfer.
      - Comparator tree, 16 to 4
    * - F0
      - 10
-     - Depth, credits and score of five candidates (the four survivors and the last core) as the per-core registers stand
+     - Credits of five candidates (the four survivors and the last core) as the per-core registers stand, and their scores corrected for every earlier winner
    * - F
      - 11
      - Entry resolved, candidates corrected for the previous cycle's winners, choice, depth and credit update
@@ -99,10 +100,16 @@ ingress transfer.
 
 Stage F is the loop that sets the clock. The tree works on load scores that are
 up to four cycles old by the time the descriptor reaches F, and F0 reads the
-per-core registers one cycle before F. F therefore corrects each of the five
-candidates for the two winners of the previous cycle (one per lane). A 6-bit
-compare of the candidate with each winner selects among scores and credit
-checks that F0 has already computed for zero, one or two extra dispatches. The
+per-core registers one cycle before F. The registered load follows the depth
+and credit counters one cycle later, so F0 lowers each candidate's load, and
+the last core's limit, for the winners of the cycle before its own, which
+``core_state`` registers. It then computes the score for zero, one or (above
+32 leaves) two winners of its own cycle. A 6-bit compare of each candidate with
+those winners, late in the cycle, selects the score that enters F and gives a
+registered count, by which F selects the credit check. Every candidate is
+therefore corrected for every earlier dispatch, and the compare in F still
+starts from registers. With 32 leaves a lane's candidates lie in its own half,
+so only its own winners are compared. The
 winner of F updates depth and credits in the same cycle, so every decision of
 either lane sees every earlier dispatch. Completions and credit returns that
 arrive in the meantime can only improve a core, so they need no correction. A
@@ -492,9 +499,23 @@ the same cycle. ``core_state`` then also builds the update for two winners and a
 registered turn bit, which decides how many credits are enough. The lane that
 holds the turn needs one credit and the other lane needs two, so both lanes can
 take the same core in one cycle without overdrawing it. The turn passes to the
-other lane every cycle, unless the holder has a descriptor at F that it can
-neither dispatch nor park. A lane that waits for a credit keeps the turn until
-it gets one, and neither lane can starve on a core with a single credit.
+other lane every cycle, unless the holder waits for the last credit of a core.
+``final_select`` raises ``lane_stuck`` when its descriptor at F fails while one
+of its enabled candidates has no credit, keeps it up until that descriptor is
+back at F, and raises it while a released descriptor waits for the credit of
+its target. A failure for any other reason (dispatch back-pressure, no enabled
+core, no free slot, a full parking queue) passes the turn, because holding it
+would only keep the other lane from the cores that have one credit. A lane that
+waits for a credit keeps the turn until it gets one, and neither lane can starve
+on a core with a single credit.
+
+The leaf liveness of the search follows the turn. ``core_state`` registers
+``eligible_spare`` (enabled, two credits or more) beside ``eligible``, and a
+lane's leaves count a core with one credit only while the lane holds the turn.
+Without that, a core with one credit that F then refuses to the lane without
+the turn could win its group of 16 and hide every eligible core of the group.
+The turn is read at S1 and may have moved by the time the descriptor reaches F,
+where the credit check is exact.
 
 After reset every core has zero credits. A configuration write of a core's
 queue size loads its credits with that size. Software must write it only once
@@ -787,11 +808,15 @@ Reset
 both on ``clk`` edges and no output ever changes inside a neighbour's sampling
 window. The reset passes five register stages, and the *Reset* section of the
 interface document gives the edge at which each one acts. The two-stage
-synchronizer takes up to three edges, because its first stage can go metastable
-on the first edge and resolve high. The port stage follows on the fourth edge,
-where every ``valid`` and ``ready`` output falls from a clocked register. Two
-registered distribution stages then carry the reset across the die, and on the
-seventh edge every register that reset clears acts on it. The reset is
+synchronizer takes two edges. Its first stage can go metastable on the first
+edge and resolve late, and then the synchronizer takes three edges and every
+stage after it acts one edge later than given here. The port stage follows on
+the third edge and clears ``cpl*_ready``, which it gates directly. The
+``ing*_ready`` and ``dsp*_valid`` output registers are loaded from it and are
+cleared on the fourth edge. A transfer can still complete at the edge where its
+ready or valid output is cleared, and none completes after it. Two registered
+distribution stages then carry the reset across the die, and by the seventh
+edge every register that reset clears has acted on it. The reset is
 synchronous, because ASAP7 scan flops have no reset pin.
 
 You must hold ``rst_n`` low for at least 8 cycles of ``clk``. A pulse of that
@@ -1072,11 +1097,11 @@ kit's SS library, and a two-input gate with a typical load takes 13 to 19 ps.
    * - Left for logic and wire
      - 898
 
-Stage F contains the compare of each candidate with the two previous winners
-and the selection of a precomputed score (about 90 ps), the five-way compare
+Stage F contains the selection of a precomputed credit check by the
+registered count of the previous winners (about 30 ps), the five-way compare
 with the hysteresis (about 350 ps), and the decode and broadcast of the winner
 to the 64 depth and credit registers, with their saturating update (about
-300 ps). That is about 740 ps against 898 ps. Before the split the same loop
+300 ps). That is about 680 ps against 898 ps. Before the split the same loop
 also held five 64-to-1 selects across the east region and came to about
 1,100 ps with the overheads included, or about 1.39 ns in RVT (DR9).
 

@@ -1,7 +1,7 @@
 diff -ruN rtl/dromore.sv build/eco/tag/rtl/dromore.sv
---- rtl/dromore.sv	2026-12-25 09:11:19.971620145 +0000
-+++ build/eco/tag/rtl/dromore.sv	2026-12-25 09:13:55.122249417 +0000
-@@ -173,6 +173,7 @@
+--- rtl/dromore.sv
++++ build/eco/tag/rtl/dromore.sv
+@@ -177,6 +177,7 @@
    logic [1:0]              fetch_valid;
    logic [1:0][12:0]        fetch_index;
    logic [1:0]              fetch_entry_valid;
@@ -9,7 +9,7 @@ diff -ruN rtl/dromore.sv build/eco/tag/rtl/dromore.sv
    logic [1:0][5:0]         fetch_last_core;
    logic [1:0][2:0]         fetch_last_domain;
    logic [1:0][63:0]        fetch_last_select;
-@@ -231,6 +232,7 @@
+@@ -235,6 +236,7 @@
      .fetch_valid       (fetch_valid[0]),
      .fetch_index       (fetch_index[0]),
      .fetch_entry_valid (fetch_entry_valid[0]),
@@ -17,7 +17,7 @@ diff -ruN rtl/dromore.sv build/eco/tag/rtl/dromore.sv
      .fetch_last_core   (fetch_last_core[0]),
      .fetch_last_domain (fetch_last_domain[0]),
      .fetch_last_select (fetch_last_select[0]),
-@@ -279,6 +281,7 @@
+@@ -288,6 +290,7 @@
      .fetch_valid       (fetch_valid[0]),
      .fetch_index       (fetch_index[0]),
      .fetch_entry_valid (fetch_entry_valid[0]),
@@ -25,7 +25,7 @@ diff -ruN rtl/dromore.sv build/eco/tag/rtl/dromore.sv
      .fetch_last_core   (fetch_last_core[0]),
      .fetch_last_domain (fetch_last_domain[0]),
      .fetch_last_select (fetch_last_select[0]),
-@@ -355,6 +358,7 @@
+@@ -364,6 +367,7 @@
      .fetch_valid       (fetch_valid[1]),
      .fetch_index       (fetch_index[1]),
      .fetch_entry_valid (fetch_entry_valid[1]),
@@ -33,7 +33,7 @@ diff -ruN rtl/dromore.sv build/eco/tag/rtl/dromore.sv
      .fetch_last_core   (fetch_last_core[1]),
      .fetch_last_domain (fetch_last_domain[1]),
      .fetch_last_select (fetch_last_select[1]),
-@@ -403,6 +407,7 @@
+@@ -417,6 +421,7 @@
      .fetch_valid       (fetch_valid[1]),
      .fetch_index       (fetch_index[1]),
      .fetch_entry_valid (fetch_entry_valid[1]),
@@ -42,9 +42,9 @@ diff -ruN rtl/dromore.sv build/eco/tag/rtl/dromore.sv
      .fetch_last_domain (fetch_last_domain[1]),
      .fetch_last_select (fetch_last_select[1]),
 diff -ruN rtl/final_select.sv build/eco/tag/rtl/final_select.sv
---- rtl/final_select.sv	2026-12-25 09:11:19.971620145 +0000
-+++ build/eco/tag/rtl/final_select.sv	2026-12-25 09:14:00.602226957 +0000
-@@ -31,6 +31,7 @@
+--- rtl/final_select.sv
++++ build/eco/tag/rtl/final_select.sv
+@@ -34,6 +34,7 @@
    input  logic                          fetch_valid,
    input  logic [12:0]                   fetch_index,
    input  logic                          fetch_entry_valid,
@@ -52,7 +52,7 @@ diff -ruN rtl/final_select.sv build/eco/tag/rtl/final_select.sv
    input  logic [5:0]                    fetch_last_core,
    input  logic [2:0]                    fetch_last_domain,
    input  logic [63:0]                   fetch_last_select,
-@@ -177,6 +178,11 @@
+@@ -221,6 +222,11 @@
    assign fetch_core[LAST] = fetch_last_core;
    assign fetch_present[LAST] = fetch_valid && fetch_entry_valid;
  
@@ -62,30 +62,30 @@ diff -ruN rtl/final_select.sv build/eco/tag/rtl/final_select.sv
 +  assign fetch_owner = fetch_entry_valid && !fetch_alias;
 +
    // fetch scores and credit checks at F0
-   // Scores come from the registered load and may lag by two cycles, which the
-   // search allows. Credit checks are exact once F corrects them for the
-@@ -214,8 +220,8 @@
-       logic [SCORE_BITS-1:0] with_core_bonus;
-       logic [SCORE_BITS-1:0] with_domain_bonus;
+   // The registered load lags the counters by a cycle, so each score is lowered
+   // here for the winners of the cycle before, and for each count of this
+@@ -266,8 +272,8 @@
+       logic                  domain_match;
+       logic [7:0]            bonus;
  
 -      assign core_match = fetch_entry_valid && (fetch_core[candidate] == fetch_last_core);
 -      assign domain_match = fetch_entry_valid && (fetch_domain[candidate] == fetch_last_domain);
 +      assign core_match = fetch_owner && (fetch_core[candidate] == fetch_last_core);
 +      assign domain_match = fetch_owner && (fetch_domain[candidate] == fetch_last_domain);
-       assign with_core_bonus = fetch_load[candidate] + {3'b000, configuration.core_bonus};
-       assign with_domain_bonus = fetch_load[candidate] + {3'b000, configuration.domain_bonus};
+       assign bonus = core_match ? configuration.core_bonus : (domain_match ? configuration.domain_bonus : 8'd0);
  
-@@ -241,7 +247,8 @@
+       for (genvar variant = 0; variant < VARIANTS; variant++) begin : g_variant
+@@ -298,7 +304,8 @@
  
    // add the hysteresis to the last core
    // Add the bonus to the hysteresis first, because both are ready long before
 -  // the fetched load.
 +  // the fetched load. An alias gets the core bonus here too, because the whole
 +  // flow index follows a move.
-   logic [SCORE_BITS:0] limit_offset;
-   logic [SCORE_BITS:0] fetch_limit;
+   logic [SCORE_BITS:0]                    limit_offset;
+   logic [VARIANTS-1:0][SCORE_BITS:0]      fetch_limit;
  
-@@ -252,6 +259,7 @@
+@@ -313,6 +320,7 @@
    logic                                   stage_valid;
    logic [INDEX_BITS-1:0]                  stage_index;
    logic                                   stage_entry_valid;
@@ -93,7 +93,7 @@ diff -ruN rtl/final_select.sv build/eco/tag/rtl/final_select.sv
    logic [DOMAIN_BITS-1:0]                 stage_last_domain;
    logic [CANDIDATES-1:0][CORE_BITS-1:0]   stage_core;
    logic [CANDIDATES-1:0]                  stage_present;
-@@ -274,6 +282,7 @@
+@@ -335,6 +343,7 @@
    always_ff @(posedge clk) begin
      stage_index <= fetch_index;
      stage_entry_valid <= fetch_entry_valid;
@@ -101,7 +101,7 @@ diff -ruN rtl/final_select.sv build/eco/tag/rtl/final_select.sv
      stage_last_domain <= fetch_last_domain;
      stage_core <= fetch_core;
      stage_present <= fetch_present;
-@@ -531,7 +540,8 @@
+@@ -602,7 +611,8 @@
  
    // skip write-backs that change nothing
    // The descriptor carries every earlier decision of its flow, so an unchanged
@@ -111,7 +111,7 @@ diff -ruN rtl/final_select.sv build/eco/tag/rtl/final_select.sv
    logic entry_changed;
  
    assign entry_changed = !stage_entry_valid
-@@ -549,7 +559,8 @@
+@@ -620,7 +630,8 @@
        retire <= 1'b0;
      end else begin
        place_valid <= win_valid;
@@ -122,8 +122,8 @@ diff -ruN rtl/final_select.sv build/eco/tag/rtl/final_select.sv
        release_done <= release_fire;
        replay <= fail;
 diff -ruN rtl/flow_table.sv build/eco/tag/rtl/flow_table.sv
---- rtl/flow_table.sv	2026-12-25 09:11:19.971620145 +0000
-+++ build/eco/tag/rtl/flow_table.sv	2026-12-25 09:13:55.114264310 +0000
+--- rtl/flow_table.sv
++++ build/eco/tag/rtl/flow_table.sv
 @@ -7,9 +7,7 @@
  
    // lane queue

@@ -8,9 +8,10 @@
 # fails where the black box reads better than the block timed flat.
 #
 # What the views carry: the sign-off constraints only. The Liberty views and the
-# written SDC come from constraints/MODE.sdc as sign-off reads them; the flow's extra
-# margins (the hold uncertainty that flow/macro_hold_margin.tcl puts on the macro
-# clock pins, the repair margins of flow/stages.mk) are not in those files.
+# written SDC come from constraints/MODE.sdc as sign-off reads them, without the
+# repair margins of the flow settings. The extra hold margin of
+# flow/macro_hold_margin.tcl is 0, so the macro clock pins keep the clock's own
+# 8 ps of hold uncertainty in the flow as in those files.
 
 HANDOFF := build/handoff
 HANDOFF_WORK := $(HANDOFF)/work

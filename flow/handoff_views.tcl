@@ -20,10 +20,10 @@
 #   in a session of its own, because with several corners loaded the fast view took
 #   the slow clock to output. set_driving_cell is ignored while the model is
 #   written: write_timing_model would count the clock port's driving cell into every
-#   arc, and the chip's own drivers replace it. The flow's extra margins (the macro
-#   clock pins' hold uncertainty of flow/macro_hold_margin.tcl, the repair margins
-#   of the flow settings) are not in the sign-off constraints, so they are not in
-#   the views.
+#   arc, and the chip's own drivers replace it. The repair margins of the flow
+#   settings are not in the sign-off constraints, so they are not in the views.
+#   The extra hold margin of flow/macro_hold_margin.tcl is 0, so the macro clock
+#   pins keep the clock's own 8 ps of hold uncertainty in the flow as here.
 # sdc: one mode's constraints as sign-off reads them (constraints/MODE.sdc with the
 #   files it sources), written out again with write_sdc, so that every value that
 #   the sign-off command's SDC procedure computes on this layout (the port budgets' reference pins) is

@@ -74,6 +74,7 @@ module dromore_tb;
   // select the run
   string test_name = "workload";
   int seed = 1;
+  int leaves = 32;
   real period_ns = 1.111;
   longint cycle = 0;
   longint max_cycles = 400000;
@@ -91,10 +92,17 @@ module dromore_tb;
   longint progress_cycle = 0;
 
   // measure the intake of configuration packets
+  // A packet's gap counts from the previous word taken on its stream, or from the cycle before it
+  // was first offered if the stream was idle in between.
   bit cfg_measure = 1'b0;
   int cfg_takes [2] = '{0, 0};
   int cfg_gap_max [2] = '{0, 0};
-  longint cfg_last_take [2] = '{0, 0};
+  bit cfg_gap_judged [2] = '{1'b1, 1'b1};
+  int cfg_gap_worst = 0;
+  int cfg_latency_worst = 0;
+  longint ing_last_take [2] = '{0, 0};
+  longint ing_offer [2] = '{0, 0};
+  bit ing_offered [2] = '{1'b0, 1'b0};
 
   // drive the streams
   logic ing_valid [2] = '{1'b0, 1'b0};
@@ -153,6 +161,7 @@ module dromore_tb;
     logic ing_ready_now [2];
     logic cpl_ready_now [2];
     int s;
+    int gap;
 
     cycle++;
     readies = {cpl1_ready, cpl0_ready, ing1_ready, ing0_ready};
@@ -203,18 +212,24 @@ module dromore_tb;
         dsp_word_before[s] = dsp_data_now[s];
       end
       for (s = 0; s < 2; s++) begin
+        if (ing_valid[s] && !ing_offered[s]) begin
+          ing_offered[s] = 1'b1;
+          ing_offer[s] = cycle;
+        end
         if (ing_valid[s] && ing_ready_now[s]) begin
           if (ing_word[s][127:126] == OP_WORK) begin
             model.on_work(s, ing_word[s]);
           end else begin
             model.on_config(s, ing_word[s], ing_exact[s]);
             if (cfg_measure) begin
-              if (cfg_takes[s] > 0 && int'(cycle - cfg_last_take[s]) > cfg_gap_max[s])
-                cfg_gap_max[s] = int'(cycle - cfg_last_take[s]);
+              gap = int'(cycle - (ing_offer[s] - 1 > ing_last_take[s] ? ing_offer[s] - 1 : ing_last_take[s]));
+              if (gap > cfg_gap_max[s])
+                cfg_gap_max[s] = gap;
               cfg_takes[s]++;
-              cfg_last_take[s] = cycle;
             end
           end
+          ing_last_take[s] = cycle;
+          ing_offered[s] = 1'b0;
         end
       end
       for (s = 0; s < 2; s++)
@@ -388,6 +403,57 @@ module dromore_tb;
       end
       if (waited >= limit)
         model.fail($sformatf("configuration responses missing after %0d cycles", limit));
+    endtask
+
+    // start measuring configuration packets against the rate limits
+    task automatic rate_open();
+      cfg_takes = '{0, 0};
+      cfg_gap_max = '{0, 0};
+      cfg_gap_judged = '{1'b1, 1'b1};
+      model.response_latency_max = '{0, 0};
+      cfg_measure = 1'b1;
+    endtask
+
+    // Wait up to limit cycles for the responses, then judge every packet taken since rate_open.
+    // A packet still unanswered counts with its age, so a response that never comes fails too.
+    task automatic rate_close(string name, int expected_takes, int limit);
+      int waited;
+      int s;
+      int latency;
+      waited = 0;
+      while (!(stim.queues_empty() && !(ing_valid[0] && ing_word[0][127:126] != OP_WORK) &&
+               !(ing_valid[1] && ing_word[1][127:126] != OP_WORK) && model.responses_done()) && waited < limit) begin
+        @(negedge clk);
+        waited++;
+      end
+      cfg_measure = 1'b0;
+      for (s = 0; s < 2; s++) begin
+        latency = model.response_latency_max[s];
+        foreach (model.responses[s][i])
+          if (int'(cycle - model.responses[s][i].ingress_cycle) > latency)
+            latency = int'(cycle - model.responses[s][i].ingress_cycle);
+        if (cfg_takes[s] == 0)
+          continue;
+        $display("[cycle %0d] %s: ing%0d took %0d packets, gap at most %0d cycles%s, response within %0d cycles%s",
+                 cycle, name, s, cfg_takes[s], cfg_gap_max[s], cfg_gap_judged[s] ? "" : " (not judged)", latency,
+                 model.responses[s].size() == 0 ? "" : $sformatf(", %0d still unanswered", model.responses[s].size()));
+        if (cfg_gap_judged[s] && cfg_gap_max[s] > cfg_gap_worst)
+          cfg_gap_worst = cfg_gap_max[s];
+        if (latency > cfg_latency_worst)
+          cfg_latency_worst = latency;
+        if (cfg_gap_judged[s] && cfg_gap_max[s] > CONFIG_GAP_LIMIT)
+          model.fail($sformatf("%s: ing%0d took a configuration packet %0d cycles after the word before it, limit %0d",
+                               name, s, cfg_gap_max[s], CONFIG_GAP_LIMIT));
+        if (latency > CONFIG_LATENCY_LIMIT && model.responses[s].size() == 0)
+          model.fail($sformatf("%s: dsp%0d answered a configuration packet %0d cycles after its take, limit %0d",
+                               name, s, latency, CONFIG_LATENCY_LIMIT));
+        else if (latency > CONFIG_LATENCY_LIMIT)
+          model.fail($sformatf("%s: dsp%0d answered a configuration packet %0d cycles after its take or not yet, limit %0d",
+                               name, s, latency, CONFIG_LATENCY_LIMIT));
+      end
+      if (expected_takes >= 0 && cfg_takes[0] + cfg_takes[1] != expected_takes)
+        model.fail($sformatf("%s: %0d of %0d configuration packets taken", name, cfg_takes[0] + cfg_takes[1],
+                             expected_takes));
     endtask
 
     // wait until every accepted descriptor has left
@@ -579,13 +645,25 @@ module dromore_tb;
     task automatic load_depth(int core_low, int core_high, int count);
       logic [63:0] low_key;
       logic [63:0] high_key;
-      write_enables(0, (64'h1 << core_low) | (64'h1 << core_high));
+      // Load one core at a time where the lanes share cores, because a flow could otherwise move
+      // to the other core, and its parked work would wait for the held completions.
+      write_enables(0, (64'h1 << core_low) | (TREE_LEAVES > CORES / 2 ? 64'h0 : 64'h1 << core_high));
       wait_config();
       low_key = fresh_key(0, $urandom_range(1, 0));
       high_key = fresh_key(1, $urandom_range(1, 0));
-      repeat (count) begin
-        send_work(0, low_key);
-        send_work(1, high_key);
+      if (TREE_LEAVES > CORES / 2) begin
+        repeat (count)
+          send_work(0, low_key);
+        wait_placed();
+        write_enables(0, 64'h1 << core_high);
+        wait_config();
+        repeat (count)
+          send_work(1, high_key);
+      end else begin
+        repeat (count) begin
+          send_work(0, low_key);
+          send_work(1, high_key);
+        end
       end
       wait_placed();
       settle();
@@ -676,6 +754,11 @@ module dromore_tb;
           for (lane = 0; lane < 2; lane++) begin
             flows[lane].push_back(fresh_key(lane, $urandom_range(1, 0)));
             send_work((lane + step) % 2, flows[lane][$]);
+            // Lanes that share cores take turns, so that each choice meets a quiet block.
+            if (TREE_LEAVES > CORES / 2) begin
+              wait_placed();
+              settle();
+            end
           end
           wait_placed();
           settle();
@@ -688,8 +771,12 @@ module dromore_tb;
             write_register(1, ADDR_HYSTERESIS, 32'd0);
             settle();
           end
-          for (lane = 0; lane < 2; lane++)
+          for (lane = 0; lane < 2; lane++) begin
             revisit(lane, flows[lane][$urandom_range(flows[lane].size() - 1, 0)]);
+            // Keep the next revisit's completions away from this decision where the lanes share cores.
+            if (TREE_LEAVES > CORES / 2)
+              wait_placed();
+          end
           wait_placed();
           settle();
         end
@@ -906,6 +993,47 @@ module dromore_tb;
       send_work(0, fresh_key(1, 0));
       send_work(0, key);
       trickle_credits(2);
+      write_enables(0, '1);
+      wait_config();
+
+      // C9: new flow A0 one or two cycles behind new flow C0 must see C0's dispatch
+      // Cores 0 and 16 of the lane share a domain with queues of eight. C0 takes core 0 on a tie
+      // at 520, which leaves core 0 at 511, so A0 must take core 16 at 520.
+      wait_idle();
+      write_register(0, ADDR_WEIGHTS, 32'h10_10_81);
+      write_register(1, ADDR_HYSTERESIS, 32'd0);
+      for (lane = 0; lane < 2; lane++)
+        for (gap = 1; gap <= 2; gap++) begin
+          $display("[cycle %0d] C9: lane %0d, A0 %0d cycles behind C0 on ing0", cycle, lane, gap);
+          write_register(lane, ADDR_CORE + 12'(lane_core(lane, 0)), {21'd0, cfg_domain[lane_core(lane, 0)], 2'd0, 6'd8});
+          write_register(lane, ADDR_CORE + 12'(lane_core(lane, 16)), {21'd0, cfg_domain[lane_core(lane, 0)], 2'd0, 6'd8});
+          write_enables(lane, (64'h1 << lane_core(lane, 0)) | (64'h1 << lane_core(lane, 16)));
+          wait_config();
+          settle();
+          model.hold_done_core[lane_core(lane, 0)] = 1'b1;
+          model.hold_done_core[lane_core(lane, 16)] = 1'b1;
+          model.hold_credit_core[lane_core(lane, 0)] = 1'b1;
+          model.hold_credit_core[lane_core(lane, 16)] = 1'b1;
+          key = fresh_key(lane, gap % 2);
+          other = fresh_key(lane, gap % 2);
+          model.expect_core_for[key_index(key)] = lane_core(lane, 0);
+          model.expect_core_for[key_index(other)] = lane_core(lane, 16);
+          send_work(0, key);
+          clocks(gap);
+          send_work(0, other);
+          wait_placed(200);
+          $display("[cycle %0d] C9: C0 placed on core %0d, A0 on core %0d", cycle, model.last_core[key_index(key)],
+                   model.last_core[key_index(other)]);
+          if (model.accepted_cycle[key_index(other)] - model.accepted_cycle[key_index(key)] != gap)
+            model.fail($sformatf("testbench: C9: A0 taken %0d cycles behind C0, not %0d",
+                                 model.accepted_cycle[key_index(other)] - model.accepted_cycle[key_index(key)], gap));
+          model.expect_core_for[key_index(key)] = -1;
+          model.expect_core_for[key_index(other)] = -1;
+          release_holds();
+          wait_idle();
+          write_register(lane, ADDR_CORE + 12'(lane_core(lane, 16)),
+                         {21'd0, cfg_domain[lane_core(lane, 16)], 2'd0, 6'(cfg_queue[lane_core(lane, 16)])});
+        end
       write_enables(0, '1);
       wait_config();
       finish_run();
@@ -1160,6 +1288,10 @@ module dromore_tb;
       int round;
       longint flooded;
       logic [11:0] unlisted [6] = '{12'h006, 12'h0ff, 12'h140, 12'hfff, 12'h802, 12'h904};
+      int stalled_counts [11] = '{4, 12, 16, 17, 18, 19, 20, 21, 22, 24, 37};
+      int spacings [3] = '{0, 2, 4};
+      int measured;
+      int lead;
       set_delays(4, 24, 8, 48);
       start(32, '1, 24'h08_20_22, 64);
       stim.fill_pool(512);
@@ -1195,10 +1327,22 @@ module dromore_tb;
       wait_config();
 
       // measure the configuration rate under load (interface, Configuration)
-      // Each case offers packets back to back on the measured streams while both lanes take work,
-      // with both dispatch streams ready in every cycle.
+      // Each case offers reads and core writes back to back on the measured streams while both lanes
+      // take work, with both dispatch streams ready in every cycle. Core writes go to cores 31 and 63,
+      // which are disabled and idle, so that their credits stay true.
+      write_register(0, ADDR_ENABLE_LOW, 32'h7fff_ffff);
+      write_register(1, ADDR_ENABLE_HIGH, 32'h7fff_ffff);
+      wait_config();
+      clocks(50);
+      waited = 0;
+      while ((model.occupancy[31] != 0 || model.occupancy[63] != 0) && waited < 2000) begin
+        clocks(1);
+        waited++;
+      end
+      if (waited >= 2000)
+        model.fail("testbench: cores 31 and 63 never became idle");
       for (round = 0; round < 3; round++) begin
-        $display("[cycle %0d] configuration packets back to back on %s, work on %s", cycle,
+        $display("[cycle %0d] reads and core writes back to back on %0s, work on %0s", cycle,
                  round == 2 ? "both streams" : (round == 0 ? "ing0" : "ing1"),
                  round == 2 ? "both streams behind them" : (round == 0 ? "ing1" : "ing0"));
         dsp_mode[0] = 0;
@@ -1209,34 +1353,74 @@ module dromore_tb;
         stim.traffic_rate[1] = 100;
         clocks(200);
         wait_config();
-        cfg_takes = '{0, 0};
-        cfg_gap_max = '{0, 0};
-        model.response_latency_max = '{0, 0};
-        cfg_measure = 1'b1;
-        repeat (48) begin
-          if (round != 1)
-            read_register(0, round == 2 ? ADDR_WEIGHTS : ADDR_HYSTERESIS);
-          if (round != 0)
-            read_register(1, ADDR_ENABLE_LOW);
-        end
-        wait_config();
-        cfg_measure = 1'b0;
-        for (int s = 0; s < 2; s++)
-          if (cfg_takes[s] > 0) begin
-            $display("[cycle %0d] ing%0d: %0d packets, at most %0d cycles apart, answered within %0d cycles",
-                     cycle, s, cfg_takes[s], cfg_gap_max[s], model.response_latency_max[s]);
-            $display("FIGURE config_gap_%0d_ing%0d %0d", round, s, cfg_gap_max[s]);
-            $display("FIGURE config_latency_%0d_ing%0d %0d", round, s, model.response_latency_max[s]);
-            if (cfg_gap_max[s] > CONFIG_GAP_LIMIT)
-              model.fail($sformatf("ing%0d: configuration packets taken %0d cycles apart, limit %0d", s,
-                                   cfg_gap_max[s], CONFIG_GAP_LIMIT));
-            if (model.response_latency_max[s] > CONFIG_LATENCY_LIMIT)
-              model.fail($sformatf("ing%0d: configuration response after %0d cycles, limit %0d", s,
-                                   model.response_latency_max[s], CONFIG_LATENCY_LIMIT));
+
+        // Stop the work on both streams until each lane holds at most six descriptors, the depth of
+        // its queue, because a packet that waits behind two work descriptors for lane room is
+        // outside the gap limit. The work resumes behind the packets.
+        if (round == 2) begin
+          stim.traffic[0] = 0;
+          stim.traffic[1] = 0;
+          waited = 0;
+          while ((model.pending_lane[0] > 6 || model.pending_lane[1] > 6) && waited < 2000) begin
+            clocks(1);
+            waited++;
           end
-        if (cfg_takes[0] + cfg_takes[1] != (round == 2 ? 96 : 48))
-          model.fail($sformatf("testbench: %0d configuration packets measured", cfg_takes[0] + cfg_takes[1]));
+          if (waited >= 2000)
+            model.fail("testbench: lanes never drained to their queues");
+        end
+        rate_open();
+        for (int packet = 0; packet < 48; packet++) begin
+          if (round != 1) begin
+            if (packet % 3 == 1)
+              write_register(0, ADDR_CORE + 12'd31, {21'd0, cfg_domain[31], 2'd0, 6'(cfg_queue[31])});
+            else
+              read_register(0, round == 2 ? ADDR_WEIGHTS : ADDR_HYSTERESIS);
+          end
+          if (round != 0) begin
+            if (packet % 3 == (round == 2 ? 2 : 1))
+              write_register(1, ADDR_CORE + 12'd63, {21'd0, cfg_domain[63], 2'd0, 6'(cfg_queue[63])});
+            else
+              read_register(1, ADDR_ENABLE_LOW);
+          end
+        end
+        stim.traffic[0] = round == 0 ? 0 : 1;
+        stim.traffic[1] = round == 1 ? 0 : 1;
+        rate_close($sformatf("rate round %0d", round), round == 2 ? 96 : 48, 1000);
       end
+
+      // drive core writes back to back on one stream against core writes on the other
+      // After each core write the unit takes nothing for three cycles, so with core writes waiting on
+      // both streams it serves each stream once in 8 cycles. Work for the measured stream's lane
+      // between the other stream's writes keeps placements waiting on its dispatch stream, so
+      // responses alternate with them. The other stream starts lead cycles late. Its gaps are not
+      // judged when it carries work, because a packet there can wait behind two work descriptors
+      // for a full lane queue, a wait that the gap limit leaves out.
+      stim.traffic[0] = 0;
+      stim.traffic[1] = 0;
+      for (round = 0; round < 12; round++) begin
+        measured = round % 2;
+        lead = round / 2 % 2 == 0 ? 0 : 3;
+        $display("[cycle %0d] core writes on ing%0d, on ing%0d from %0d cycles later, %0d lane %0d descriptors after each",
+                 cycle, measured, 1 - measured, lead, spacings[round / 4], measured);
+        wait_placed();
+        wait_config();
+        clocks(20);
+        rate_open();
+        cfg_gap_judged[1 - measured] = spacings[round / 4] == 0;
+        for (int packet = 0; packet < 32; packet++)
+          write_register(measured, ADDR_CORE + 12'(measured == 0 ? 31 : 63),
+                         {21'd0, cfg_domain[measured == 0 ? 31 : 63], 2'd0, 6'(cfg_queue[measured == 0 ? 31 : 63])});
+        clocks(lead);
+        for (int packet = 0; packet < 32; packet++) begin
+          write_register(1 - measured, ADDR_CORE + 12'(measured == 0 ? 63 : 31),
+                         {21'd0, cfg_domain[measured == 0 ? 63 : 31], 2'd0, 6'(cfg_queue[measured == 0 ? 63 : 31])});
+          repeat (spacings[round / 4])
+            send_work(1 - measured, stim.key_in_lane(measured));
+        end
+        rate_close($sformatf("core write round %0d", round), 64, 2000);
+      end
+      write_register(0, ADDR_ENABLE_LOW, 32'hffff_ffff);
+      write_register(1, ADDR_ENABLE_HIGH, 32'hffff_ffff);
       stim.traffic[0] = 1;
       stim.traffic[1] = 1;
       stim.traffic_rate[0] = 90;
@@ -1347,7 +1531,64 @@ module dromore_tb;
       stim.traffic[0] = 0;
       wait_idle();
 
+      // read behind lane 0 work with every core of lane 0 disabled
+      // Run this only at 32 leaves, because above that lane 0 also searches cores 32 to 63, which
+      // stay enabled, so its work leaves.
+      if (TREE_LEAVES == CORES / 2) begin
+        $display("[cycle %0d] read of CONTROL behind 16 lane 0 descriptors, cores 0 to 31 disabled", cycle);
+        write_register(0, ADDR_ENABLE_LOW, 32'h0);
+        wait_config();
+        rate_open();
+        repeat (16)
+          send_work(0, fresh_key(0, $urandom_range(1, 0)));
+        read_register(0, ADDR_CONTROL);
+        rate_close("read behind a lane without enabled cores", 1, 300);
+        write_register(1, ADDR_ENABLE_LOW, 32'hffff_ffff);
+        wait_config();
+        wait_placed();
+      end else begin
+        $display("[cycle %0d] read behind a lane without enabled cores skipped at %0d leaves", cycle, TREE_LEAVES);
+      end
+
+      // reads behind lane 1 work while dsp1 is stopped
+      foreach (stalled_counts[i]) begin
+        $display("[cycle %0d] three reads behind %0d lane 1 descriptors on ing0, dsp1 stopped", cycle,
+                 stalled_counts[i]);
+        dsp_mode[1] = 3;
+        rate_open();
+        repeat (stalled_counts[i])
+          send_work(0, fresh_key(1, $urandom_range(1, 0)));
+        repeat (3)
+          read_register(0, ADDR_CONTROL);
+        // A long burst fills lane 1, and the stream may then hold the reads behind it untaken.
+        rate_close($sformatf("reads behind %0d descriptors of a stopped lane", stalled_counts[i]),
+                   stalled_counts[i] <= 12 ? 3 : -1, 300);
+        dsp_mode[1] = 0;
+        wait_config();
+        wait_placed();
+      end
+
+      // re-enable the cores of lane 0 through ing1 while ing0 is stalled on lane 0 work
+      // This also needs a lane without enabled cores, so it runs only at 32 leaves.
+      if (TREE_LEAVES == CORES / 2) begin
+        $display("[cycle %0d] ing0 stalled on lane 0 work with cores 0 to 31 disabled, enable written on ing1", cycle);
+        write_register(0, ADDR_ENABLE_LOW, 32'h0);
+        wait_config();
+        fill_until_stalled(fresh_key(0, 0), 1'b1, 1'b0);
+        rate_open();
+        read_register(1, ADDR_CONTROL);
+        write_register(1, ADDR_ENABLE_LOW, 32'hffff_ffff);
+        read_register(1, ADDR_ENABLE_LOW);
+        rate_close("enable on ing1 against a stalled ing0", 3, 300);
+        wait_placed(2000);
+      end else begin
+        $display("[cycle %0d] enable on ing1 against a stalled ing0 skipped at %0d leaves", cycle, TREE_LEAVES);
+      end
+      $display("FIGURE config_take_gap_max %0d", cfg_gap_worst);
+      $display("FIGURE config_response_max %0d", cfg_latency_worst);
+
       // write core registers at idle with read-only fields set
+      wait_idle();
       $display("[cycle %0d] core register at idle", cycle);
       write_register(0, ADDR_CORE + 12'd5, 32'hff_ff_fe_14, 1'b1);
       read_register(0, ADDR_CORE + 12'd5, 1'b1);
@@ -1840,6 +2081,183 @@ module dromore_tb;
       finish_run();
     endtask
 
+    // wait until the flow's descriptor taken from cycle since on, and every one before it, has left
+    // The limit counts from the call.
+    task automatic wait_flow(logic [63:0] key, longint since, int limit, string name);
+      int index;
+      int waited;
+      index = int'(key_index(key));
+      waited = 0;
+      while ((model.accepted_cycle[index] < since || model.pending[index].size() != 0) && waited < limit) begin
+        clocks(1);
+        waited++;
+      end
+      if (waited >= limit)
+        model.fail($sformatf("%s: index %h still waiting after %0d cycles, limit %0d", name, index, waited, limit));
+      else
+        $display("[cycle %0d] %s: index %h left on core %0d after %0d cycles", cycle, name, index,
+                 model.last_core[index], waited);
+    endtask
+
+    // lanes that share every core, where only the credit turn decides who takes a last credit
+    task automatic run_turn();
+      logic [63:0] stalled [8];
+      logic [63:0] key;
+      logic [63:0] waiting;
+      logic [63:0] moved [5];
+      logic [63:0] later [6];
+      int lane;
+      int core_a;
+      int core_t;
+      int c;
+      int trial;
+      longint sent;
+      if (TREE_LEAVES != CORES) begin
+        model.fail($sformatf("testbench: +test=turn needs +leaves=%0d and a design built with that many, got %0d",
+                             CORES, TREE_LEAVES));
+        conclude();
+      end
+      set_delays(2, 6, 2, 8);
+      start(1, '1, 24'h08_20_11, 2047);
+
+      // a lane stalled by its dispatch stream must not keep the turn
+      for (lane = 1; lane >= 0; lane--) begin
+        $display("[cycle %0d] T1: dsp%0d stopped with 8 lane %0d descriptors, new lane %0d flow on ing1, queues of one",
+                 cycle, lane, lane, 1 - lane);
+        wait_idle();
+        dsp_mode[lane] = 3;
+        for (trial = 0; trial < 8; trial++) begin
+          stalled[trial] = fresh_key(lane, trial % 2);
+          send_work(0, stalled[trial]);
+        end
+        clocks(120);
+        key = fresh_key(1 - lane, 0);
+        sent = cycle;
+        send_work(1, key);
+        wait_flow(key, sent, TURN_LIMIT, $sformatf("T1: lane %0d flow beside stopped dsp%0d", 1 - lane, lane));
+        dsp_mode[lane] = 0;
+        wait_placed();
+      end
+
+      // a release must get the target's single credit while the other lane has no enabled core
+      core_a = 5;
+      core_t = 40;
+      $display("[cycle %0d] T2: flow X migrates from core %0d to core %0d, then every core disabled", cycle, core_a, core_t);
+      wait_idle();
+      write_register(0, ADDR_CORE + 12'(core_a), 32'h0000_0008);
+      write_register(1, ADDR_CORE + 12'(core_t), 32'h0000_0008);
+      write_register(0, ADDR_WEIGHTS, 32'h10_10_81);
+      write_register(1, ADDR_HYSTERESIS, 32'd0);
+      write_enables(0, (64'h1 << core_a) | (64'h1 << core_t));
+      wait_config();
+      settle();
+      model.hold_done_core[core_a] = 1'b1;
+      key = fresh_key(0, 0);
+      model.expect_core_for[key_index(key)] = core_a;
+      send_work(0, key);
+      wait_placed(200);
+      model.expect_core_for[key_index(key)] = core_t;
+      send_work(0, key);
+      clocks(60);
+      if (model.pending[key_index(key)].size() != 1)
+        model.fail("testbench: T2: the second descriptor of flow X is not parked");
+      write_register(1, ADDR_CORE + 12'(core_t), 32'h0000_0001);
+      write_enables(1, '0);
+      wait_config();
+      waiting = fresh_key(1, 0);
+      send_work(1, waiting);
+      clocks(60);
+      model.direct_completion(core_a, int'(key_index(key)), 1);
+      wait_flow(key, 0, TURN_LIMIT, "T2: parked descriptor of flow X released to a single credit");
+      model.expect_core_for[key_index(key)] = -1;
+      write_enables(0, (64'h1 << core_a) | (64'h1 << core_t));
+      release_holds();
+      wait_idle();
+
+      // one lane waits for a migration slot while the other needs a core with two credits
+      $display("[cycle %0d] T3: five lane 1 flows on core 0, core 0 disabled, flow X on core 1", cycle);
+      for (c = 0; c < core_count; c++)
+        write_register(c % 2, ADDR_CORE + 12'(c), (c == 0 || c == CORES - 1) ? 32'h0000_0028 : 32'h0000_0001);
+      write_register(0, ADDR_WEIGHTS, 32'h00_04_00);
+      write_enables(1, '1);
+      wait_config();
+      settle();
+      model.hold_done_core[0] = 1'b1;
+      for (trial = 0; trial < 5; trial++) begin
+        moved[trial] = fresh_key(1, trial % 2);
+        model.expect_core_for[key_index(moved[trial])] = 0;
+        send_work(trial % 2, moved[trial]);
+      end
+      wait_placed(200);
+      for (trial = 0; trial < 5; trial++)
+        model.expect_core_for[key_index(moved[trial])] = -1;
+
+      // Enable core 1 alone for X, so that X is placed there whatever the turn.
+      write_enables(0, 64'h2);
+      wait_config();
+      key = fresh_key(0, 0);
+      model.expect_core_for[key_index(key)] = 1;
+      send_work(0, key);
+      wait_placed(200);
+      model.expect_core_for[key_index(key)] = -1;
+      write_enables(0, ~64'h1);
+      wait_config();
+      settle();
+
+      // four lane 1 flows take every slot and the fifth waits for one
+      $display("[cycle %0d] T3: lane 1 flows leave disabled core 0, the fifth waits for a slot", cycle);
+      for (trial = 0; trial < 5; trial++)
+        send_work(1, moved[trial]);
+      clocks(100);
+      if (model.pending_total != 5)
+        model.fail($sformatf("testbench: T3: %0d of 5 lane 1 descriptors left with core 0 holding their flows",
+                             5 - model.pending_total));
+      $display("[cycle %0d] T3: flow X again, then new lane 0 flows", cycle);
+      sent = cycle;
+      send_work(0, key);
+      wait_flow(key, sent, TURN_LIMIT, "T3: flow X with one credit on its last core");
+      sent = cycle;
+      for (trial = 0; trial < 6; trial++) begin
+        later[trial] = fresh_key(0, trial % 2);
+        send_work(trial % 2, later[trial]);
+      end
+      for (trial = 0; trial < 6; trial++)
+        wait_flow(later[trial], sent, TURN_LIMIT, $sformatf("T3: new lane 0 flow %0d", trial));
+      model.hold_done_core[0] = 1'b0;
+      wait_placed();
+      wait_idle();
+
+      // a core with one credit must not hide a better core of its group of 16
+      // Core 27 has one credit and core 30 eight, both idle at 512, and core 0 has depth one at 504.
+      // A new flow goes to core 27 while its lane holds the turn, else to core 30, never to core 0.
+      $display("[cycle %0d] T4: new flows against core 27 with one credit and core 30 with eight", cycle);
+      write_register(0, ADDR_CORE + 12'd27, 32'h0000_0001);
+      write_register(1, ADDR_CORE + 12'd30, 32'h0000_0008);
+      write_register(0, ADDR_WEIGHTS, 32'h00_00_80);
+      write_enables(1, (64'h1 << 0) | (64'h1 << 27) | (64'h1 << 30));
+      wait_config();
+      settle();
+      model.hold_done_core[0] = 1'b1;
+      key = fresh_key(0, 0);
+      model.expect_core_for[key_index(key)] = 0;
+      send_work(0, key);
+      wait_placed(200);
+      for (trial = 0; trial < 16; trial++) begin
+        settle();
+        clocks($urandom_range(3, 0));
+        key = fresh_key(trial % 2, $urandom_range(1, 0));
+        send_work($urandom_range(1, 0), key);
+        wait_placed(200);
+        if (model.last_core[key_index(key)] != 27 && model.last_core[key_index(key)] != 30)
+          model.fail($sformatf("T4: lane %0d new flow on core %0d, cores 27 and 30 score 512 and core 30 has 8 credits",
+                               trial % 2, model.last_core[key_index(key)]));
+      end
+      $display("[cycle %0d] T4: 16 new flows placed", cycle);
+      write_enables(0, '1);
+      wait_config();
+      finish_run();
+    endtask
+
     // randomize configuration, traffic and back-pressure
     task automatic run_random();
       int c;
@@ -1908,8 +2326,11 @@ module dromore_tb;
   initial begin
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
+    if ($value$plusargs("leaves=%d", leaves))
+      TREE_LEAVES = leaves;
     void'($urandom(seed));
-    $display("dromore_tb: test %s, seed %0d, period %0.3f ns", test_name, seed, period_ns);
+    $display("dromore_tb: test %s, seed %0d, period %0.3f ns, %0d tree leaves", test_name, seed, period_ns,
+             TREE_LEAVES);
     case (test_name)
       "workload": sequences.run_workload();
       "latency": sequences.run_latency();
@@ -1919,6 +2340,7 @@ module dromore_tb;
       "alias": sequences.run_alias();
       "backpressure": sequences.run_backpressure();
       "limits": sequences.run_limits();
+      "turn": sequences.run_turn();
       "reset": sequences.run_reset();
       "reset_transfer": sequences.run_reset_transfer();
       "random": sequences.run_random();

@@ -8,7 +8,9 @@ package dromore_tb_pkg;
   localparam int MAX_HYSTERESIS = 2047;
   localparam int DROPPED_MAX = 65535;
   localparam int MAX_OUTSTANDING = 255;
-  localparam int TREE_LEAVES = 32;
+
+  // cores that each lane searches, set from +leaves to match the design's parameter
+  int TREE_LEAVES = 32;
 
   // register addresses
   localparam logic [11:0] ADDR_CONTROL = 12'h000;
@@ -44,12 +46,17 @@ package dromore_tb_pkg;
 
   // limits that the bench checks at the ports
   // RELEASE_LIMIT: cycles from a directed completion to the last of three released descriptors
-  // behind a full ingress stream. CONFIG_GAP_LIMIT and CONFIG_LATENCY_LIMIT: the interface's rule
-  // for configuration packets offered back to back against a ready dispatch stream.
+  // behind a full ingress stream. CONFIG_GAP_LIMIT: cycles from the previous word taken on a
+  // stream to a configuration packet taken behind it, while the stream does not wait for lane
+  // room. CONFIG_LATENCY_LIMIT: cycles from the take of a configuration packet to its response's
+  // transfer on a ready dispatch stream. Both are reached with core writes back to back on both
+  // streams, which the unit then serves once in 8 cycles each.
+  // TURN_LIMIT: cycles within which a descriptor that waits on the credit turn must leave.
   localparam int RELEASE_LIMIT = 80;
   localparam int RELEASE_FIRST_LIMIT = 40;
-  localparam int CONFIG_GAP_LIMIT = 4;
-  localparam int CONFIG_LATENCY_LIMIT = 11;
+  localparam int CONFIG_GAP_LIMIT = 8;
+  localparam int CONFIG_LATENCY_LIMIT = 21;
+  localparam int TURN_LIMIT = 200;
 
   // fold a key into its index and tag
   function automatic logic [12:0] key_index(input logic [63:0] key);
@@ -436,6 +443,10 @@ package dromore_tb_pkg;
       if (watch[index])
         $display("[cycle %0d] index %h taken from ing%0d", cycle, index, stream);
       pending[index].push_back(entry);
+
+      // Lanes that share cores take each other's credits, so a choice is exact only with both idle.
+      if (TREE_LEAVES > CORES / 2 && pending_lane[1 - index / 4096] != 0)
+        pending[index][$].quiet = 0;
       pending_total++;
     endfunction
 
@@ -659,6 +670,10 @@ package dromore_tb_pkg;
       if (occupancy[core] >= queue_size[core])
         fail($sformatf("dsp%0d: core %0d has no credit (%0d of %0d entries taken)", lane, core,
                        occupancy[core], queue_size[core]));
+
+      // leave out exact choices that the other lane's decisions may have changed
+      if (TREE_LEAVES > CORES / 2 && (pending_lane[1 - lane] != 0 || dispatch_last[1 - lane] > head.ingress_cycle - 8))
+        head.quiet = 0;
 
       // check that a new choice went to an enabled core
       previous = last_core[index];

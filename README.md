@@ -81,15 +81,21 @@ The test command is `make ci`. It runs two parts side by side, the first on
 the cores that the flow's 12 threads leave free, and prints the time of each:
 
 1. `signoff run signoff/dromore.toml --only lock,design,bench,coverage,mutants`,
-   then the same checks of the flow-table tag change (`make eco-function`);
+   then the testbench at 64 tree leaves (`make bench-leaves`,
+   `scripts/bench_leaves.sh`: a copy of the RTL with `TREE_LEAVES` set to 64,
+   where both lanes search every core and the credit turn is built, and the
+   runs `turn`, `workload`, `latency`, `config` and `random` on it);
 2. the flow through global placement, scan stitching included, and then the
    checks of the placed design, which run side by side: the flow's checks in
    the flow, functional and capture modes (`make global_place`), which stop on
    an unconstrained endpoint, a constraint that matches nothing, an illegal
    macro or an unconnected supply; `scripts/check_floorplan.py` on the placed
-   database; the checks that the committed feed points and shift port groups
-   are the placed design's; and `signoff run signoff/dromore.toml --early` on
-   the placed database, which also judges that every mode is constrained.
+   database; `scripts/check_scan.tcl` on the stitched placement (`make
+   scan-check-placed`: 32 chains within 2%, four stagger groups at 25% ± 2% of
+   the flops, every chain traced against the stitched scan map); the checks
+   that the committed feed points and shift port groups are the placed
+   design's; and `signoff run signoff/dromore.toml --early` on the placed
+   database, which also judges that every mode is constrained.
 
 The floorplan's drop estimate and the report on the global placement are
 left to `make signoff`, which runs the estimate right after the floorplan.
