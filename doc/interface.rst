@@ -417,16 +417,17 @@ Configuration
 Configuration packets of one ingress stream are executed in order and answered
 in that order on the dispatch stream with the same number. Packets of different
 streams are executed in an order of the block's choosing, each one between its
-ingress transfer and its response. A packet that a stream has taken never
-waits for work in the lanes, and it is executed whatever ``accept`` is. The
-words of one stream are taken in order, and a stream takes no word while two
-work descriptors that it has taken wait for room in their lane queue. Send a
-packet that must reach the block while a lane is stalled (a write that enables
-its cores again, for example) on a stream that has no such work ahead of it. A write is applied before its response
-leaves, so every decision made after the response's dispatch transfer uses the
-new value. Decisions made before that transfer may use the old value, the new
-one or, for a write of several fields or enable bits, some of each. Descriptors
-already past their decision are not changed by it.
+ingress transfer and its response. A packet that a stream has taken never waits
+for work in the lanes, and it is executed whatever ``accept`` is. The words of
+one stream are taken in order, and a stream takes no word while two work
+descriptors that it has taken wait for room in their lane queue. Send a packet
+that must reach the block while a lane is stalled (a write that enables its
+cores again, for example) on a stream that has no such work ahead of it. A
+write is applied before its response leaves, so every decision made after the
+response's dispatch transfer uses the new value. Decisions made before that
+transfer may use the old value, the new one or, for a write of several fields
+or enable bits, some of each. Descriptors already past their decision are not
+changed by it.
 
 Rate: the configuration unit executes at most one packet a cycle, and the two
 streams may each take a packet at the same edge. The unit executes no packet in

@@ -280,10 +280,13 @@ class Block:
             candidates.append(entry.last_core)
         loads = self._loads()
         scored = []
+        short = False
         for core in candidates:
             if self._eligible(core, need):
                 scored.append((loads[core] + self._bonus(core, entry, owner), core))
-        return scored, loads
+            elif self.enable[core]:
+                short = True
+        return scored, loads, short
 
     @staticmethod
     def _best(scored):
@@ -300,18 +303,19 @@ class Block:
         # rule 1
         if slot is not None:
             if len(lane.parking) >= PARK_ENTRIES:
-                return ("wait",)
+                return ("wait", False)
             return ("park", slot, None)
 
         entry = self.table[descriptor.index]
         owner = entry.valid and entry.tag == descriptor.tag
-        scored, loads = self._candidates(entry, owner, need)
+        scored, loads, short = self._candidates(entry, owner, need)
         best = self._best(scored)
 
+        # A wait keeps the credit turn only when an enabled candidate lacks credits.
         # rule 2
         if not entry.valid:
             if best is None:
-                return ("wait",)
+                return ("wait", short)
             return ("dispatch", best[1], "new")
 
         # rule 3
@@ -328,7 +332,7 @@ class Block:
             return ("park", free, best[1], not owner)
 
         # rule 5
-        return ("wait",)
+        return ("wait", short)
 
     def _release(self, lane_number, need):
         lane = self.lanes[lane_number]
@@ -426,7 +430,7 @@ class Block:
                     lane.slots[slot_number].parked += 1
                     consumed[lane_number] = True
                 else:
-                    stuck[lane_number] = True
+                    stuck[lane_number] = stuck[lane_number] or (kind == "wait" and decision[1])
                     self.waits += 1
 
             # free a drained slot

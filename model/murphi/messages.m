@@ -502,14 +502,15 @@ ruleset choice: core_t; stay: boolean; other: 0..CORES do
         slot[t].sent := false;
       end;
     end;
-    stuck[0] := !lane_sent & (release_blocked | action = 4);
+    -- keep the turn only for a wait on credits
+    stuck[0] := !lane_sent & (release_blocked | (action = 4 & exists c: core_t do enabled[c] & credits[c] < need(0) end));
 
     -- other lane
     if other < CORES then
       send(INDEXES, 0, other);
       other_pending := false;
     end;
-    stuck[1] := other_pending;
+    stuck[1] := other_pending & exists c: core_t do enabled[c] & credits[c] < need(1) end;
 
     -- pass the credit turn
     if !stuck[turn] then
