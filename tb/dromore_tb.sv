@@ -104,6 +104,12 @@ module dromore_tb;
   longint ing_offer [2] = '{0, 0};
   bit ing_offered [2] = '{1'b0, 1'b0};
 
+  // log configuration takes and placements for the steady-state intake
+  bit intake_log = 1'b0;
+  longint intake_takes [2][$];
+  longint intake_placements [2][$];
+  int intake_gap_worst = 0;
+
   // drive the streams
   logic ing_valid [2] = '{1'b0, 1'b0};
   logic [127:0] ing_word [2] = '{'0, '0};
@@ -206,8 +212,11 @@ module dromore_tb;
         if (dsp_stalled_before[s] && rst_n &&
             (!dsp_valid_now[s] || dsp_data_now[s] !== dsp_word_before[s]))
           model.fail($sformatf("dsp%0d: word withdrawn or changed before its transfer", s));
-        if (dsp_valid_now[s] && dsp_ready_now[s])
+        if (dsp_valid_now[s] && dsp_ready_now[s]) begin
           model.on_dispatch(s, dsp_data_now[s]);
+          if (intake_log && dsp_data_now[s][127:126] == RSP_PLACEMENT)
+            intake_placements[s].push_back(cycle);
+        end
         dsp_stalled_before[s] = dsp_valid_now[s] && !dsp_ready_now[s];
         dsp_word_before[s] = dsp_data_now[s];
       end
@@ -221,6 +230,8 @@ module dromore_tb;
             model.on_work(s, ing_word[s]);
           end else begin
             model.on_config(s, ing_word[s], ing_exact[s]);
+            if (intake_log)
+              intake_takes[s].push_back(cycle);
             if (cfg_measure) begin
               gap = int'(cycle - (ing_offer[s] - 1 > ing_last_take[s] ? ing_offer[s] - 1 : ing_last_take[s]));
               if (gap > cfg_gap_max[s])
@@ -454,6 +465,44 @@ module dromore_tb;
       if (expected_takes >= 0 && cfg_takes[0] + cfg_takes[1] != expected_takes)
         model.fail($sformatf("%s: %0d of %0d configuration packets taken", name, cfg_takes[0] + cfg_takes[1],
                              expected_takes));
+    endtask
+
+    // judge the logged takes of one stream from the end of the warm-up on
+    task automatic check_intake(int s);
+      int gap;
+      int worst;
+      int placed;
+      longint first;
+      longint last;
+      if (intake_takes[s].size() != INTAKE_READS) begin
+        model.fail($sformatf("ing%0d: %0d of %0d reads taken behind waiting placements", s,
+                             intake_takes[s].size(), INTAKE_READS));
+        return;
+      end
+      first = intake_takes[s][INTAKE_WARMUP];
+      last = intake_takes[s][INTAKE_READS - 1];
+      worst = 0;
+      for (int i = INTAKE_WARMUP + 1; i < INTAKE_READS; i++) begin
+        gap = int'(intake_takes[s][i] - intake_takes[s][i - 1]);
+        if (gap > worst)
+          worst = gap;
+      end
+      placed = 0;
+      foreach (intake_placements[s][i])
+        if (intake_placements[s][i] >= first && intake_placements[s][i] <= last)
+          placed++;
+      $display("[cycle %0d] ing%0d: reads %0d to %0d taken in %0d cycles, gap at most %0d cycles, %0d placements on dsp%0d",
+               cycle, s, INTAKE_WARMUP + 1, INTAKE_READS, last - first, worst, placed, s);
+      if (worst > intake_gap_worst)
+        intake_gap_worst = worst;
+
+      // Fail the case when too few placements compete with the responses to be sure of the figure.
+      if (placed * 4 < int'(last - first))
+        model.fail($sformatf("testbench: only %0d placements on dsp%0d in %0d cycles of reads", placed, s,
+                             last - first));
+      if (worst > INTAKE_GAP)
+        model.fail($sformatf("ing%0d took a read %0d cycles after the one before it behind waiting placements, design figure %0d",
+                             s, worst, INTAKE_GAP));
     endtask
 
     // wait until every accepted descriptor has left
@@ -1419,6 +1468,36 @@ module dromore_tb;
         end
         rate_close($sformatf("core write round %0d", round), 64, 2000);
       end
+
+      // read back to back on one stream while its lane's placements wait on the same dispatch stream
+      // Work for the lane comes on the other stream and alternates banks, so that the lane places at
+      // its full rate. The take gap is then held to the design's own figure, which is stricter than
+      // the interface's bound and depends on the depth of the unit's response queue.
+      for (measured = 0; measured < 2; measured++) begin
+        $display("[cycle %0d] reads back to back on ing%0d, lane %0d placements waiting on dsp%0d", cycle,
+                 measured, measured, measured);
+        wait_placed();
+        wait_config();
+        clocks(20);
+        intake_takes[measured].delete();
+        intake_placements[measured].delete();
+        intake_log = 1'b1;
+        rate_open();
+        waited = 0;
+        while ((waited <= 30 || stim.ing_queue[measured].size() != 0 || ing_valid[measured]) && waited < 2000) begin
+          if (waited == 30)
+            repeat (INTAKE_READS)
+              read_register(measured, measured == 0 ? ADDR_HYSTERESIS : ADDR_ENABLE_LOW);
+          if (stim.ing_queue[1 - measured].size() < 2)
+            send_work(1 - measured, fresh_key(measured, waited % 2));
+          clocks(1);
+          waited++;
+        end
+        intake_log = 1'b0;
+        rate_close($sformatf("reads behind lane %0d placements", measured), INTAKE_READS, 1000);
+        check_intake(measured);
+      end
+      $display("FIGURE config_read_gap_behind_placements %0d", intake_gap_worst);
       write_register(0, ADDR_ENABLE_LOW, 32'hffff_ffff);
       write_register(1, ADDR_ENABLE_HIGH, 32'hffff_ffff);
       stim.traffic[0] = 1;
@@ -1739,6 +1818,12 @@ module dromore_tb;
       logic [63:0] banked [2];
       int bank;
       int lane;
+      logic [63:0] stayers [2][2];
+      int stay_index [2][2];
+      int stay_core [2];
+      longint placed_before [2];
+      longint placed_cycle [2][$];
+      int waited;
       set_delays(1, 3, 2, 8);
       start(1, both_lanes(32'h1), 24'h04_10_11, 64);
       stim.fill_pool(64);
@@ -1766,6 +1851,88 @@ module dromore_tb;
         wait_placed();
       end
       wait_idle();
+
+      // keep flows on their last core with one credit left, and on its last two credits back to back
+      // The second core of each pair has 40 entries. It outscores the last core, so that the tree
+      // does not pass the last core on as a survivor, but stays within the hysteresis, so that only a
+      // wrong credit check on the last core can move a flow.
+      if (TREE_LEAVES == CORES / 2) begin
+        $display("[cycle %0d] flows stay on cores 24 and 56 with one credit left", cycle);
+        for (lane = 0; lane < 2; lane++) begin
+          stay_core[lane] = lane_core(lane, 24);
+          write_register(lane, ADDR_CORE + 12'(stay_core[lane]), {21'd0, cfg_domain[stay_core[lane]], 2'd0, 6'd1});
+          write_register(lane, ADDR_CORE + 12'(stay_core[lane] + 1),
+                         {21'd0, cfg_domain[stay_core[lane] + 1], 2'd0, 6'd40});
+        end
+
+        // place two flows of each lane alone on the last core, one after the other, and complete them
+        for (int flow = 0; flow < 2; flow++) begin
+          write_enables(0, both_lanes(32'h1 << 24));
+          wait_config();
+          for (lane = 0; lane < 2; lane++) begin
+            stayers[flow][lane] = fresh_key(lane, flow);
+            stay_index[flow][lane] = int'(key_index(stayers[flow][lane]));
+            model.expect_core_for[stay_index[flow][lane]] = stay_core[lane];
+            send_work(lane, stayers[flow][lane]);
+          end
+          wait_placed();
+          wait_idle();
+          write_enables(1, both_lanes(32'h3 << 24));
+          wait_config();
+        end
+
+        // send the first flow again on the last credit of its core
+        for (lane = 0; lane < 2; lane++) begin
+          if (model.credit_shadow[stay_core[lane]] != 1 || model.outstanding[stay_index[0][lane]] != 0 ||
+              model.predict(lane, stay_index[0][lane], 1, RULES_ALL) != stay_core[lane] ||
+              model.predict(lane, stay_index[0][lane], 2, RULES_ALL) == stay_core[lane] ||
+              model.core_score(stay_core[lane] + 1, stay_index[0][lane], RULES_ALL) <=
+              model.core_score(stay_core[lane], stay_index[0][lane], RULES_ALL))
+            model.fail($sformatf("testbench: core %0d is not left with one credit that decides the flow",
+                                 stay_core[lane]));
+          send_work(lane, stayers[0][lane]);
+        end
+        wait_placed();
+        wait_idle();
+
+        // send both flows back to back on the last two credits
+        // The lane spaces two descriptors of one flow by three cycles, so a second flow stands in
+        // for the flow's own previous descriptor as the winner of the cycle before.
+        $display("[cycle %0d] two flows back to back on the last two credits of cores 24 and 56", cycle);
+        for (lane = 0; lane < 2; lane++)
+          write_register(lane, ADDR_CORE + 12'(stay_core[lane]), {21'd0, cfg_domain[stay_core[lane]], 2'd0, 6'd2});
+        wait_config();
+        clocks(10);
+        for (lane = 0; lane < 2; lane++) begin
+          placed_before[lane] = model.placements_lane[lane];
+          placed_cycle[lane].delete();
+          send_work(lane, stayers[1][lane]);
+          send_work(lane, stayers[0][lane]);
+        end
+        waited = 0;
+        while ((placed_cycle[0].size() < 2 || placed_cycle[1].size() < 2) && waited < 400) begin
+          clocks(1);
+          waited++;
+          for (lane = 0; lane < 2; lane++)
+            if (model.placements_lane[lane] != placed_before[lane]) begin
+              placed_cycle[lane].push_back(model.dispatch_last[lane]);
+              placed_before[lane] = model.placements_lane[lane];
+            end
+        end
+        wait_placed();
+
+        // Fail the case unless both pairs left in consecutive cycles, because only then did the
+        // second decision see the first one's winner from the cycle before.
+        for (lane = 0; lane < 2; lane++) begin
+          if (placed_cycle[lane].size() != 2 || placed_cycle[lane][1] - placed_cycle[lane][0] != 1)
+            model.fail($sformatf("testbench: lane %0d flows not placed in consecutive cycles", lane));
+          model.expect_core_for[stay_index[0][lane]] = -1;
+          model.expect_core_for[stay_index[1][lane]] = -1;
+        end
+        wait_idle();
+      end else begin
+        $display("[cycle %0d] flows on the last credits of their core skipped at %0d leaves", cycle, TREE_LEAVES);
+      end
 
       // return credits at 63 and completions at depth 0
       $display("[cycle %0d] credits at 63 and depth at 0 stay put", cycle);

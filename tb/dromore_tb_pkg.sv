@@ -58,6 +58,15 @@ package dromore_tb_pkg;
   localparam int CONFIG_LATENCY_LIMIT = 21;
   localparam int TURN_LIMIT = 200;
 
+  // figures of the design that the bench holds
+  // INTAKE_GAP: cycles between the takes of reads back to back on one stream while placements of
+  // its lane wait on the same dispatch stream, from the take after INTAKE_WARMUP on. It is the
+  // design's own figure, reached with a response queue of two entries, and stricter than
+  // CONFIG_GAP_LIMIT, which any design must meet.
+  localparam int INTAKE_READS = 40;
+  localparam int INTAKE_WARMUP = 8;
+  localparam int INTAKE_GAP = 3;
+
   // fold a key into its index and tag
   function automatic logic [12:0] key_index(input logic [63:0] key);
     return key[12:0] ^ key[25:13] ^ key[38:26] ^ key[51:39] ^ {1'b0, key[63:52]};
