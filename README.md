@@ -103,6 +103,7 @@ left to `make signoff`, which runs the estimate right after the floorplan.
 | Command | What it does |
 |---|---|
 | `make bench` | the twelve testbench runs on the RTL |
+| `make bench-leaves` | the testbench on a copy of the RTL with 64 tree leaves (`scripts/bench_leaves.sh`), where both lanes search every core and the credit turn is built |
 | `make synth`, `floorplan`, `global_place`, `place`, `cts`, `grt`, `route`, `eco`, `final` | the flow stages, each saved under `build/flow/` and redone when the content of its inputs changes, on 12 threads (global placement, and with it the scan stitching and the shift port groups, repeats exactly only at one thread count); `eco` is the post-route repair (`flow/eco.tcl`), and `FLOW_ECO=skip` passes the routed database on without it |
 | `make signoff` | the flow to GDS, `signoff run signoff/dromore.toml`, then the project's own scripts |
 | `make own-checks` | the project's own scripts on the final database |
@@ -111,8 +112,8 @@ left to `make signoff`, which runs the estimate right after the floorplan.
 | `make power-sources` | rewrites `signoff/power_sources.toml`, sign-off's supply feed points under the bump pads, from the floorplan database (`make signoff` and CI stop if the committed file differs) |
 | `make shift-ports` | rewrites `constraints/shift_port_groups.tcl`, the shift clock of each functional port in shift mode, from the final netlist and scan map (CI checks it against the placed netlist, `make signoff` against the final one) |
 | `make model` | the two Murphi models of the migration protocol (outside CI) |
-| `make eco-rtl`, `eco-bench`, `eco-function`, `eco-synth` | the flow-table tag change (`eco/eco.mk`): a copy of `rtl/` and `tb/` in `build/eco/tag/` with `eco/tag_rtl.patch` and `eco/tag_tb.patch` applied, then the bench, or the bench with coverage and mutants, on that copy under `signoff/dromore_tag.toml`, or its synthesis with the release's settings (`runs/eco-tag-01.rst`) |
-| `make eco-netlist`, `eco-patch`, `eco-route`, `eco-layout`, `eco-drc`, `eco-second`, `eco-trees`, `eco-signoff`, `eco-handoff` | the layout ECO of the tag change on release 1.0's final database (`eco/eco.mk`, `runs/eco-tag-02.rst` to `runs/eco-tag-05.rst`): the patch from the two syntheses (`scripts/eco_netlist.py`, which also writes the ECO's synthesised netlist), applied, spread by global placement with the release's cells fixed, clocked and chained (`flow/eco_tag_apply.py`, `eco_tag_place.tcl`, `eco_tag_scan.tcl`), repaired on placement estimates (`flow/eco_tag_repair.tcl`) and routed whole (`flow/eco_tag_route.tcl`) in `build/eco/tag_layout/`, then the release's post-route repair and final stage there; where that repair leaves routing violations, `eco-layout` goes on with `eco-drc`, which routes the repaired block again whole (`flow/eco_tag_drc.tcl`) and runs the final stage; `eco-second` runs a second round of the release's post-route repair on that database, and the final stage; `eco-trees` (`runs/eco-tag-05.rst`) then gives the clock nets that release 1.0 routed with a non-default rule their rule back (`flow/eco_tag_clock_rules.py`), moves late new clock leaves to new parents and buffers slow high-fanout nets (`flow/eco_tag_trees.tcl`), routes those nets again over the kept wires, and runs a third round of the repair and the final stage; `eco-signoff` runs `signoff/dromore_tag.toml` and then the own scripts on it, after checking that the committed frozen-placement exceptions and shift port groups are the ECO database's. They start from release 1.0's saved final database. Run E's final database came from `make eco-layout` (which went on with `eco-drc`) and then `make eco-second`, and runs A and B of eco-tag-05 from that and the steps of `make eco-trees`; on 12 threads its routing took about 45 minutes, the first post-route round about an hour, `eco-drc` 52 minutes, `eco-second` 40 minutes, the tree step about an hour and its third round about 40 minutes, and the sign-off about 30 minutes, so `make signoff` stays release 1.0's and the ECO has these targets of its own |
+| `make eco-rtl`, `eco-bench`, `eco-function`, `eco-synth` | outside the build and CI: the flow-table tag change (`eco/eco.mk`): a copy of `rtl/` and `tb/` in `build/eco/tag/` with `eco/tag_rtl.patch` and `eco/tag_tb.patch` applied, then the bench, or the bench with coverage and mutants, on that copy under `signoff/dromore_tag.toml`, or its synthesis with the release's settings (`runs/eco-tag-01.rst`) |
+| `make eco-netlist`, `eco-patch`, `eco-route`, `eco-layout`, `eco-drc`, `eco-second`, `eco-trees`, `eco-signoff`, `eco-handoff` | outside the build and CI, and run at commit f447857, whose `rtl/` is release 1.0's: the layout ECO of the tag change on release 1.0's final database (`eco/eco.mk`, `runs/eco-tag-02.rst` to `runs/eco-tag-05.rst`): the patch from the two syntheses (`scripts/eco_netlist.py`, which also writes the ECO's synthesised netlist), applied, spread by global placement with the release's cells fixed, clocked and chained (`flow/eco_tag_apply.py`, `eco_tag_place.tcl`, `eco_tag_scan.tcl`), repaired on placement estimates (`flow/eco_tag_repair.tcl`) and routed whole (`flow/eco_tag_route.tcl`) in `build/eco/tag_layout/`, then the release's post-route repair and final stage there; where that repair leaves routing violations, `eco-layout` goes on with `eco-drc`, which routes the repaired block again whole (`flow/eco_tag_drc.tcl`) and runs the final stage; `eco-second` runs a second round of the release's post-route repair on that database, and the final stage; `eco-trees` (`runs/eco-tag-05.rst`) then gives the clock nets that release 1.0 routed with a non-default rule their rule back (`flow/eco_tag_clock_rules.py`), moves late new clock leaves to new parents and buffers slow high-fanout nets (`flow/eco_tag_trees.tcl`), routes those nets again over the kept wires, and runs a third round of the repair and the final stage; `eco-signoff` runs `signoff/dromore_tag.toml` and then the own scripts on it, after checking that the committed frozen-placement exceptions and shift port groups are the ECO database's. They start from release 1.0's saved final database. Run E's final database came from `make eco-layout` (which went on with `eco-drc`) and then `make eco-second`, and runs A and B of eco-tag-05 from that and the steps of `make eco-trees`; on 12 threads its routing took about 45 minutes, the first post-route round about an hour, `eco-drc` 52 minutes, `eco-second` 40 minutes, the tree step about an hour and its third round about 40 minutes, and the sign-off about 30 minutes, so `make signoff` stays release 1.0's and the ECO has these targets of its own |
 | `make pictures` | draws `build/pictures/layout.png` (standard cells coloured by unit, the macros outlined and named, the density of the signal wires, the power grid left out) and `build/pictures/power.png` (the M8 and M9 mesh by supply net beside the rails and the M5 to M7 straps) from the final database, or from the database that `PICTURE_DB` names (`scripts/layout_picture.py`, run by KLayout) |
 | `make reference` | the Python reference model's throughput and stress runs |
 
