@@ -8,7 +8,23 @@ flat ASAP7 block at 900 MHz with 14 SRAM macros and 32 scan chains in four
 stagger groups, built with OpenROAD-flow-scripts and the project's own hook
 scripts.
 
-![Run 13, routed: standard cells coloured by unit, SRAM macros outlined, signal wires](runs/layout-13.png)
+![Run 14, routed: standard cells coloured by unit, SRAM macros outlined, signal wires](runs/layout-14.png)
+
+**The current design** is release 1.0's RTL with three repairs (commit
+aa3512c, `runs/route-14.rst`, design review DR28 to DR30): configuration
+packets no longer wait behind stalled work, each decision scores its
+candidates with every earlier dispatch, and above 32 tree leaves a lane keeps
+the credit turn only while it waits for a core's last credit. Run 14 built it
+from a clean checkout of aa3512c with `make signoff JOBS=12` on an empty build
+folder, with nothing restarted or changed by hand, and every check of
+sign-off passed there except `record`, whose recorded figures were still
+release 1.0's. `signoff run signoff/dromore.toml --record` at commit
+85a07f2 (the bench of that commit, run 14's database) then gave
+**SIGNOFF PASS** (28 groups pass; frozen, antenna, rebuilt, levels, faults and record not applicable, the last because that run wrote the figures), and every own script passes on run 14's final database. The
+signed-off database therefore holds the RTL of aa3512c, which is also the RTL
+of every later commit. The figures of the table below are run 14's. The
+flow-table tag change stays outside the build (below), so the flow table
+still writes its tag as zero.
 
 **Release 1.0** is the design of commit 4f6b566 as run 12 built it: a clean
 checkout of that commit, `make signoff JOBS=12` on an empty build folder, with
@@ -37,34 +53,36 @@ with its OCV, so that the black-box trial reads no interface better than the
 block timed flat (it fails where one does); VDD and VSS are supply pins. The
 tag v1.0.1 marks the commit that records this release.
 
-**RTL freeze:** the RTL is frozen at commit `eb42763` ("Build the two-winner
-update and the credit turn only above 32 leaves", `runs/synth-09-core-state.rst`).
-A later RTL change needs a reason from a report, a review or a failing test, and
-is recorded in `runs/`.
+**RTL freeze:** the RTL was frozen at commit `eb42763` ("Build the two-winner
+update and the credit turn only above 32 leaves", `runs/synth-09-core-state.rst`)
+and changed once since, at aa3512c, for the three faults of DR28 to DR30, each
+shown by a failing test (`runs/route-14.rst`). A later RTL change needs a
+reason from a report, a review or a failing test, and is recorded in `runs/`.
 
 ## Targets and measured results
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Sustained placements, uniform workload | at least 1.5 a cycle | 1.785 | route-12 at 4f6b566, sign-off's bench group (bench `+test=workload` on the frozen RTL) |
-| Idle ingress-to-dispatch latency | at most 14 cycles | 12 | route-12 at 4f6b566, sign-off's bench group (bench `+test=latency`) |
-| Core clock, setup at SS with OCV | 1.111 ns | sign-off: func and capture +10.6 ps at SS (+160.8 at TT, +231.4 at FF); shift mode +1,351 ps | route-12 at 4f6b566 |
-| Hold, all modes and corners | no violation | sign-off: func and capture +9.9 ps at FF, +16.0 at TT, +12.9 at SS; shift +8.6, +16.0, +24.4 | route-12 at 4f6b566 |
-| Shift clock, four copies 2.5 ns apart, 25% (±2%) of the flops each | | four groups of 2,392, 2,392, 2,392 and 2,393 flops (25.00 to 25.01%), bands of the core from west to east | route-12 at 4f6b566, `scripts/scan_table.py`, `scripts/check_scan.tcl` |
-| Scan, 32 chains balanced within 2% | | 298 to 300 cells (0.67%); shift simulation passes on the final netlist (316 cycles) | route-12 at 4f6b566, own scripts `scan_balance` and `scan_shift` |
-| Input and output delay | ingress 500 ps, completion 445 ps, dispatch 555 ps, scan 40% | set in the SDC from the mean clock arrival, and in shift mode against each port's stagger-group clock; sdc, constrained and clocks checks pass, port skew 50.8 ps (limit 55.6 ps) | route-12 at 4f6b566 |
-| Clock-pin slew | at most 60 ps at TT | 50.2 ps | route-12 at 4f6b566 |
-| Slew, capacitance, port buffers | Liberty and SDC limits; a buffer at every port | electrical passes: no slew or capacitance miss, every port buffered | route-12 at 4f6b566 |
-| Utilization, aspect ratio | 56%, 1.0 to 1.3 | 54.9% routed, 1.19 (core 216.0 x 256.5 um, die 220.32 x 260.82 um; standard cells with taps 13,801 um2, macros 16,357 um2) | route-12 at 4f6b566, sign-off and `scripts/check_floorplan.py` |
-| Die area | at most 58,100 um2 (goal) | 57,464 um2 | route-12 at 4f6b566 sign-off goals |
-| Pin edges | ingress west, dispatch east, completion north, test south | met | route-12 at 4f6b566, `scripts/check_floorplan.py` (own check `floorplan`) |
-| Layers | signals M1 to M7, power M8 and M9 | signal wires on M2 to M7 (924,132 um), none above; routing check passes | route-12 at 4f6b566 |
-| Static IR drop | at most 2.4% at the load | 2.08% (14.6 mV) at 132.8 mW, fed at the bump pads; shift load 0.27% | route-12 at 4f6b566 sign-off; shift from its hand-off (`runs/handoff-12.rst`) |
-| SLVT share | at most 25% of cells | 1.4% of 112,385 cells | route-12 at 4f6b566, `scripts/slvt_share.py` |
-| Hold buffers | under 10% of cell area | 5,312 buffers, 390 um2, 2.83% of the standard-cell area | route-12 at 4f6b566, `scripts/hold_buffer_area.tcl` |
-| Cell count | about 50,000 (estimate) | 106,364 at synthesis; 112,385 cells in the final database | route-12 at 4f6b566 sign-off |
-| Shift load against peak functional load | shift-mode drop if larger | 16.4 mW in shift over the simulated shift window against 132.8 mW at the functional peak, so the functional load sets the drop limit (`scripts/shift_load.tcl`) | route-12 at 4f6b566 |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS from `make signoff` on a clean checkout, 29 groups pass (5 not applicable); also with `--release`; again on run 13, a clean checkout of e40f197 | route-12 at 4f6b566, route-13 at e40f197 |
+| Sustained placements, uniform workload | at least 1.5 a cycle | 1.816 | sign-off's bench group at 85a07f2 (bench `+test=workload` on the RTL of aa3512c) |
+| Idle ingress-to-dispatch latency | at most 14 cycles | 12 | sign-off's bench group at 85a07f2 (bench `+test=latency`) |
+| Configuration rate | the interface's Rate paragraph | at most 8 cycles take to take and 21 take to response, reached; 3 cycles for reads behind waiting placements | sign-off's bench group at 85a07f2 (bench `+test=config`) |
+| Core clock, setup at SS with OCV | 1.111 ns | sign-off: func and capture +9.0 ps at SS (+158.1 at TT, +231.0 at FF); shift mode +1,334 ps | route-14 at aa3512c |
+| Hold, all modes and corners | no violation | sign-off: func and capture +11.1 ps at SS, +16.0 at TT, +9.7 at FF; shift +11.1, +15.3, +6.2 | route-14 at aa3512c |
+| Shift clock, four copies 2.5 ns apart, 25% (±2%) of the flops each | | four groups of 2,467, 2,468, 2,468 and 2,468 flops (24.99 to 25.00%), bands of the core from west to east | route-14 at aa3512c, `scripts/check_scan.tcl` |
+| Scan, 32 chains balanced within 2% | | 308 to 309 cells (0.32%); shift simulation passes on the final netlist (325 cycles) | route-14 at aa3512c, own scripts `scan_balance` and `scan_shift` |
+| Input and output delay | ingress 500 ps, completion 445 ps, dispatch 555 ps, scan 40% | set in the SDC from the mean clock arrival, and in shift mode against each port's stagger-group clock; sdc, constrained and clocks checks pass, port skew 44.3 ps at SS (limit 55.6 ps) | route-14 at aa3512c |
+| Clock-pin slew | at most 60 ps at TT | 47.1 ps | route-14 at aa3512c |
+| Slew, capacitance, port buffers | Liberty and SDC limits; a buffer at every port | electrical passes: no slew or capacitance miss (worst slew 0.314 ns against 0.32 at SS), every port buffered | route-14 at aa3512c |
+| Utilization, aspect ratio | 56%, 1.0 to 1.3 | 56.1% routed, 1.19 (core 216.0 x 256.5 um, die 220.32 x 260.82 um; standard cells with taps 14,442 um2, macros 16,357 um2) | route-14 at aa3512c, sign-off and `scripts/check_floorplan.py` |
+| Die area | at most 58,100 um2 (goal) | 57,464 um2 | route-14 at aa3512c sign-off goals |
+| Pin edges | ingress west, dispatch east, completion north, test south | met | route-14 at aa3512c, `scripts/check_floorplan.py` (own check `floorplan`) |
+| Layers | signals M1 to M7, power M8 and M9 | signal wires on M2 to M7 (1,000,421 um), none above; routing check passes | route-14 at aa3512c |
+| Static IR drop | at most 2.4% at the load | 2.08% (14.6 mV) at 132.7 mW, fed at the bump pads | route-14 at aa3512c sign-off |
+| SLVT share | at most 25% of cells | 2.3% of 118,436 cells | route-14 at aa3512c, `scripts/slvt_share.py` |
+| Hold buffers | under 10% of cell area | 5,668 buffers, 416.6 um2, 2.88% of the standard-cell area | route-14 at aa3512c, `scripts/hold_buffer_area.tcl` |
+| Cell count | about 50,000 (estimate) | 109,871 at synthesis; 118,436 cells in the final database | route-14 at aa3512c |
+| Shift load against peak functional load | shift-mode drop if larger | 16.9 mW in shift over the simulated shift window against 132.7 mW at the functional peak, so the functional load sets the drop limit | route-14 at aa3512c, `scripts/shift_load.tcl` |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS from `signoff run signoff/dromore.toml --record` at 85a07f2 on run 14's database, 28 groups pass; in `make signoff` itself every check but `record` (release 1.0's figures) passed | route-14 at aa3512c |
 
 Figures that involve the SRAMs rest on their typical-only timing views and the
 assigned macro power, so they are estimates.
@@ -167,8 +185,29 @@ integration notes describe its keys.
 
 ## Open items
 
-`signoff/pending` is empty: no check of sign-off fails on run 12. What stays
-open or weak:
+`signoff/pending` holds one row, the rerouted-nets goal of the tag change's
+own configuration (`signoff/dromore_tag.toml`, outside the build); no check of
+`signoff/dromore.toml` fails on run 14. What stays open or weak:
+
+- The repairs of aa3512c (`runs/route-14.rst`):
+  - A stream takes its words in order, so a configuration packet queued
+    behind work for a lane that cannot take it is taken only after that work
+    moves. With work for a lane whose cores are all disabled queued on both
+    streams ahead of the write that enables them, no packet reaches the block
+    and only a reset recovers. The interface document tells you to send such
+    a write on a stream with no such work ahead of it; the bench checks the
+    write on the other stream, not the lock.
+  - The configuration Rate bounds (8 and 21 cycles) are derived from the RTL
+    and reached by the bench; they are not proven.
+  - The correction at F0 lowers each registered load for the dispatches made
+    since it was taken; completions and credit returns of the cycle before
+    are left out, since they can only improve a core.
+  - The turn and leaf-liveness repairs are built only above 32 leaves, so
+    the signed-off database (32 leaves) does not contain them; they are
+    checked by `make bench-leaves` at 64 leaves. The leaf liveness reads the
+    turn at S1, so it can be a cycle out of step when the turn is kept.
+  - Setup at SS passes by 9.0 ps, on release 1.0's path from the
+    configuration weights to `core_state`'s load registers.
 
 - Repeatability: run 12's databases equal runs 10 and 11 byte for byte up to
   the clock trees. The global-route database has differed by a few bytes in
@@ -187,8 +226,9 @@ open or weak:
   again once the SPEF is read, since the flow's SDC freezes a reference register
   that sign-off does not choose, and buffers scan_in ports that still reach a
   flop directly.
-- Port skew passes by 4.8 ps (50.8 against 55.6), setup at SS by 10.6 ps and
-  hold at FF by 8.6 ps (run 12); clock-pin slew is 50.2 ps against 60.
+- Port skew passes by 11.2 ps (44.3 against 55.6), setup at SS by 9.0 ps and
+  hold by 6.2 ps (shift mode at FF; run 14); clock-pin slew is 47.1 ps
+  against 60. In run 12 the figures were 50.8, 10.6, 8.6 and 50.2.
   The tree builder balances gated branches against free ones only coarsely:
   after the tree, group 1's flops spread over 136 ps at TT (estimated).
 - The repair step after detailed placement (ORFS 3_6, which calls
@@ -217,7 +257,10 @@ open or weak:
   function checks added to the function part (commit 212731e), `.ci/run` in a
   fresh clone took 15 min 54 s with nothing beside it (12:30 to 12:46 UTC,
   flow part 954 s, function checks 567 s, of which the tag change's took
-  about 440 s).
+  about 440 s). Without the tag change's checks and with the bench at 64
+  leaves and the placed chain check added, `.ci/run` in a fresh clone of
+  85a07f2 took 21 min 34 s (1,294 s, function checks 340 s) beside a
+  12-thread sign-off run, 21:08 to 21:30 UTC on 26 December 2026.
 - The hand-off's Liberty views are never kinder than the block (the trial
   fails where one is), but they cost the parent some margin: the outputs read
   34 to 69 ps worse than the block in setup and hold, since a view cannot
@@ -228,9 +271,17 @@ open or weak:
   wait for stage F at 9 cycles under a full ingress stream, but it leaves out
   credits: that a release which finds its target without credits later gets
   them is not proven.
-- Release 1.0's RTL writes the flow-table tag as zero. The tag rule of
-  `doc/interface.rst` is in the RTL and bench patches of `eco/` (`make
-  eco-bench`, `make eco-function`), whose function checks pass; the two survivors
+- The RTL writes the flow-table tag as zero, as release 1.0's does. The tag
+  change is outside the build and CI. Its RTL and bench patches in `eco/` now
+  apply to the repaired RTL and bench (`make eco-bench` passes at commit
+  099d2b0); its layout ECO ran on release 1.0's final database at commit
+  f447857 and needs that commit's `rtl/`. Run 14 uses no ECO. The tag
+  ECO's frozen-placement exceptions (`signoff/dromore_tag_frozen.toml`) are
+  written from the ECO's own final database (`flow/eco_tag_frozen.py`), so
+  `make eco-frozen-check` only compares that list with the committed copy
+  and cannot fail on a change that the ECO does not declare; a later use of
+  the ECO needs the exceptions derived from the patch and the repair
+  instead. Earlier, at f447857, the patches' function checks passed; the two survivors
   (27 and 104 in the patched design's draw) are the same mutants as release
   1.0's 28 and 101 below, on the same lines. Its synthesis adds 8,692 cells and
   1,312 flip-flops (`runs/eco-tag-01.rst`). The layout ECO on release 1.0's
@@ -264,6 +315,9 @@ open or weak:
   2,608 um2 of cells. Chains (0.56%), stagger groups, the shift simulation,
   reset, SLVT share, hold buffers (3.34%), testability and shift load pass. The
   next steps are in the record.
+- Mutants pass at commit 099d2b0 with 29 of 30 and 19 of 20 caught, after
+  two better tests (survivors 4 and 110 of the draw on aa3512c); survivors 30
+  and 101 there are release 1.0's 28 and 101, described next.
 - Mutants pass (28 of 30 and 19 of 20 on commit `eb42763` with the bench of this
   commit, one and two more proved equivalent). Survivor 28 inverts bit 0 of the
   byte select in an in-flight bank's update stage. Every read, write and
