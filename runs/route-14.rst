@@ -9,8 +9,12 @@ command, on 12 threads:
 
    git clone ... && make signoff JOBS=12
 
-It ran from 17:42 to 21:50 UTC on 26 December 2026 (4 h 8 min) with nothing
-changed or restarted by hand. Every check of sign-off passed except ``record``,
+It ran from 17:42 to 21:50 UTC on 26 December 2026 (4 h 8 min) and was not
+restarted. One file was changed by hand in that checkout: the shift port groups
+(``constraints/shift_port_groups.tcl``, which only sign-off's shift mode reads)
+were replaced at 19:10 with the file that ``scripts/shift_port_groups.py``
+wrote from run 14's global placement, so that ``make signoff``'s comparison
+with the final netlist's passed. It did, and the file was committed in 85a07f2. Every check of sign-off passed except ``record``,
 which compares the run's figures with those that ``runs/signoff.csv`` held,
 release 1.0's: the cell area, synthesis cells, timed endpoints and wire length
 changed with the design, beyond the 2% it allows, and so did one

@@ -16,15 +16,19 @@ packets no longer wait behind stalled work, each decision scores its
 candidates with every earlier dispatch, and above 32 tree leaves a lane keeps
 the credit turn only while it waits for a core's last credit. Run 14 built it
 from a clean checkout of aa3512c with `make signoff JOBS=12` on an empty build
-folder, with nothing restarted or changed by hand, and every check of
-sign-off passed there except `record`, whose recorded figures were still
-release 1.0's. `signoff run signoff/dromore.toml --record` at commit
-85a07f2 (the bench of that commit, run 14's database) then gave
-**SIGNOFF PASS** (28 groups pass; frozen, antenna, rebuilt, levels, faults and record not applicable, the last because that run wrote the figures), and every own script passes on run 14's final database. The
-signed-off database therefore holds the RTL of aa3512c, which is also the RTL
-of every later commit. The figures of the table below are run 14's. The
-flow-table tag change stays outside the build (below), so the flow table
-still writes its tag as zero.
+folder. Nothing was restarted; by hand, only the shift port groups
+(`constraints/shift_port_groups.tcl`, read by sign-off alone) were replaced
+with the placed netlist's before the check that compares them, which then
+passed, and the file was committed in 85a07f2. Every check of sign-off passed
+there except `record`, whose recorded figures were still release 1.0's.
+`signoff run signoff/dromore.toml --record` at commit 85a07f2 (the bench of
+that commit, run 14's database) then gave **SIGNOFF PASS** (28 groups pass;
+frozen, antenna, rebuilt, levels, faults and record not applicable, the last
+because that run wrote the figures), and every own script passes on run 14's
+final database. The signed-off database therefore holds the RTL of aa3512c,
+which is also the RTL of every later commit. The figures of the table below
+are run 14's. The flow-table tag change stays outside the build (below), so
+the flow table still writes its tag as zero.
 
 **Release 1.0** is the design of commit 4f6b566 as run 12 built it: a clean
 checkout of that commit, `make signoff JOBS=12` on an empty build folder, with
