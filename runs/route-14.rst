@@ -231,8 +231,11 @@ Own scripts
    shift_load: PASS shift 16.900 mW ..., peak functional 132.698 mW
 
 The four stagger groups hold 2,467, 2,468, 2,468 and 2,468 flip-flops. The
-placed chain check that CI now runs (``make scan-check-placed``) gave 311 to
-312 cells a chain and 24.99 to 25.00% a group on run 14's global placement.
+placed chain check that CI now runs (``make scan-check-placed``) gave 308 to
+309 cells a chain (9,871 flip-flops) on the global placement of CI's run of
+commit 1efa4e7. On the first trial's global placement it had given 311 to 312
+cells (9,963 flip-flops); the message of commit 5a9834e calls that placement
+run 14's.
 
 Against release 1.0 (run 12)
 ----------------------------

@@ -264,7 +264,9 @@ own configuration (`signoff/dromore_tag.toml`, outside the build); no check of
   about 440 s). Without the tag change's checks and with the bench at 64
   leaves and the placed chain check added, `.ci/run` in a fresh clone of
   85a07f2 took 21 min 34 s (1,294 s, function checks 340 s) beside a
-  12-thread sign-off run, 21:08 to 21:30 UTC on 26 December 2026.
+  12-thread sign-off run, 21:08 to 21:30 UTC on 26 December 2026, and in a
+  fresh clone of 1efa4e7 in 19 min 14 s (1,154 s, function checks 358 s)
+  with nothing else heavy beside it, 22:23 to 22:43 UTC.
 - The hand-off's Liberty views are never kinder than the block (the trial
   fails where one is), but they cost the parent some margin: the outputs read
   34 to 69 ps worse than the block in setup and hold, since a view cannot
