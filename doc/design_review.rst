@@ -178,7 +178,7 @@ which are kept in ``runs/``.
      - F0 lowers each fetched load for the winners of the cycle before and for each count of the winners of its own cycle, and the late count selects the score before the F registers.
      - ``+test=migrate``, phase C9, with A0 one and two cycles behind C0 in each lane.
    * - DR30
-     - Above 32 leaves, a lane that waits for a reason other than credits (a dispatch stream not ready, no enabled core, no free slot) kept the turn, so the other lane could not use any core with a single credit, and a released descriptor waited for its target while the turn stayed away. A core with one credit that F refuses to the lane without the turn also won its group of 16 in the search and hid every eligible core of the group.
+     - Above 32 leaves, a lane that waits for a reason other than credits (a dispatch stream not ready, no enabled core, no free slot) kept the turn, so the other lane could not use any core with a single credit, and a released descriptor waited for its target while the turn stayed away. A core with one credit that F refuses to the lane without the turn also won its group of 16 in the search and hid every eligible core of the group. A descriptor whose search found no live leaf for want of credit did not count as a wait for credit, so with one core returning its credits in a steady rhythm one lane took nearly all of them.
      - High
-     - The holder keeps the turn only while it waits for the last credit of a core. The search counts a core with one credit only for the lane that holds the turn.
-     - ``+test=turn`` at 64 leaves (``make bench-leaves``), phases T1 to T4.
+     - The holder keeps the turn only while it waits for a core's credit, which includes a search that found no live leaf and passed over an enabled core for want of credit. The search counts a core with one credit only for the lane that holds the turn.
+     - ``+test=turn`` at 64 leaves (``make bench-leaves``), phases T1 to T5.

@@ -305,10 +305,15 @@ turn. After reset lane 0 holds the turn.
 The turn passes to the other lane after every cycle, except while the holder
 waits for the last credit of a core. The holder keeps the turn in a cycle in
 which its descriptor at the decision stage can neither be dispatched nor parked
-while one of the enabled cores among its candidates has no credit, in the
-cycles until that descriptor comes back to the decision stage, and in a cycle
-in which its released parked descriptor waits for the credit of its target. A
-lane that waits for anything else (a dispatch stream that is not ready, no
+for lack of credit, in the cycles until that descriptor comes back to the
+decision stage, and in a cycle in which its released parked descriptor waits
+for the credit of its target. A descriptor lacks credit when one of the enabled
+cores among its candidates has fewer credits than the lane needs. It also lacks
+credit when its search found no eligible core but passed over an enabled core
+for want of credit (none while the lane held the turn, fewer than two while it
+did not), and, for a flow that must leave its last core, a migration slot is
+free and the parking queue has room. A lane that
+waits for anything else (a dispatch stream that is not ready, no
 enabled core, no free migration slot or a full parking queue) passes the turn.
 Each lane's core search counts a core with a single credit only while that
 lane holds the turn, because the lane without the turn cannot take it.
@@ -420,7 +425,8 @@ streams are executed in an order of the block's choosing, each one between its
 ingress transfer and its response. A packet that a stream has taken never waits
 for work in the lanes, and it is executed whatever ``accept`` is. The words of
 one stream are taken in order, and a stream takes no word while two work
-descriptors that it has taken wait for room in their lane queue. Send a packet
+descriptors that it has taken wait to enter their lane queues, which they enter
+in the order taken. Send a packet
 that must reach the block while a lane is stalled (a write that enables its
 cores again, for example) on a stream that has no such work ahead of it. A
 write is applied before its response leaves, so every decision made after the
@@ -435,7 +441,7 @@ the three cycles after a write of ``CORE[c]``, and when packets wait on both
 streams it serves the stream that it did not serve last. While a packet's
 dispatch stream is ready in every cycle, the packet is taken at most 8 cycles
 after the word before it on its stream, unless two work descriptors taken
-before it wait for room in their lane queue. Its response is transferred on the
+before it wait to enter their lane queues. Its response is transferred on the
 dispatch stream at most 21 cycles after the packet was taken (cycles counted
 between the two transfers). Both bounds hold whatever the lanes and the other
 ingress stream carry, and both are reached when the two streams send writes of

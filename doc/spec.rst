@@ -215,10 +215,10 @@ A flow-table entry is 39 bits: a valid bit, the 26-bit tag, the last core, its
 cache domain, a migrating bit and a slot number. The tag is that of the flow
 that owns the entry (see *Scores and choice*). The migrating and slot fields
 are written as zero, because the migration state comes from the slot
-registers. The RTL of release 1.0 also writes the tag as zero and lets an alias
+registers. The RTL in ``rtl/`` writes the tag as zero and lets an alias
 inherit the entry with its core. The tag rule of this specification replaces
 that in the ECO of ``eco/tag_rtl.patch``, which ``make eco-rtl`` applies to a
-copy of the RTL, and ``rtl/`` stays as release 1.0 has it. The in-flight banks
+copy of ``rtl/``. The in-flight banks
 pack eight 8-bit counts into each 64-bit word, which gives one count for each
 of the 8,192 flow indexes. A parked descriptor takes one 64-bit word (its payload and slot number), since the flow index is
 held in the slot, so a park needs one write cycle.
@@ -500,10 +500,17 @@ registered turn bit, which decides how many credits are enough. The lane that
 holds the turn needs one credit and the other lane needs two, so both lanes can
 take the same core in one cycle without overdrawing it. The turn passes to the
 other lane every cycle, unless the holder waits for the last credit of a core.
-``final_select`` raises ``lane_stuck`` when its descriptor at F fails while one
-of its enabled candidates has no credit, keeps it up until that descriptor is
-back at F, and raises it while a released descriptor waits for the credit of
-its target. A failure for any other reason (dispatch back-pressure, no enabled
+``final_select`` raises ``lane_stuck`` when its descriptor at F fails for lack
+of credit, keeps it up until that descriptor is back at F, and raises it while
+a released descriptor waits for the credit of its target. A descriptor fails
+for lack of credit when one of its enabled candidates has fewer credits than
+the lane needs, or when the search found no live leaf and passed over an
+enabled core for want of credit. For the second case ``final_select`` registers
+two flags beside ``eligible``, an enabled core of the window with no credit and
+one with at most one credit. It takes the flag that matches the turn at S1, as
+the leaf liveness does, and carries it to F0 beside the tree. A flow that must
+move counts the second case only while a migration slot is free and the
+parking queue has room. A failure for any other reason (dispatch back-pressure, no enabled
 core, no free slot, a full parking queue) passes the turn, because holding it
 would only keep the other lane from the cores that have one credit. A lane that
 waits for a credit keeps the turn until it gets one, and neither lane can starve

@@ -6,7 +6,7 @@ ECO_PATCH := patch -p0 -d $(ECO_TAG) --batch --fuzz=0 --no-backup-if-mismatch --
 .PHONY: eco-rtl eco-bench eco-function eco-synth
 
 # copy the release RTL and bench and apply the patches
-# rtl/ and tb/ stay as release 1.0 has them, so that make still rebuilds its database.
+# rtl/ and tb/ stay as they are, so that make still rebuilds the signed-off database.
 # A patch that needs fuzz or leaves a rejected hunk stops the build.
 eco-rtl:
 	rm -rf $(ECO_TAG)

@@ -542,7 +542,42 @@ module final_select #(
                                       && !credit_ok(stage_credit[candidate], stage_taken[candidate], holds_turn);
   end
 
-  assign credit_fail = fail && !place_stall && !any_match && (|short_of_credit);
+  // A search that found no live leaf waits for credit when it passed over an
+  // enabled core for want of credit, none for the lane that held the turn at S1
+  // and at most one for the other. The flags are registered as eligible is and
+  // follow the descriptor from S1 to F0 beside the tree. A flow that must move
+  // also needs a migration slot and room to park, and without them it waits
+  // for those.
+  if (SHARED_CORES) begin : g_search_wait
+    logic [CORES-1:0] none_core;
+    logic [CORES-1:0] single_core;
+    logic [1:0]       credit_low;
+    logic [3:1]       search_short;
+    logic             stage_short;
+    logic             search_wait;
+
+    for (genvar core = 0; core < CORES; core++) begin : g_core
+      if (core >= FIRST_LEAF && core < FIRST_LEAF + TREE_LEAVES) begin : g_searched
+        assign none_core[core] = configuration.enable[core] && (credits[core] == '0);
+        assign single_core[core] = configuration.enable[core] && (credits[core] <= CREDIT_BITS'(1));
+      end else begin : g_unsearched
+        assign none_core[core] = 1'b0;
+        assign single_core[core] = 1'b0;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      credit_low <= {|single_core, |none_core};
+      search_short <= {search_short[2:1], credit_low[turn != 1'(LANE)]};
+      stage_short <= fetch_valid && !(|fetch_present[LAST-1:0]) && search_short[3];
+    end
+
+    assign search_wait = stage_short && (!stage_entry_valid || (any_free && !parking_full));
+    assign credit_fail = fail && !place_stall && !any_match && ((|short_of_credit) || search_wait);
+  end else begin : g_own_wait
+    // Without the turn nothing reads lane_stuck, so the plain rule stays.
+    assign credit_fail = fail && !place_stall && !any_match && (|short_of_credit);
+  end
 
   always_ff @(posedge clk) begin
     if (reset) begin

@@ -2279,6 +2279,15 @@ module dromore_tb;
       int c;
       int trial;
       longint sent;
+      int index;
+      int period;
+      int queue_size;
+      int step;
+      int oldest [$];
+      longint earlier [2];
+      longint placed [2];
+      longint total;
+      longint minimum;
       if (TREE_LEAVES != CORES) begin
         model.fail($sformatf("testbench: +test=turn needs +leaves=%0d and a design built with that many, got %0d",
                              CORES, TREE_LEAVES));
@@ -2420,6 +2429,82 @@ module dromore_tb;
                                trial % 2, model.last_core[key_index(key)]));
       end
       $display("[cycle %0d] T4: 16 new flows placed", cycle);
+      write_enables(0, '1);
+      wait_config();
+
+      // both lanes share core 45 alone, which frees one entry every period cycles
+      // Each lane must place at least 40% of a case's placements. With a queue of one entry every
+      // placement waits for a whole credit loop, so a case needs only one placement in 32 + 4 * period
+      // cycles, which a core that stops placing still misses.
+      $display("[cycle %0d] T5: both lanes feed core 45 alone, one credit back every P cycles, queues of Q", cycle);
+      release_holds();
+
+      // clear the expected cores of earlier phases, since new flows may reuse their indexes
+      for (index = 0; index < INDEXES; index++)
+        model.expect_core_for[index] = -1;
+
+      // sweep the return period and the queue size
+      for (period = 1; period <= 8; period++)
+        for (queue_size = 1; queue_size <= 3; queue_size++) begin
+          wait_idle();
+
+          // configure core 45 alone in start-up order
+          read_register(0, ADDR_CONTROL);
+          write_register(0, ADDR_WEIGHTS, 32'h10_10_81);
+          write_register(1, ADDR_HYSTERESIS, 32'd2047);
+          for (c = 0; c < core_count; c++)
+            write_register(c % 2, ADDR_CORE + 12'(c), {21'd0, cfg_domain[c], 2'd0, 6'(queue_size)});
+          wait_config();
+          write_enables(0, 64'h1 << 45);
+          wait_config();
+          write_register(0, ADDR_CONTROL, 32'd1);
+          wait_config();
+          settle();
+
+          // owe each return of core 45 from its dispatch on and send none unasked
+          set_delays(0, 0, 0, 0);
+          model.hold_credit_core[45] = 1'b1;
+          model.hold_done_core[45] = 1'b1;
+          oldest.delete();
+          earlier[0] = model.placements_lane[0];
+          earlier[1] = model.placements_lane[1];
+          for (step = 0; step < 2000; step++) begin
+            // keep new work of each lane on offer
+            for (lane = 0; lane < 2; lane++)
+              while (stim.ing_queue[lane].size() < 2)
+                send_work(lane, stim.key_in_lane(lane));
+
+            // note placements on core 45 in the order they leave
+            // Read the dispatch ports half a cycle ahead of the transfer, since dsp*_ready stays high.
+            if (dsp0_valid && dsp0_data[127:126] == RSP_PLACEMENT && dsp0_data[65:60] == 6'd45)
+              oldest.push_back(int'(dsp0_data[56:44]));
+            if (dsp1_valid && dsp1_data[127:126] == RSP_PLACEMENT && dsp1_data[65:60] == 6'd45)
+              oldest.push_back(int'(dsp1_data[56:44]));
+
+            // return one credit and complete the oldest descriptor
+            if (cycle % period == 0 && model.owed_credit[45] > 0 && oldest.size() > 0) begin
+              model.direct_credit(45, 1);
+              model.direct_completion(45, oldest.pop_front(), 1);
+            end
+            clocks(1);
+          end
+
+          // judge the shares
+          placed[0] = model.placements_lane[0] - earlier[0];
+          placed[1] = model.placements_lane[1] - earlier[1];
+          total = placed[0] + placed[1];
+          minimum = 2000 / (32 + 4 * period);
+          $display("[cycle %0d] T5: P %0d, Q %0d: lane 0 placed %0d, lane 1 placed %0d in 2000 cycles", cycle,
+                   period, queue_size, placed[0], placed[1]);
+          if (total < minimum || placed[0] * 10 < total * 4 || placed[1] * 10 < total * 4)
+            model.fail($sformatf("T5: P %0d, Q %0d: lane 0 placed %0d and lane 1 %0d, limits 40%% each and %0d in all",
+                                 period, queue_size, placed[0], placed[1], minimum));
+
+          // drain through the model's own returns
+          release_holds();
+          set_delays(2, 6, 2, 8);
+        end
+      wait_idle();
       write_enables(0, '1);
       wait_config();
       finish_run();
