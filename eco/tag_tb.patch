@@ -1,7 +1,7 @@
 diff -ruN tb/dromore_tb.sv build/eco/tag/tb/dromore_tb.sv
---- tb/dromore_tb.sv	2026-12-25 09:11:20.025456689 +0000
-+++ build/eco/tag/tb/dromore_tb.sv	2026-12-25 09:30:29.588710911 +0000
-@@ -601,8 +601,9 @@
+--- tb/dromore_tb.sv	2026-12-27 00:33:26.985239370 +0000
++++ build/eco/tag/tb/dromore_tb.sv	2026-12-27 00:33:27.182911812 +0000
+@@ -728,8 +728,9 @@
        owed = model.owed_done.exists(previous * INDEXES + index) ? model.owed_done[previous * INDEXES + index] : 0;
        if (owed != model.outstanding[index])
          return;
@@ -13,7 +13,22 @@ diff -ruN tb/dromore_tb.sv build/eco/tag/tb/dromore_tb.sv
          while (owed > 0) begin
            model.direct_completion(previous, index, owed > 15 ? 15 : owed);
            owed -= owed > 15 ? 15 : owed;
-@@ -1901,6 +1902,647 @@
+@@ -1884,10 +1885,10 @@
+         // send the first flow again on the last credit of its core
+         for (lane = 0; lane < 2; lane++) begin
+           if (model.credit_shadow[stay_core[lane]] != 1 || model.outstanding[stay_index[0][lane]] != 0 ||
+-              model.predict(lane, stay_index[0][lane], 1, RULES_ALL) != stay_core[lane] ||
+-              model.predict(lane, stay_index[0][lane], 2, RULES_ALL) == stay_core[lane] ||
+-              model.core_score(stay_core[lane] + 1, stay_index[0][lane], RULES_ALL) <=
+-              model.core_score(stay_core[lane], stay_index[0][lane], RULES_ALL))
++              model.predict(lane, stay_index[0][lane], key_tag(stayers[0][lane]), 1, RULES_ALL) != stay_core[lane] ||
++              model.predict(lane, stay_index[0][lane], key_tag(stayers[0][lane]), 2, RULES_ALL) == stay_core[lane] ||
++              model.core_score(stay_core[lane] + 1, stay_index[0][lane], key_tag(stayers[0][lane]), RULES_ALL) <=
++              model.core_score(stay_core[lane], stay_index[0][lane], key_tag(stayers[0][lane]), RULES_ALL))
+             model.fail($sformatf("testbench: core %0d is not left with one credit that decides the flow",
+                                  stay_core[lane]));
+           send_work(lane, stayers[0][lane]);
+@@ -2571,6 +2572,647 @@
        finish_run();
      endtask
  
@@ -661,7 +676,7 @@ diff -ruN tb/dromore_tb.sv build/eco/tag/tb/dromore_tb.sv
    endclass
  
    test_sequences sequences = new();
-@@ -1922,6 +2564,8 @@
+@@ -2596,6 +3238,8 @@
        "reset": sequences.run_reset();
        "reset_transfer": sequences.run_reset_transfer();
        "random": sequences.run_random();
@@ -671,9 +686,9 @@ diff -ruN tb/dromore_tb.sv build/eco/tag/tb/dromore_tb.sv
          model.fail($sformatf("unknown test %s", test_name));
          conclude();
 diff -ruN tb/dromore_tb_pkg.sv build/eco/tag/tb/dromore_tb_pkg.sv
---- tb/dromore_tb_pkg.sv	2026-12-25 09:11:20.026175708 +0000
-+++ build/eco/tag/tb/dromore_tb_pkg.sv	2026-12-25 09:26:43.158333895 +0000
-@@ -97,13 +97,25 @@
+--- tb/dromore_tb_pkg.sv	2026-12-27 00:33:26.985393097 +0000
++++ build/eco/tag/tb/dromore_tb_pkg.sv	2026-12-27 00:33:26.993929774 +0000
+@@ -113,13 +113,25 @@
    // one accepted work descriptor
    typedef struct {
      logic [59:0] payload;
@@ -699,7 +714,7 @@ diff -ruN tb/dromore_tb_pkg.sv build/eco/tag/tb/dromore_tb_pkg.sv
    // one dispatched descriptor on its core
    typedef struct {
      int core;
-@@ -171,6 +183,9 @@
+@@ -187,6 +199,9 @@
      pending_t pending[INDEXES][$];
      int last_core[INDEXES];
      int entry_domain[INDEXES];
@@ -709,7 +724,7 @@ diff -ruN tb/dromore_tb_pkg.sv build/eco/tag/tb/dromore_tb_pkg.sv
      longint last_ingress[INDEXES];
      int outstanding[INDEXES];
      int expect_core_for[INDEXES];
-@@ -297,6 +312,8 @@
+@@ -313,6 +328,8 @@
          pending[i].delete();
          last_core[i] = -1;
          entry_domain[i] = -1;
@@ -718,7 +733,7 @@ diff -ruN tb/dromore_tb_pkg.sv build/eco/tag/tb/dromore_tb_pkg.sv
          last_ingress[i] = 0;
          outstanding[i] = 0;
          expect_core_for[i] = -1;
-@@ -358,6 +375,7 @@
+@@ -374,6 +391,7 @@
        done_list.delete();
        directed_words.delete();
        directed_tags.delete();
@@ -726,7 +741,7 @@ diff -ruN tb/dromore_tb_pkg.sv build/eco/tag/tb/dromore_tb_pkg.sv
        jobs_scheduled = 0;
        responses[0].delete();
        responses[1].delete();
-@@ -415,22 +433,49 @@
+@@ -431,22 +449,49 @@
        done_wheel[slot].delete();
      endfunction
  
@@ -776,7 +791,7 @@ diff -ruN tb/dromore_tb_pkg.sv build/eco/tag/tb/dromore_tb_pkg.sv
        accepted_gap[index] = accepted_cycle[index] < 0 ? -1 : cycle - accepted_cycle[index];
        accepted_cycle[index] = cycle;
        if (watch[index])
-@@ -606,6 +651,8 @@
+@@ -626,6 +671,8 @@
      // check a placement
      function void on_placement(int lane, logic [127:0] word);
        pending_t head;
@@ -785,7 +800,7 @@ diff -ruN tb/dromore_tb_pkg.sv build/eco/tag/tb/dromore_tb_pkg.sv
        int index;
        int core;
        int previous;
-@@ -649,6 +696,22 @@
+@@ -669,6 +716,22 @@
        pending_lane[lane]--;
        latency_last = int'(cycle - head.ingress_cycle);
  
@@ -808,7 +823,7 @@ diff -ruN tb/dromore_tb_pkg.sv build/eco/tag/tb/dromore_tb_pkg.sv
        // check the domain as configured
        if (word[59:57] != domain[core] &&
            !(word[59:57] == domain_before[core] && head.ingress_cycle <= domain_settled[core]))
-@@ -685,20 +748,29 @@
+@@ -709,20 +772,29 @@
                           lane, index, previous, core, previous));
        end
        if (head.expect_core >= 0 && core != head.expect_core)
@@ -842,7 +857,7 @@ diff -ruN tb/dromore_tb_pkg.sv build/eco/tag/tb/dromore_tb_pkg.sv
        last_ingress[index] = head.ingress_cycle;
        outstanding[index]++;
        if (outstanding[index] > MAX_OUTSTANDING)
-@@ -720,15 +792,16 @@
+@@ -744,15 +816,16 @@
        jobs_scheduled++;
      endfunction
  
@@ -862,7 +877,7 @@ diff -ruN tb/dromore_tb_pkg.sv build/eco/tag/tb/dromore_tb_pkg.sv
          return load;
        if (c == last_core[index])
          return rules == NO_CORE_BONUS ? load : load + int'(weights[15:8]);
-@@ -738,7 +811,8 @@
+@@ -762,7 +835,8 @@
      endfunction
  
      // predict the core of a descriptor in a quiet block, for a lane that needs need credits
@@ -872,7 +887,7 @@ diff -ruN tb/dromore_tb_pkg.sv build/eco/tag/tb/dromore_tb_pkg.sv
        int c;
        int best;
        int best_score;
-@@ -749,7 +823,7 @@
+@@ -773,7 +847,7 @@
        for (c = lane_core(lane, 0); c < lane_core(lane, TREE_LEAVES); c++) begin
          if (!enable[c] || credit_shadow[c] < need)
            continue;
@@ -881,7 +896,7 @@ diff -ruN tb/dromore_tb_pkg.sv build/eco/tag/tb/dromore_tb_pkg.sv
          if (score > best_score) begin
            best = c;
            best_score = score;
-@@ -757,27 +831,29 @@
+@@ -781,27 +855,29 @@
        end
        previous = last_core[index];
        if (previous >= 0 && enable[previous] && credit_shadow[previous] >= need &&
@@ -919,7 +934,7 @@ diff -ruN tb/dromore_tb_pkg.sv build/eco/tag/tb/dromore_tb_pkg.sv
            choices_decided[rules]++;
      endfunction
  
-@@ -902,6 +978,8 @@
+@@ -926,6 +1002,8 @@
          depth_shadow[core] = depth_shadow[core] - count < 0 ? 0 : depth_shadow[core] - count;
          if (tag == generation) begin
            outstanding[index] -= count;

@@ -278,9 +278,10 @@ own configuration (`signoff/dromore_tag.toml`, outside the build); no check of
   credits: that a release which finds its target without credits later gets
   them is not proven.
 - The RTL writes the flow-table tag as zero, as release 1.0's does. The tag
-  change is outside the build and CI. Its RTL and bench patches in `eco/` now
-  apply to the repaired RTL and bench (`make eco-bench` passes at commit
-  099d2b0); its layout ECO ran on release 1.0's final database at commit
+  change is outside the build and CI. Its RTL and bench patches in `eco/`
+  apply to `rtl/` and `tb/` of this commit, and `make eco-bench` passes on
+  them (it did not build from commit 099d2b0 until the bench patch gave the
+  tag to the one-credit stay check of `+test=limits`); its layout ECO ran on release 1.0's final database at commit
   f447857 and needs that commit's `rtl/`. Run 14 uses no ECO. The tag
   ECO's frozen-placement exceptions (`signoff/dromore_tag_frozen.toml`) are
   written from the ECO's own final database (`flow/eco_tag_frozen.py`), so
