@@ -8,27 +8,28 @@ flat ASAP7 block at 900 MHz with 14 SRAM macros and 32 scan chains in four
 stagger groups, built with OpenROAD-flow-scripts and the project's own hook
 scripts.
 
-![Run 14, routed: standard cells coloured by unit, SRAM macros outlined, signal wires](runs/layout-14.png)
+![Runs 14 and 15, routed: standard cells coloured by unit, SRAM macros outlined, signal wires](runs/layout-14.png)
 
-**The current design** is release 1.0's RTL with three repairs (commit
-aa3512c, `runs/route-14.rst`, design review DR28 to DR30): configuration
-packets no longer wait behind stalled work, each decision scores its
-candidates with every earlier dispatch, and above 32 tree leaves a lane keeps
-the credit turn only while it waits for a core's last credit. Run 14 built it
-from a clean checkout of aa3512c with `make signoff JOBS=12` on an empty build
-folder. Nothing was restarted; by hand, only the shift port groups
-(`constraints/shift_port_groups.tcl`, read by sign-off alone) were replaced
-with the placed netlist's before the check that compares them, which then
-passed, and the file was committed in 85a07f2. Every check of sign-off passed
-there except `record`, whose recorded figures were still release 1.0's.
-`signoff run signoff/dromore.toml --record` at commit 85a07f2 (the bench of
-that commit, run 14's database) then gave **SIGNOFF PASS** (28 groups pass;
-frozen, antenna, rebuilt, levels, faults and record not applicable, the last
-because that run wrote the figures), and every own script passes on run 14's
-final database. The signed-off database therefore holds the RTL of aa3512c,
-which is also the RTL of every later commit. The figures of the table below
-are run 14's. The flow-table tag change stays outside the build (below), so
-the flow table still writes its tag as zero.
+**The current design** is release 1.0's RTL with the repairs of design review
+DR28 to DR30 (commits aa3512c and bb3d0a2, `runs/route-14.rst`,
+`runs/route-15.rst`): configuration packets no longer wait behind stalled
+work, each decision scores its candidates with every earlier dispatch, and
+above 32 tree leaves a lane keeps the credit turn only while it waits for a
+core's credit, which includes a search that passed over a core for want of
+credit. Run 15 built it from a clean checkout of bb3d0a2 with
+`make signoff JOBS=12` on an empty build folder, with nothing restarted or
+changed by hand, and gave **SIGNOFF PASS** (28 groups pass; lock, frozen, antenna, rebuilt, levels and faults not applicable), with every own script
+passing. The hand-off was written from run 15's final database in that
+checkout (`make handoff-views`, then `make handoff-ir` and
+`make handoff-manifest` once sign-off had ended). The signed-off
+database holds the RTL of bb3d0a2, which is also the RTL of every later
+commit. The turn logic is built only above 32 leaves, so with the design's 32
+leaves that RTL synthesises to the netlist of aa3512c, and run 15's
+databases equal run 14's byte for byte through detailed routing, with every
+later figure equal too. Later commits change only the tag change's bench
+patch, the README and the run records. The figures of the table below are run 15's. The
+flow-table tag change stays outside the build (below), so the flow table still
+writes its tag as zero.
 
 **Release 1.0** is the design of commit 4f6b566 as run 12 built it: a clean
 checkout of that commit, `make signoff JOBS=12` on an empty build folder, with
@@ -59,34 +60,35 @@ tag v1.0.1 marks the commit that records this release.
 
 **RTL freeze:** the RTL was frozen at commit `eb42763` ("Build the two-winner
 update and the credit turn only above 32 leaves", `runs/synth-09-core-state.rst`)
-and changed once since, at aa3512c, for the three faults of DR28 to DR30, each
-shown by a failing test (`runs/route-14.rst`). A later RTL change needs a
+and changed twice since, at aa3512c for the three faults of DR28 to DR30 and
+at bb3d0a2 for a credit-turn case that aa3512c left (DR30), each shown by a
+failing test (`runs/route-14.rst`, `runs/route-15.rst`). A later RTL change needs a
 reason from a report, a review or a failing test, and is recorded in `runs/`.
 
 ## Targets and measured results
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Sustained placements, uniform workload | at least 1.5 a cycle | 1.816 | sign-off's bench group at 85a07f2 (bench `+test=workload` on the RTL of aa3512c) |
-| Idle ingress-to-dispatch latency | at most 14 cycles | 12 | sign-off's bench group at 85a07f2 (bench `+test=latency`) |
-| Configuration rate | the interface's Rate paragraph | at most 8 cycles take to take and 21 take to response, reached; 3 cycles for reads behind waiting placements | sign-off's bench group at 85a07f2 (bench `+test=config`) |
-| Core clock, setup at SS with OCV | 1.111 ns | sign-off: func and capture +9.0 ps at SS (+158.1 at TT, +231.0 at FF); shift mode +1,334 ps | route-14 at aa3512c |
-| Hold, all modes and corners | no violation | sign-off: func and capture +11.1 ps at SS, +16.0 at TT, +9.7 at FF; shift +11.1, +15.3, +6.2 | route-14 at aa3512c |
-| Shift clock, four copies 2.5 ns apart, 25% (±2%) of the flops each | | four groups of 2,467, 2,468, 2,468 and 2,468 flops (24.99 to 25.00%), bands of the core from west to east | route-14 at aa3512c, `scripts/check_scan.tcl` |
-| Scan, 32 chains balanced within 2% | | 308 to 309 cells (0.32%); shift simulation passes on the final netlist (325 cycles) | route-14 at aa3512c, own scripts `scan_balance` and `scan_shift` |
-| Input and output delay | ingress 500 ps, completion 445 ps, dispatch 555 ps, scan 40% | set in the SDC from the mean clock arrival, and in shift mode against each port's stagger-group clock; sdc, constrained and clocks checks pass, port skew 44.3 ps at SS (limit 55.6 ps) | route-14 at aa3512c |
-| Clock-pin slew | at most 60 ps at TT | 47.1 ps | route-14 at aa3512c |
-| Slew, capacitance, port buffers | Liberty and SDC limits; a buffer at every port | electrical passes: no slew or capacitance miss (worst slew 0.314 ns against 0.32 at SS), every port buffered | route-14 at aa3512c |
-| Utilization, aspect ratio | 56%, 1.0 to 1.3 | 56.1% routed, 1.19 (core 216.0 x 256.5 um, die 220.32 x 260.82 um; standard cells with taps 14,442 um2, macros 16,357 um2) | route-14 at aa3512c, sign-off and `scripts/check_floorplan.py` |
-| Die area | at most 58,100 um2 (goal) | 57,464 um2 | route-14 at aa3512c sign-off goals |
-| Pin edges | ingress west, dispatch east, completion north, test south | met | route-14 at aa3512c, `scripts/check_floorplan.py` (own check `floorplan`) |
-| Layers | signals M1 to M7, power M8 and M9 | signal wires on M2 to M7 (1,000,421 um), none above; routing check passes | route-14 at aa3512c |
-| Static IR drop | at most 2.4% at the load | 2.08% (14.6 mV) at 132.7 mW, fed at the bump pads | route-14 at aa3512c sign-off |
-| SLVT share | at most 25% of cells | 2.3% of 118,436 cells | route-14 at aa3512c, `scripts/slvt_share.py` |
-| Hold buffers | under 10% of cell area | 5,668 buffers, 416.6 um2, 2.88% of the standard-cell area | route-14 at aa3512c, `scripts/hold_buffer_area.tcl` |
-| Cell count | about 50,000 (estimate) | 109,871 at synthesis; 118,436 cells in the final database | route-14 at aa3512c |
-| Shift load against peak functional load | shift-mode drop if larger | 16.9 mW in shift over the simulated shift window against 132.7 mW at the functional peak, so the functional load sets the drop limit | route-14 at aa3512c, `scripts/shift_load.tcl` |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS from `signoff run signoff/dromore.toml --record` at 85a07f2 on run 14's database, 28 groups pass; in `make signoff` itself every check but `record` (release 1.0's figures) passed | route-14 at aa3512c |
+| Sustained placements, uniform workload | at least 1.5 a cycle | 1.816 | sign-off's bench group in run 15 (bench `+test=workload` at bb3d0a2) |
+| Idle ingress-to-dispatch latency | at most 14 cycles | 12 | sign-off's bench group in run 15 (bench `+test=latency`) |
+| Configuration rate | the interface's Rate paragraph | at most 8 cycles take to take and 21 take to response, reached; 3 cycles for reads behind waiting placements | sign-off's bench group in run 15 (bench `+test=config`) |
+| Core clock, setup at SS with OCV | 1.111 ns | sign-off: func and capture +9.0 ps at SS (+158.1 at TT, +231.0 at FF); shift mode +1,334 ps | route-15 at bb3d0a2 |
+| Hold, all modes and corners | no violation | sign-off: func and capture +11.1 ps at SS, +16.0 at TT, +9.7 at FF; shift +11.1, +15.3, +6.2 | route-15 at bb3d0a2 |
+| Shift clock, four copies 2.5 ns apart, 25% (±2%) of the flops each | | four groups of 2,467, 2,468, 2,468 and 2,468 flops (24.99 to 25.00%), bands of the core from west to east | route-15 at bb3d0a2, `scripts/check_scan.tcl` |
+| Scan, 32 chains balanced within 2% | | 308 to 309 cells (0.32%); shift simulation passes on the final netlist (325 cycles) | route-15 at bb3d0a2, own scripts `scan_balance` and `scan_shift` |
+| Input and output delay | ingress 500 ps, completion 445 ps, dispatch 555 ps, scan 40% | set in the SDC from the mean clock arrival, and in shift mode against each port's stagger-group clock; sdc, constrained and clocks checks pass, port skew 44.3 ps at SS (limit 55.6 ps) | route-15 at bb3d0a2 |
+| Clock-pin slew | at most 60 ps at TT | 47.1 ps | route-15 at bb3d0a2 |
+| Slew, capacitance, port buffers | Liberty and SDC limits; a buffer at every port | electrical passes: no slew or capacitance miss (worst slew 0.314 ns against 0.32 at SS), every port buffered | route-15 at bb3d0a2 |
+| Utilization, aspect ratio | 56%, 1.0 to 1.3 | 56.1% routed, 1.19 (core 216.0 x 256.5 um, die 220.32 x 260.82 um; standard cells with taps 14,442 um2, macros 16,357 um2) | route-15 at bb3d0a2, sign-off and `scripts/check_floorplan.py` |
+| Die area | at most 58,100 um2 (goal) | 57,464 um2 | route-15 at bb3d0a2 sign-off goals |
+| Pin edges | ingress west, dispatch east, completion north, test south | met | route-15 at bb3d0a2, `scripts/check_floorplan.py` (own check `floorplan`) |
+| Layers | signals M1 to M7, power M8 and M9 | signal wires on M2 to M7 (1,000,421 um), none above; routing check passes | route-15 at bb3d0a2 |
+| Static IR drop | at most 2.4% at the load | 2.08% (14.6 mV) at 132.7 mW, fed at the bump pads | route-15 at bb3d0a2 sign-off |
+| SLVT share | at most 25% of cells | 2.3% of 118,436 cells | route-15 at bb3d0a2, `scripts/slvt_share.py` |
+| Hold buffers | under 10% of cell area | 5,668 buffers, 416.6 um2, 2.88% of the standard-cell area | route-15 at bb3d0a2, `scripts/hold_buffer_area.tcl` |
+| Cell count | about 50,000 (estimate) | 109,871 at synthesis; 118,436 cells in the final database | route-15 at bb3d0a2 |
+| Shift load against peak functional load | shift-mode drop if larger | 16.9 mW in shift over the simulated shift window against 132.7 mW at the functional peak, so the functional load sets the drop limit | route-15 at bb3d0a2, `scripts/shift_load.tcl` |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS from `make signoff` on a clean checkout of bb3d0a2 with nothing changed by hand, 28 groups pass, `record` among them | route-15 at bb3d0a2 |
 
 Figures that involve the SRAMs rest on their typical-only timing views and the
 assigned macro power, so they are estimates.
@@ -135,7 +137,7 @@ left to `make signoff`, which runs the estimate right after the floorplan.
 | `make shift-ports` | rewrites `constraints/shift_port_groups.tcl`, the shift clock of each functional port in shift mode, from the final netlist and scan map (CI checks it against the placed netlist, `make signoff` against the final one) |
 | `make model` | the two Murphi models of the migration protocol (outside CI) |
 | `make eco-rtl`, `eco-bench`, `eco-function`, `eco-synth` | outside the build and CI: the flow-table tag change (`eco/eco.mk`): a copy of `rtl/` and `tb/` in `build/eco/tag/` with `eco/tag_rtl.patch` and `eco/tag_tb.patch` applied, then the bench, or the bench with coverage and mutants, on that copy under `signoff/dromore_tag.toml`, or its synthesis with the release's settings (`runs/eco-tag-01.rst`) |
-| `make eco-netlist`, `eco-patch`, `eco-route`, `eco-layout`, `eco-drc`, `eco-second`, `eco-trees`, `eco-signoff`, `eco-handoff` | outside the build and CI, and run at commit f447857, whose `rtl/` is release 1.0's: the layout ECO of the tag change on release 1.0's final database (`eco/eco.mk`, `runs/eco-tag-02.rst` to `runs/eco-tag-05.rst`): the patch from the two syntheses (`scripts/eco_netlist.py`, which also writes the ECO's synthesised netlist), applied, spread by global placement with the release's cells fixed, clocked and chained (`flow/eco_tag_apply.py`, `eco_tag_place.tcl`, `eco_tag_scan.tcl`), repaired on placement estimates (`flow/eco_tag_repair.tcl`) and routed whole (`flow/eco_tag_route.tcl`) in `build/eco/tag_layout/`, then the release's post-route repair and final stage there; where that repair leaves routing violations, `eco-layout` goes on with `eco-drc`, which routes the repaired block again whole (`flow/eco_tag_drc.tcl`) and runs the final stage; `eco-second` runs a second round of the release's post-route repair on that database, and the final stage; `eco-trees` (`runs/eco-tag-05.rst`) then gives the clock nets that release 1.0 routed with a non-default rule their rule back (`flow/eco_tag_clock_rules.py`), moves late new clock leaves to new parents and buffers slow high-fanout nets (`flow/eco_tag_trees.tcl`), routes those nets again over the kept wires, and runs a third round of the repair and the final stage; `eco-signoff` runs `signoff/dromore_tag.toml` and then the own scripts on it, after checking that the committed frozen-placement exceptions and shift port groups are the ECO database's. They start from release 1.0's saved final database. Run E's final database came from `make eco-layout` (which went on with `eco-drc`) and then `make eco-second`, and runs A and B of eco-tag-05 from that and the steps of `make eco-trees`; on 12 threads its routing took about 45 minutes, the first post-route round about an hour, `eco-drc` 52 minutes, `eco-second` 40 minutes, the tree step about an hour and its third round about 40 minutes, and the sign-off about 30 minutes, so `make signoff` stays release 1.0's and the ECO has these targets of its own |
+| `make eco-netlist`, `eco-patch`, `eco-route`, `eco-layout`, `eco-drc`, `eco-second`, `eco-trees`, `eco-signoff`, `eco-handoff` | outside the build and CI, and run at commit f447857, whose `rtl/` is release 1.0's: the layout ECO of the tag change on release 1.0's final database (`eco/eco.mk`, `runs/eco-tag-02.rst` to `runs/eco-tag-05.rst`): the patch from the two syntheses (`scripts/eco_netlist.py`, which also writes the ECO's synthesised netlist), applied, spread by global placement with the release's cells fixed, clocked and chained (`flow/eco_tag_apply.py`, `eco_tag_place.tcl`, `eco_tag_scan.tcl`), repaired on placement estimates (`flow/eco_tag_repair.tcl`) and routed whole (`flow/eco_tag_route.tcl`) in `build/eco/tag_layout/`, then the release's post-route repair and final stage there; where that repair leaves routing violations, `eco-layout` goes on with `eco-drc`, which routes the repaired block again whole (`flow/eco_tag_drc.tcl`) and runs the final stage; `eco-second` runs a second round of the release's post-route repair on that database, and the final stage; `eco-trees` (`runs/eco-tag-05.rst`) then gives the clock nets that release 1.0 routed with a non-default rule their rule back (`flow/eco_tag_clock_rules.py`), moves late new clock leaves to new parents and buffers slow high-fanout nets (`flow/eco_tag_trees.tcl`), routes those nets again over the kept wires, and runs a third round of the repair and the final stage; `eco-signoff` runs `signoff/dromore_tag.toml` and then the own scripts on it, after checking that the committed frozen-placement exceptions and shift port groups are the ECO database's. They start from release 1.0's saved final database. Run E's final database came from `make eco-layout` (which went on with `eco-drc`) and then `make eco-second`, and runs A and B of eco-tag-05 from that and the steps of `make eco-trees`; on 12 threads its routing took about 45 minutes, the first post-route round about an hour, `eco-drc` 52 minutes, `eco-second` 40 minutes, the tree step about an hour and its third round about 40 minutes, and the sign-off about 30 minutes, so the ECO has these targets of its own, outside `make signoff` |
 | `make pictures` | draws `build/pictures/layout.png` (standard cells coloured by unit, the macros outlined and named, the density of the signal wires, the power grid left out) and `build/pictures/power.png` (the M8 and M9 mesh by supply net beside the rails and the M5 to M7 straps) from the final database, or from the database that `PICTURE_DB` names (`scripts/layout_picture.py`, run by KLayout) |
 | `make reference` | the Python reference model's throughput and stress runs |
 
@@ -191,9 +193,9 @@ integration notes describe its keys.
 
 `signoff/pending` holds one row, the rerouted-nets goal of the tag change's
 own configuration (`signoff/dromore_tag.toml`, outside the build); no check of
-`signoff/dromore.toml` fails on run 14. What stays open or weak:
+`signoff/dromore.toml` fails on run 15. What stays open or weak:
 
-- The repairs of aa3512c (`runs/route-14.rst`):
+- The repairs of aa3512c and bb3d0a2 (`runs/route-14.rst`, `runs/route-15.rst`):
   - A stream takes its words in order, so a configuration packet queued
     behind work for a lane that cannot take it is taken only after that work
     moves. With work for a lane whose cores are all disabled queued on both
@@ -208,8 +210,10 @@ own configuration (`signoff/dromore_tag.toml`, outside the build); no check of
     are left out, since they can only improve a core.
   - The turn and leaf-liveness repairs are built only above 32 leaves, so
     the signed-off database (32 leaves) does not contain them; they are
-    checked by `make bench-leaves` at 64 leaves. The leaf liveness reads the
-    turn at S1, so it can be a cycle out of step when the turn is kept.
+    checked by `make bench-leaves` at 64 leaves (`+test=turn`, phases T1 to
+    T5), and no 64-leaf design has been laid out. The leaf liveness and the
+    search's credit flag read the turn at S1, so they can be a cycle out of
+    step when the turn is kept.
   - Setup at SS passes by 9.0 ps, on release 1.0's path from the
     configuration weights to `core_state`'s load registers.
 
@@ -218,7 +222,9 @@ own configuration (`signoff/dromore_tag.toml`, outside the build); no check of
   each of runs 10, 11 and 12 (runs 10 and 11 still routed to the same
   database), and run 12's routed database differs from theirs in 658 bytes,
   with the same violation counts and, after the repair, the same figures. What
-  differs was not traced (`runs/route-12.rst`).
+  differs was not traced (`runs/route-12.rst`). Run 15 equals run 14 byte for
+  byte from synthesis through detailed routing; its post-route repair's
+  database differs in content but not in size, with the same figures.
 - The scan_in ports are buffered by the post-route repair, not at stitching
   (run 10's placement was kept so that it repeats), and after the repair the
   clock-pin slew is 50.2 ps against 42.1 in run 9a, because the rerouted clock
@@ -231,7 +237,7 @@ own configuration (`signoff/dromore_tag.toml`, outside the build); no check of
   that sign-off does not choose, and buffers scan_in ports that still reach a
   flop directly.
 - Port skew passes by 11.2 ps (44.3 against 55.6), setup at SS by 9.0 ps and
-  hold by 6.2 ps (shift mode at FF; run 14); clock-pin slew is 47.1 ps
+  hold by 6.2 ps (shift mode at FF; runs 14 and 15); clock-pin slew is 47.1 ps
   against 60. In run 12 the figures were 50.8, 10.6, 8.6 and 50.2.
   The tree builder balances gated branches against free ones only coarsely:
   after the tree, group 1's flops spread over 136 ps at TT (estimated).
@@ -266,13 +272,19 @@ own configuration (`signoff/dromore_tag.toml`, outside the build); no check of
   85a07f2 took 21 min 34 s (1,294 s, function checks 340 s) beside a
   12-thread sign-off run, 21:08 to 21:30 UTC on 26 December 2026, and in a
   fresh clone of 1efa4e7 in 19 min 14 s (1,154 s, function checks 358 s)
-  with nothing else heavy beside it, 22:23 to 22:43 UTC.
+  with nothing else heavy beside it, 22:23 to 22:43 UTC. With phase T5 of
+  the turn test added, `.ci/run` in a fresh clone of a55911b took 22 min 21 s
+  (1,341 s, function checks 405 s) beside run 15's global and detailed
+  placement and its clock trees, 00:36 to 00:58 UTC on 27 December 2026; its
+  global placement equals run 15's byte for byte.
 - The hand-off's Liberty views are never kinder than the block (the trial
-  fails where one is), but they cost the parent some margin: the outputs read
-  34 to 69 ps worse than the block in setup and hold, since a view cannot
-  carry the clock reconvergence credit (`doc/integration.rst`,
-  `runs/handoff-13.rst`). Their check values assume the sign-off driving cell
-  at every input.
+  fails where one is), but they cost the parent some margin: in run 15's
+  trial the outputs read 33 to 70 ps worse than the block in setup and hold,
+  since a view cannot carry the clock reconvergence credit
+  (`doc/integration.rst`, `runs/route-15.rst`). With the boundary SDC,
+  `dispatch out` hold then reads -11.3 ps at TT and -19.8 ps at FF in the
+  black box (+31.1 and +13.2 ps in the block). Their check values assume the
+  sign-off driving cell at every input.
 - The pipeline model follows the RTL's release rule and bounds a release's
   wait for stage F at 9 cycles under a full ingress stream, but it leaves out
   credits: that a release which finds its target without credits later gets
@@ -282,7 +294,7 @@ own configuration (`signoff/dromore_tag.toml`, outside the build); no check of
   apply to `rtl/` and `tb/` of this commit, and `make eco-bench` passes on
   them (it did not build from commit 099d2b0 until the bench patch gave the
   tag to the one-credit stay check of `+test=limits`); its layout ECO ran on release 1.0's final database at commit
-  f447857 and needs that commit's `rtl/`. Run 14 uses no ECO. The tag
+  f447857 and needs that commit's `rtl/`. Runs 14 and 15 use no ECO. The tag
   ECO's frozen-placement exceptions (`signoff/dromore_tag_frozen.toml`) are
   written from the ECO's own final database (`flow/eco_tag_frozen.py`), so
   `make eco-frozen-check` only compares that list with the committed copy
