@@ -226,7 +226,7 @@ module core_state #(
     end
 
     // Where both lanes search a core, the lane without the turn needs two credits.
-    if (SHARED_CORES) begin : g_spare
+    if (SHARED_CORES && core >= CORES - TREE_LEAVES && core < TREE_LEAVES) begin : g_spare
       always_ff @(posedge clk) begin
         if (reset) begin
           eligible_spare[core] <= 1'b0;

@@ -355,11 +355,14 @@ module final_select #(
   logic                  any_eligible;
 
   // Each lane holds the turn for its own cores where the searches are disjoint.
+  // Where they overlap, g_shared_turn below judges the candidates.
   assign holds_turn = (TREE_LEAVES <= CORES / 2) || (turn == 1'(LANE));
 
-  for (genvar candidate = 0; candidate < CANDIDATES; candidate++) begin : g_eligible
-    assign eligible[candidate] = stage_present[candidate] && stage_enable[candidate]
-                               && credit_ok(stage_credit[candidate], stage_taken[candidate], holds_turn);
+  if (!SHARED_CORES) begin : g_own_eligible
+    for (genvar candidate = 0; candidate < CANDIDATES; candidate++) begin : g_eligible
+      assign eligible[candidate] = stage_present[candidate] && stage_enable[candidate]
+                                 && credit_ok(stage_credit[candidate], stage_taken[candidate], holds_turn);
+    end
   end
 
   assign any_eligible = |eligible;
@@ -523,8 +526,10 @@ module final_select #(
   // release the parked head
   // A released descriptor needs the credits of the turn but not the enable.
   // It takes F only when no new descriptor is there.
-  assign release_fire = release_ready && !stage_valid && !place_stall
-                      && credit_ok(release_credit, release_taken, holds_turn);
+  if (!SHARED_CORES) begin : g_own_release
+    assign release_fire = release_ready && !stage_valid && !place_stall
+                        && credit_ok(release_credit, release_taken, holds_turn);
+  end
 
   // drive the winner to the per-core registers
   assign win_valid = dispatch_new || release_fire;
@@ -537,45 +542,13 @@ module final_select #(
   logic                  credit_fail;
   logic                  waiting;
 
-  for (genvar candidate = 0; candidate < CANDIDATES; candidate++) begin : g_short
-    assign short_of_credit[candidate] = stage_present[candidate] && stage_enable[candidate]
-                                      && !credit_ok(stage_credit[candidate], stage_taken[candidate], holds_turn);
-  end
-
-  // A search that found no live leaf waits for credit when it passed over an
-  // enabled core for want of credit, none for the lane that held the turn at S1
-  // and at most one for the other. The flags are registered as eligible is and
-  // follow the descriptor from S1 to F0 beside the tree. A flow that must move
-  // also needs a migration slot and room to park, and without them it waits
-  // for those.
-  if (SHARED_CORES) begin : g_search_wait
-    logic [CORES-1:0] none_core;
-    logic [CORES-1:0] single_core;
-    logic [1:0]       credit_low;
-    logic [3:1]       search_short;
-    logic             stage_short;
-    logic             search_wait;
-
-    for (genvar core = 0; core < CORES; core++) begin : g_core
-      if (core >= FIRST_LEAF && core < FIRST_LEAF + TREE_LEAVES) begin : g_searched
-        assign none_core[core] = configuration.enable[core] && (credits[core] == '0);
-        assign single_core[core] = configuration.enable[core] && (credits[core] <= CREDIT_BITS'(1));
-      end else begin : g_unsearched
-        assign none_core[core] = 1'b0;
-        assign single_core[core] = 1'b0;
-      end
+  // Without the turn nothing reads lane_stuck, so the plain rule stays.
+  if (!SHARED_CORES) begin : g_own_wait
+    for (genvar candidate = 0; candidate < CANDIDATES; candidate++) begin : g_short
+      assign short_of_credit[candidate] = stage_present[candidate] && stage_enable[candidate]
+                                        && !credit_ok(stage_credit[candidate], stage_taken[candidate], holds_turn);
     end
 
-    always_ff @(posedge clk) begin
-      credit_low <= {|single_core, |none_core};
-      search_short <= {search_short[2:1], credit_low[turn != 1'(LANE)]};
-      stage_short <= fetch_valid && !(|fetch_present[LAST-1:0]) && search_short[3];
-    end
-
-    assign search_wait = stage_short && (!stage_entry_valid || (any_free && !parking_full));
-    assign credit_fail = fail && !place_stall && !any_match && ((|short_of_credit) || search_wait);
-  end else begin : g_own_wait
-    // Without the turn nothing reads lane_stuck, so the plain rule stays.
     assign credit_fail = fail && !place_stall && !any_match && (|short_of_credit);
   end
 
@@ -587,8 +560,84 @@ module final_select #(
     end
   end
 
-  assign lane_stuck = credit_fail || (waiting && !stage_valid)
-                    || (release_ready && !stage_valid && !place_stall && !release_fire);
+  if (!SHARED_CORES) begin : g_own_stuck
+    assign lane_stuck = credit_fail || (waiting && !stage_valid)
+                      || (release_ready && !stage_valid && !place_stall && !release_fire);
+  end
+
+  // judge credits and waits where both lanes search some cores
+  // A lane needs one credit on a core that the other lane never searches, and
+  // it keeps the turn only while it waits for the credit of a shared core. A
+  // search that found no live leaf waits for credit when it passed over an
+  // enabled shared core for want of credit, none for the lane that held the
+  // turn at S1 and at most one for the other. These flags are registered as
+  // eligible is and follow the descriptor from S1 to F0 beside the tree. A flow
+  // whose last core lacks credit waits for it only when no other candidate is
+  // eligible, because otherwise it waits for a slot or for room to park, and a
+  // flow that must move also needs a free slot and room to park.
+  if (SHARED_CORES) begin : g_shared_turn
+    logic [CANDIDATES-1:0] stage_shared;
+    logic                  release_shared;
+    logic [CORES-1:0]      none_core;
+    logic [CORES-1:0]      single_core;
+    logic [1:0]            credit_low;
+    logic [3:1]            search_short;
+    logic                  stage_short;
+    logic                  move_wait;
+
+    // tell the cores that both lanes search
+    // Lane 0 alone searches the cores below CORES - TREE_LEAVES and lane 1
+    // alone those from TREE_LEAVES up.
+    function automatic logic shared_core(input logic [CORE_BITS-1:0] core);
+      return (int'(core) >= CORES - TREE_LEAVES) && (int'(core) < TREE_LEAVES);
+    endfunction
+
+    // register the shared flags of the candidates and the release target
+    always_ff @(posedge clk) begin
+      for (int candidate = 0; candidate < CANDIDATES; candidate++) begin
+        stage_shared[candidate] <= shared_core(fetch_core[candidate]);
+      end
+      release_shared <= shared_core(release_target);
+    end
+
+    for (genvar candidate = 0; candidate < CANDIDATES; candidate++) begin : g_candidate
+      assign eligible[candidate] = stage_present[candidate] && stage_enable[candidate]
+                                 && credit_ok(stage_credit[candidate], stage_taken[candidate],
+                                              holds_turn || !stage_shared[candidate]);
+      assign short_of_credit[candidate] = stage_present[candidate] && stage_enable[candidate]
+                                        && stage_shared[candidate]
+                                        && !credit_ok(stage_credit[candidate], stage_taken[candidate], holds_turn);
+    end
+
+    assign release_fire = release_ready && !stage_valid && !place_stall
+                        && credit_ok(release_credit, release_taken, holds_turn || !release_shared);
+
+    // flag the shared cores short of credit
+    for (genvar core = 0; core < CORES; core++) begin : g_core
+      if (core >= CORES - TREE_LEAVES && core < TREE_LEAVES) begin : g_shared
+        assign none_core[core] = configuration.enable[core] && (credits[core] == '0);
+        assign single_core[core] = configuration.enable[core] && (credits[core] <= CREDIT_BITS'(1));
+      end else begin : g_alone
+        assign none_core[core] = 1'b0;
+        assign single_core[core] = 1'b0;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      credit_low <= {|single_core, |none_core};
+      search_short <= {search_short[2:1], credit_low[turn != 1'(LANE)]};
+      stage_short <= fetch_valid && !(|fetch_present[LAST-1:0]) && search_short[3];
+    end
+
+    // decide whether the failure waits for credit
+    assign move_wait = ((|short_of_credit[LAST-1:0]) || stage_short)
+                     && (!stage_entry_valid || (any_free && !parking_full));
+    assign credit_fail = fail && !place_stall && !any_match && !any_eligible
+                       && (short_of_credit[LAST] || move_wait);
+
+    assign lane_stuck = credit_fail || (waiting && !stage_valid)
+                      || (release_ready && release_shared && !stage_valid && !place_stall && !release_fire);
+  end
 
   // track the migration slots
   for (genvar slot = 0; slot < SLOTS; slot++) begin : g_slot
