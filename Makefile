@@ -81,15 +81,15 @@ ci:
 	echo "ci: function checks exit $$function, flow exit $$flow"; \
 	[ "$$function" = 0 ] && [ "$$flow" = 0 ]
 
-# The bench also runs on a copy of the RTL with 64 tree leaves, where both lanes
-# search every core and the credit turn is built.
+# The bench also runs on copies of the RTL with 48 and 64 tree leaves, where the
+# lanes search shared cores and the credit turn is built.
 ci-function:
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/ci-function -j $(JOBS) || status=1; \
 	$(MAKE) --no-print-directory bench-leaves || status=1; \
 	exit $$status
 
-# testbench runs at 64 tree leaves
+# testbench runs at 48 and 64 tree leaves
 .PHONY: bench-leaves
 bench-leaves:
 	scripts/bench_leaves.sh build/bench_leaves

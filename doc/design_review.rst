@@ -15,7 +15,7 @@ specification and the interface document state their fixes. The RTL and
 bench of the change are patches in ``eco/`` (``make eco-bench``), and the
 checks that need the ECO's database are still to be run.
 
-DR28 to DR30 are faults of release 1.0's RTL against the specification and
+DR28 to DR31 are faults of release 1.0's RTL against the specification and
 the interface document, each shown by a failing input. The RTL, the
 specification and the interface document now carry their fixes.
 
@@ -181,4 +181,9 @@ which are kept in ``runs/``.
      - Above 32 leaves, a lane that waits for a reason other than credits (a dispatch stream not ready, no enabled core, no free slot) kept the turn, so the other lane could not use any core with a single credit, and a released descriptor waited for its target while the turn stayed away. A core with one credit that F refuses to the lane without the turn also won its group of 16 in the search and hid every eligible core of the group. A descriptor whose search found no live leaf for want of credit did not count as a wait for credit, so with one core returning its credits in a steady rhythm one lane took nearly all of them.
      - High
      - The holder keeps the turn only while it waits for a core's credit, which includes a search that found no live leaf and passed over an enabled core for want of credit. The search counts a core with one credit only for the lane that holds the turn.
-     - ``+test=turn`` at 64 leaves (``make bench-leaves``), phases T1 to T5.
+     - ``+test=turn`` at 48 and 64 leaves (``make bench-leaves``), phases T1 to T5.
+   * - DR31
+     - Between 32 and 64 leaves, the lane without the turn needed two credits also on the cores that it alone searches, and a wait for a core that only the waiting lane searches kept the turn. A lane waiting for its own core then stopped the other lane on a core that the other lane alone searches. At any leaf count above 32, a flow whose last core lacked credit kept the turn while it waited for a migration slot to a core that was eligible to it.
+     - High
+     - Only shared cores ask the lane without the turn for two credits, and only a wait for a shared core's credit keeps the turn. A failure waits for credit only when no candidate is eligible, and a flow that must move counts it only while a slot is free and the parking queue has room.
+     - ``+test=turn`` phase T6 at 48 leaves and phase T7 at 48 and 64 leaves (``make bench-leaves``).

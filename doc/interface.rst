@@ -295,28 +295,34 @@ Eligibility and the credit turn
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 A core is eligible for a new choice by a lane when it is enabled and has enough
-credits. With 32 tree leaves the lanes search disjoint halves of the cores, and
-one credit is enough. Above 32 leaves both lanes search every core, and a
-credit turn decides. The lane that holds the turn needs one credit, the other
-lane needs two. So both lanes can choose one core in the same cycle without
-overdrawing it, and either lane can use a core's last credit when it holds the
-turn. After reset lane 0 holds the turn.
+credits. A core that one lane alone searches (see Decision) needs one credit.
+With 32 tree leaves that is every core. Above 32 leaves both lanes search cores
+``64 - TREE_LEAVES`` to ``TREE_LEAVES - 1``, all 64 cores with 64 leaves, and a
+credit turn decides for these shared cores. The lane that holds the turn needs
+one credit on a shared core, the other lane needs two. So both lanes can choose
+one shared core in the same cycle without overdrawing it, and either lane can
+use its last credit when it holds the turn. After reset lane 0 holds the turn.
 
 The turn passes to the other lane after every cycle, except while the holder
-waits for the last credit of a core. The holder keeps the turn in a cycle in
-which its descriptor at the decision stage can neither be dispatched nor parked
-for lack of credit, in the cycles until that descriptor comes back to the
-decision stage, and in a cycle in which its released parked descriptor waits
-for the credit of its target. A descriptor lacks credit when one of the enabled
-cores among its candidates has fewer credits than the lane needs. It also lacks
-credit when its search found no eligible core but passed over an enabled core
-for want of credit (none while the lane held the turn, fewer than two while it
-did not), and, for a flow that must leave its last core, a migration slot is
-free and the parking queue has room. A lane that
-waits for anything else (a dispatch stream that is not ready, no
-enabled core, no free migration slot or a full parking queue) passes the turn.
-Each lane's core search counts a core with a single credit only while that
-lane holds the turn, because the lane without the turn cannot take it.
+waits for the last credit of a shared core. The holder keeps the turn in a cycle
+in which its descriptor at the decision stage can neither be dispatched nor
+parked for lack of credit, in the cycles until that descriptor comes back to the
+decision stage, and in a cycle in which its released parked descriptor waits for
+the credit of a shared target. A descriptor lacks credit only when none of its
+candidates is eligible and one of these holds:
+
+* Its last core is shared and enabled and has fewer credits than the lane needs.
+* Another candidate is shared and enabled and has fewer credits than the lane
+  needs, or its search found no eligible core but passed over a shared enabled
+  core for want of credit (none while the lane held the turn, fewer than two
+  while it did not). For a flow that must leave its last core, this counts only
+  while a migration slot is free and the parking queue has room.
+
+A lane that waits for anything else passes the turn. That includes a dispatch
+stream that is not ready, no enabled core, a core that only the waiting lane
+searches, no free migration slot and a full parking queue. Each lane's core
+search counts a shared core with a single credit only while that lane holds the
+turn, because the lane without the turn cannot take it.
 
 A released parked descriptor (see Migration) does not make a new choice. It goes
 to its migration's target core once that core has the credits that the lane
@@ -360,7 +366,8 @@ implementation): lane 0 searches cores 0 to ``TREE_LEAVES - 1`` and lane 1
 cores ``64 - TREE_LEAVES`` to 63. With 32 leaves the two lanes search disjoint
 halves, so every new choice and every migration target of a lane lies in its
 own half, and a flow's last core, which is always considered, lies there too.
-With 64 leaves both lanes search every core.
+Above 32 leaves the searches overlap on cores ``64 - TREE_LEAVES`` to
+``TREE_LEAVES - 1``, and with 64 leaves both lanes search every core.
 
 Migration
 ~~~~~~~~~

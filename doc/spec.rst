@@ -494,27 +494,34 @@ from the decisions of the flow's own lane, starting from a flow table that is
 cleared after reset. A lane therefore needs one credit, and ``core_state``
 updates each core for at most one winner a cycle.
 
-Above 32 leaves the two searches overlap, and both lanes can choose one core in
-the same cycle. ``core_state`` then also builds the update for two winners and a
-registered turn bit, which decides how many credits are enough. The lane that
-holds the turn needs one credit and the other lane needs two, so both lanes can
-take the same core in one cycle without overdrawing it. The turn passes to the
-other lane every cycle, unless the holder waits for the last credit of a core.
-``final_select`` raises ``lane_stuck`` when its descriptor at F fails for lack
-of credit, keeps it up until that descriptor is back at F, and raises it while
-a released descriptor waits for the credit of its target. A descriptor fails
-for lack of credit when one of its enabled candidates has fewer credits than
-the lane needs, or when the search found no live leaf and passed over an
-enabled core for want of credit. For the second case ``final_select`` registers
-two flags beside ``eligible``, an enabled core of the window with no credit and
-one with at most one credit. It takes the flag that matches the turn at S1, as
-the leaf liveness does, and carries it to F0 beside the tree. A flow that must
-move counts the second case only while a migration slot is free and the
-parking queue has room. A failure for any other reason (dispatch back-pressure, no enabled
-core, no free slot, a full parking queue) passes the turn, because holding it
-would only keep the other lane from the cores that have one credit. A lane that
-waits for a credit keeps the turn until it gets one, and neither lane can starve
-on a core with a single credit.
+Above 32 leaves the two searches overlap on cores ``64 - TREE_LEAVES`` to
+``TREE_LEAVES - 1``, and both lanes can choose one of these shared cores in the
+same cycle. ``core_state`` then also builds the update for two winners and a
+registered turn bit, which decides how many credits are enough on a shared core.
+The lane that holds the turn needs one credit and the other lane needs two, so
+both lanes can take the same core in one cycle without overdrawing it. On a
+core that one lane alone searches, that lane needs one credit whatever the
+turn, and ``eligible_spare`` equals ``eligible`` there. ``final_select``
+registers a shared flag beside each candidate and beside the release target.
+
+The turn passes to the other lane every cycle, unless the holder waits for the
+last credit of a shared core. ``final_select`` raises ``lane_stuck`` when its
+descriptor at F fails for lack of credit, keeps it up until that descriptor is
+back at F, and raises it while a released descriptor waits for the credit of a
+shared target. A descriptor fails for lack of credit only when no candidate is
+eligible. It then counts when its last core is shared and enabled and short of
+credit. It also counts when another shared enabled candidate is short of credit,
+or when the search found no live leaf and passed over a shared enabled core for
+want of credit, but for a flow that must move only while a migration slot is
+free and the parking queue has room. For the search case ``final_select``
+registers two flags beside ``eligible``, an enabled shared core with no credit
+and one with at most one credit. It takes the flag that matches the turn at S1,
+as the leaf liveness does, and carries it to F0 beside the tree. A failure for
+any other reason (dispatch back-pressure, no enabled core, a core that the lane
+alone searches, no free slot, a full parking queue) passes the turn, because
+holding it would only keep the other lane from the shared cores that have one
+credit. A lane that waits for the credit of a shared core keeps the turn until
+it gets one, and neither lane can starve on a core with a single credit.
 
 The leaf liveness of the search follows the turn. ``core_state`` registers
 ``eligible_spare`` (enabled, two credits or more) beside ``eligible``, and a

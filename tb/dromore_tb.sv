@@ -2266,41 +2266,128 @@ module dromore_tb;
                  model.last_core[index], waited);
     endtask
 
-    // lanes that share every core, where only the credit turn decides who takes a last credit
+    // tell the cores that a lane searches and those that both lanes search
+    function logic [63:0] window(int lane);
+      logic [63:0] low;
+      low = TREE_LEAVES >= CORES ? '1 : (64'h1 << TREE_LEAVES) - 64'h1;
+      return lane == 0 ? low : low << (CORES - TREE_LEAVES);
+    endfunction
+
+    function bit shared(int core);
+      return core >= CORES - TREE_LEAVES && core < TREE_LEAVES;
+    endfunction
+
+    // pick a core that one lane alone searches, counted from the lane's outer end
+    function int own_core(int lane, int offset);
+      int limit;
+      limit = CORES - TREE_LEAVES - 1;
+      if (offset > limit)
+        offset = limit;
+      return lane == 0 ? offset : CORES - 1 - offset;
+    endfunction
+
+    // restart the block in start-up order with one core set apart
+    task automatic start_up(int queue, int core, int core_queue, logic [63:0] enable);
+      int c;
+      read_register(0, ADDR_CONTROL);
+      write_register(0, ADDR_WEIGHTS, 32'h10_10_81);
+      write_register(1, ADDR_HYSTERESIS, 32'd2047);
+      for (c = 0; c < core_count; c++)
+        write_register(c % 2, ADDR_CORE + 12'(c), {21'd0, cfg_domain[c], 2'd0, 6'(c == core ? core_queue : queue)});
+      wait_config();
+      write_enables(0, enable);
+      wait_config();
+      write_register(0, ADDR_CONTROL, 32'd1);
+      wait_config();
+      settle();
+    endtask
+
+    // offer work of both lanes for 2000 cycles while one core frees an entry every period cycles
+    // A lane whose bit of again is set sends its flow again, the other sends new flows.
+    task automatic feed_core(int core, int period, bit [1:0] again, logic [63:0] flow [2]);
+      int oldest [$];
+      int lane;
+      int step;
+      for (step = 0; step < 2000; step++) begin
+        // keep work of each lane on offer
+        for (lane = 0; lane < 2; lane++)
+          while (stim.ing_queue[lane].size() < 2)
+            send_work(lane, again[lane] ? flow[lane] : stim.key_in_lane(lane));
+
+        // note placements on the core in the order they leave
+        // Read the dispatch ports half a cycle ahead of the transfer, since dsp*_ready stays high.
+        if (dsp0_valid && dsp0_data[127:126] == RSP_PLACEMENT && int'(dsp0_data[65:60]) == core)
+          oldest.push_back(int'(dsp0_data[56:44]));
+        if (dsp1_valid && dsp1_data[127:126] == RSP_PLACEMENT && int'(dsp1_data[65:60]) == core)
+          oldest.push_back(int'(dsp1_data[56:44]));
+
+        // return one credit and complete the oldest descriptor
+        if (cycle % period == 0 && model.owed_credit[core] > 0 && oldest.size() > 0) begin
+          model.direct_credit(core, 1);
+          model.direct_completion(core, oldest.pop_front(), 1);
+        end
+        clocks(1);
+      end
+    endtask
+
+    // lanes that share cores, where the credit turn decides who takes a last credit
+    // Cores are derived from TREE_LEAVES, so that each phase finds the shared or own cores that it
+    // needs at any leaf count.
     task automatic run_turn();
       logic [63:0] stalled [8];
       logic [63:0] key;
       logic [63:0] waiting;
       logic [63:0] moved [5];
       logic [63:0] later [6];
+      logic [63:0] flow [2];
+      logic [63:0] repeated [2];
+      logic [63:0] mask;
+      string offer;
+      bit [1:0] again;
       int lane;
+      int other;
+      int variant;
       int core_a;
+      int core_b;
       int core_t;
+      int single;
+      int base;
+      int spread;
+      int plenty;
       int c;
       int trial;
       longint sent;
       int index;
       int period;
       int queue_size;
-      int step;
-      int oldest [$];
       longint earlier [2];
       longint placed [2];
       longint total;
       longint minimum;
-      if (TREE_LEAVES != CORES) begin
-        model.fail($sformatf("testbench: +test=turn needs +leaves=%0d and a design built with that many, got %0d",
-                             CORES, TREE_LEAVES));
+      if (TREE_LEAVES <= CORES / 2) begin
+        model.fail($sformatf("testbench: +test=turn needs +leaves above %0d and a design built with that many, got %0d",
+                             CORES / 2, TREE_LEAVES));
         conclude();
       end
+
+      // Raise the watchdog, because the sweeps of T5 and T6 alone run for about 300,000 cycles.
+      max_cycles = 1000000;
       set_delays(2, 6, 2, 8);
       start(1, '1, 24'h08_20_11, 2047);
 
       // a lane stalled by its dispatch stream must not keep the turn
+      // Disable the other lane's own cores, so that its flow needs the turn for a shared core, and
+      // give two entries to the stalled lane's own cores, so that its descriptors take those first.
       for (lane = 1; lane >= 0; lane--) begin
         $display("[cycle %0d] T1: dsp%0d stopped with 8 lane %0d descriptors, new lane %0d flow on ing1, queues of one",
                  cycle, lane, lane, 1 - lane);
         wait_idle();
+        mask = window(lane);
+        for (c = 0; c < core_count; c++)
+          if (mask[c] && !shared(c))
+            write_register(c % 2, ADDR_CORE + 12'(c), {21'd0, cfg_domain[c], 2'd0, 6'd2});
+        write_enables(0, mask);
+        wait_config();
         dsp_mode[lane] = 3;
         for (trial = 0; trial < 8; trial++) begin
           stalled[trial] = fresh_key(lane, trial % 2);
@@ -2317,7 +2404,7 @@ module dromore_tb;
 
       // a release must get the target's single credit while the other lane has no enabled core
       core_a = 5;
-      core_t = 40;
+      core_t = TREE_LEAVES - 1 < 40 ? TREE_LEAVES - 1 : 40;
       $display("[cycle %0d] T2: flow X migrates from core %0d to core %0d, then every core disabled", cycle, core_a, core_t);
       wait_idle();
       write_register(0, ADDR_CORE + 12'(core_a), 32'h0000_0008);
@@ -2351,47 +2438,60 @@ module dromore_tb;
       wait_idle();
 
       // one lane waits for a migration slot while the other needs a core with two credits
-      $display("[cycle %0d] T3: five lane 1 flows on core 0, core 0 disabled, flow X on core 1", cycle);
+      // Lane 1 fills core A, the first core it searches, and flow X of lane 0 sits on core B, the
+      // next one, so that X needs the turn for the single credit of B. Core T, the last core that
+      // lane 0 searches, has 40 credits for either lane.
+      core_a = lane_core(1, 0);
+      core_b = lane_core(1, 1);
+      core_t = TREE_LEAVES - 1 > core_b ? TREE_LEAVES - 1 : CORES - 1;
+      $display("[cycle %0d] T3: five lane 1 flows on core %0d, core %0d disabled, flow X on core %0d", cycle, core_a,
+               core_a, core_b);
       for (c = 0; c < core_count; c++)
-        write_register(c % 2, ADDR_CORE + 12'(c), (c == 0 || c == CORES - 1) ? 32'h0000_0028 : 32'h0000_0001);
+        write_register(c % 2, ADDR_CORE + 12'(c), (c == core_a || c == core_t) ? 32'h0000_0028 : 32'h0000_0001);
       write_register(0, ADDR_WEIGHTS, 32'h00_04_00);
       write_enables(1, '1);
       wait_config();
       settle();
-      model.hold_done_core[0] = 1'b1;
+      model.hold_done_core[core_a] = 1'b1;
       for (trial = 0; trial < 5; trial++) begin
         moved[trial] = fresh_key(1, trial % 2);
-        model.expect_core_for[key_index(moved[trial])] = 0;
+        model.expect_core_for[key_index(moved[trial])] = core_a;
         send_work(trial % 2, moved[trial]);
       end
       wait_placed(200);
       for (trial = 0; trial < 5; trial++)
         model.expect_core_for[key_index(moved[trial])] = -1;
 
-      // Enable core 1 alone for X, so that X is placed there whatever the turn.
-      write_enables(0, 64'h2);
+      // Enable core B alone for X, so that X is placed there whatever the turn.
+      write_enables(0, 64'h1 << core_b);
       wait_config();
       key = fresh_key(0, 0);
-      model.expect_core_for[key_index(key)] = 1;
+      model.expect_core_for[key_index(key)] = core_b;
       send_work(0, key);
       wait_placed(200);
       model.expect_core_for[key_index(key)] = -1;
-      write_enables(0, ~64'h1);
+      write_enables(0, ~(64'h1 << core_a));
       wait_config();
       settle();
 
       // four lane 1 flows take every slot and the fifth waits for one
-      $display("[cycle %0d] T3: lane 1 flows leave disabled core 0, the fifth waits for a slot", cycle);
+      $display("[cycle %0d] T3: lane 1 flows leave disabled core %0d, the fifth waits for a slot", cycle, core_a);
       for (trial = 0; trial < 5; trial++)
         send_work(1, moved[trial]);
       clocks(100);
       if (model.pending_total != 5)
-        model.fail($sformatf("testbench: T3: %0d of 5 lane 1 descriptors left with core 0 holding their flows",
-                             5 - model.pending_total));
+        model.fail($sformatf("testbench: T3: %0d of 5 lane 1 descriptors left with core %0d holding their flows",
+                             5 - model.pending_total, core_a));
+      // Leave lane 0 only shared cores of one credit, so that X must take the single credit of core B
+      // with the turn, which the lane 1 descriptor that waits for a slot must pass.
+      write_enables(0, window(1) & ~((64'h1 << core_a) | (64'h1 << core_t)));
+      wait_config();
       $display("[cycle %0d] T3: flow X again, then new lane 0 flows", cycle);
       sent = cycle;
+      model.expect_core_for[key_index(key)] = core_b;
       send_work(0, key);
       wait_flow(key, sent, TURN_LIMIT, "T3: flow X with one credit on its last core");
+      model.expect_core_for[key_index(key)] = -1;
       sent = cycle;
       for (trial = 0; trial < 6; trial++) begin
         later[trial] = fresh_key(0, trial % 2);
@@ -2399,44 +2499,59 @@ module dromore_tb;
       end
       for (trial = 0; trial < 6; trial++)
         wait_flow(later[trial], sent, TURN_LIMIT, $sformatf("T3: new lane 0 flow %0d", trial));
-      model.hold_done_core[0] = 1'b0;
+      model.hold_done_core[core_a] = 1'b0;
       wait_placed();
       wait_idle();
 
       // a core with one credit must not hide a better core of its group of 16
-      // Core 27 has one credit and core 30 eight, both idle at 512, and core 0 has depth one at 504.
-      // A new flow goes to core 27 while its lane holds the turn, else to core 30, never to core 0.
-      $display("[cycle %0d] T4: new flows against core 27 with one credit and core 30 with eight", cycle);
-      write_register(0, ADDR_CORE + 12'd27, 32'h0000_0001);
-      write_register(1, ADDR_CORE + 12'd30, 32'h0000_0008);
-      write_register(0, ADDR_WEIGHTS, 32'h00_00_80);
-      write_enables(1, (64'h1 << 0) | (64'h1 << 27) | (64'h1 << 30));
-      wait_config();
-      settle();
-      model.hold_done_core[0] = 1'b1;
-      key = fresh_key(0, 0);
-      model.expect_core_for[key_index(key)] = 0;
-      send_work(0, key);
-      wait_placed(200);
-      for (trial = 0; trial < 16; trial++) begin
+      // The single core has one credit and the plenty core eight, both shared, idle at 512 and in one
+      // group. Core A, a shared core of another group, has depth one at 504. A new flow goes to the
+      // single core while its lane holds the turn, else to the plenty core, never to core A.
+      single = CORES - TREE_LEAVES > 27 ? CORES - TREE_LEAVES : 27;
+      plenty = single < 30 ? 30 : single + 1;
+      core_a = CORES - TREE_LEAVES < 16 ? CORES - TREE_LEAVES : TREE_LEAVES - 1;
+      if (plenty / 16 != single / 16 || !shared(plenty)) begin
+        $display("[cycle %0d] T4: does not apply at %0d tree leaves, because no group of 16 holds two shared cores",
+                 cycle, TREE_LEAVES);
+      end else begin
+        $display("[cycle %0d] T4: new flows against core %0d with one credit and core %0d with eight", cycle, single,
+                 plenty);
+        write_register(0, ADDR_CORE + 12'(single), 32'h0000_0001);
+        write_register(1, ADDR_CORE + 12'(plenty), 32'h0000_0008);
+        write_register(0, ADDR_CORE + 12'(core_a), 32'h0000_0028);
+        write_register(0, ADDR_WEIGHTS, 32'h00_00_80);
+        write_enables(1, 64'h1 << core_a);
+        wait_config();
         settle();
-        clocks($urandom_range(3, 0));
-        key = fresh_key(trial % 2, $urandom_range(1, 0));
-        send_work($urandom_range(1, 0), key);
+        model.hold_done_core[core_a] = 1'b1;
+        key = fresh_key(0, 0);
+        model.expect_core_for[key_index(key)] = core_a;
+        send_work(0, key);
         wait_placed(200);
-        if (model.last_core[key_index(key)] != 27 && model.last_core[key_index(key)] != 30)
-          model.fail($sformatf("T4: lane %0d new flow on core %0d, cores 27 and 30 score 512 and core 30 has 8 credits",
-                               trial % 2, model.last_core[key_index(key)]));
+        write_enables(1, (64'h1 << core_a) | (64'h1 << single) | (64'h1 << plenty));
+        wait_config();
+        for (trial = 0; trial < 16; trial++) begin
+          settle();
+          clocks($urandom_range(3, 0));
+          key = fresh_key(trial % 2, $urandom_range(1, 0));
+          send_work($urandom_range(1, 0), key);
+          wait_placed(200);
+          if (model.last_core[key_index(key)] != single && model.last_core[key_index(key)] != plenty)
+            model.fail($sformatf("T4: lane %0d new flow on core %0d, cores %0d and %0d score 512 and core %0d has 8 credits",
+                                 trial % 2, model.last_core[key_index(key)], single, plenty, plenty));
+        end
+        $display("[cycle %0d] T4: 16 new flows placed", cycle);
       end
-      $display("[cycle %0d] T4: 16 new flows placed", cycle);
       write_enables(0, '1);
       wait_config();
 
-      // both lanes share core 45 alone, which frees one entry every period cycles
+      // both lanes share core B alone, which frees one entry every period cycles
       // Each lane must place at least 40% of a case's placements. With a queue of one entry every
       // placement waits for a whole credit loop, so a case needs only one placement in 32 + 4 * period
       // cycles, which a core that stops placing still misses.
-      $display("[cycle %0d] T5: both lanes feed core 45 alone, one credit back every P cycles, queues of Q", cycle);
+      core_b = TREE_LEAVES - 1 < 45 ? TREE_LEAVES - 1 : 45;
+      $display("[cycle %0d] T5: both lanes feed core %0d alone, one credit back every P cycles, queues of Q", cycle,
+               core_b);
       release_holds();
 
       // clear the expected cores of earlier phases, since new flows may reuse their indexes
@@ -2447,47 +2562,15 @@ module dromore_tb;
       for (period = 1; period <= 8; period++)
         for (queue_size = 1; queue_size <= 3; queue_size++) begin
           wait_idle();
+          start_up(queue_size, core_b, queue_size, 64'h1 << core_b);
 
-          // configure core 45 alone in start-up order
-          read_register(0, ADDR_CONTROL);
-          write_register(0, ADDR_WEIGHTS, 32'h10_10_81);
-          write_register(1, ADDR_HYSTERESIS, 32'd2047);
-          for (c = 0; c < core_count; c++)
-            write_register(c % 2, ADDR_CORE + 12'(c), {21'd0, cfg_domain[c], 2'd0, 6'(queue_size)});
-          wait_config();
-          write_enables(0, 64'h1 << 45);
-          wait_config();
-          write_register(0, ADDR_CONTROL, 32'd1);
-          wait_config();
-          settle();
-
-          // owe each return of core 45 from its dispatch on and send none unasked
+          // owe each return of core B from its dispatch on and send none unasked
           set_delays(0, 0, 0, 0);
-          model.hold_credit_core[45] = 1'b1;
-          model.hold_done_core[45] = 1'b1;
-          oldest.delete();
+          model.hold_credit_core[core_b] = 1'b1;
+          model.hold_done_core[core_b] = 1'b1;
           earlier[0] = model.placements_lane[0];
           earlier[1] = model.placements_lane[1];
-          for (step = 0; step < 2000; step++) begin
-            // keep new work of each lane on offer
-            for (lane = 0; lane < 2; lane++)
-              while (stim.ing_queue[lane].size() < 2)
-                send_work(lane, stim.key_in_lane(lane));
-
-            // note placements on core 45 in the order they leave
-            // Read the dispatch ports half a cycle ahead of the transfer, since dsp*_ready stays high.
-            if (dsp0_valid && dsp0_data[127:126] == RSP_PLACEMENT && dsp0_data[65:60] == 6'd45)
-              oldest.push_back(int'(dsp0_data[56:44]));
-            if (dsp1_valid && dsp1_data[127:126] == RSP_PLACEMENT && dsp1_data[65:60] == 6'd45)
-              oldest.push_back(int'(dsp1_data[56:44]));
-
-            // return one credit and complete the oldest descriptor
-            if (cycle % period == 0 && model.owed_credit[45] > 0 && oldest.size() > 0) begin
-              model.direct_credit(45, 1);
-              model.direct_completion(45, oldest.pop_front(), 1);
-            end
-            clocks(1);
-          end
+          feed_core(core_b, period, 2'b00, flow);
 
           // judge the shares
           placed[0] = model.placements_lane[0] - earlier[0];
@@ -2504,7 +2587,121 @@ module dromore_tb;
           release_holds();
           set_delays(2, 6, 2, 8);
         end
-      wait_idle();
+
+      // a wait for a core that the waiting lane alone searches must pass the turn
+      // Lane W keeps offering work for its own core A, which holds its one descriptor, while lane O
+      // feeds its own core B as T5 does. B needs one credit whatever the turn, so lane O alone must
+      // place the total that T5 asks of both lanes.
+      if (TREE_LEAVES == CORES) begin
+        $display("[cycle %0d] T6: does not apply at %0d tree leaves, because both lanes search every core", cycle,
+                 TREE_LEAVES);
+      end else begin
+        for (lane = 0; lane < 2; lane++) begin
+          // Pick the repeated flow before the lane's sweeps, so that it meets no entry or one that
+          // holds core A. A flow that had to migrate to A would park its later descriptors.
+          repeated[lane] = fresh_key(lane, 0);
+          for (variant = 0; variant < 2; variant++) begin
+            other = 1 - lane;
+            core_a = own_core(lane, 5);
+            core_b = own_core(other, 8);
+            offer = variant == 0 ? "new flows" : "one flow";
+            $display("[cycle %0d] T6: lane %0d offers %s for core %0d, lane %0d feeds core %0d, one credit back every P cycles, queue of Q",
+                     cycle, lane, offer, core_a, other, core_b);
+            for (period = 1; period <= 8; period++)
+              for (queue_size = 1; queue_size <= 3; queue_size++) begin
+                wait_idle();
+                start_up(1, core_b, queue_size, (64'h1 << core_a) | (64'h1 << core_b));
+
+                // hold every return of core A and owe those of core B from each dispatch on
+                set_delays(0, 0, 0, 0);
+                model.hold_credit_core[core_a] = 1'b1;
+                model.hold_done_core[core_a] = 1'b1;
+                model.hold_credit_core[core_b] = 1'b1;
+                model.hold_done_core[core_b] = 1'b1;
+                flow[lane] = repeated[lane];
+                again = variant == 0 ? 2'b00 : 2'(1 << lane);
+                earlier[0] = model.placements_lane[0];
+                earlier[1] = model.placements_lane[1];
+                feed_core(core_b, period, again, flow);
+
+                // judge lane O
+                placed[0] = model.placements_lane[0] - earlier[0];
+                placed[1] = model.placements_lane[1] - earlier[1];
+                minimum = 2000 / (32 + 4 * period);
+                $display("[cycle %0d] T6: W %0d, %s, P %0d, Q %0d: lane 0 placed %0d, lane 1 placed %0d in 2000 cycles",
+                         cycle, lane, offer, period, queue_size, placed[0], placed[1]);
+                if (placed[other] < minimum)
+                  model.fail($sformatf("T6: W %0d, %s, P %0d, Q %0d: lane %0d placed %0d on core %0d, limit %0d",
+                                       lane, offer, period, queue_size, other, placed[other], core_b, minimum));
+
+                // drain through the model's own returns
+                release_holds();
+                set_delays(2, 6, 2, 8);
+              end
+          end
+        end
+      end
+
+      // a wait for a migration slot must pass the turn
+      // Four flows of lane W park for core B and hold every slot, and a fifth waits for a slot while
+      // its last core A has no credit. A new flow of lane O then needs the single credit of B.
+      spread = 2 * TREE_LEAVES - CORES - 2;
+      core_a = CORES - TREE_LEAVES + (spread < 5 ? spread : 5);
+      core_b = TREE_LEAVES - 1 - (spread < 8 ? spread : 8);
+      for (lane = 0; lane < 2; lane++) begin
+        other = 1 - lane;
+        $display("[cycle %0d] T7: five lane %0d flows on core %0d, four park for core %0d, the fifth waits for a slot",
+                 cycle, lane, core_a, core_b);
+        wait_idle();
+        start_up(1, core_a, 5, 64'h1 << core_a);
+        for (c = 0; c < core_count; c++) begin
+          model.hold_credit_core[c] = 1'b1;
+          model.hold_done_core[c] = 1'b1;
+        end
+
+        // place five new flows on core A, which then has no credit
+        base = $urandom;
+        for (trial = 0; trial < 5; trial++) begin
+          moved[trial] = make_key({1'(lane), 12'(base + trial)}, 26'($urandom), 25'($urandom));
+          model.expect_core_for[key_index(moved[trial])] = core_a;
+          send_work(lane, moved[trial]);
+        end
+        wait_placed(400);
+        write_enables(0, (64'h1 << core_a) | (64'h1 << core_b));
+        wait_config();
+
+        // park four flows for core B
+        for (trial = 0; trial < 4; trial++) begin
+          model.expect_core_for[key_index(moved[trial])] = core_b;
+          send_work(lane, moved[trial]);
+        end
+        clocks(60);
+        if (model.pending_total != 4)
+          model.fail($sformatf("testbench: T7: %0d of 4 second descriptors of lane %0d left, none should before the completions",
+                               4 - model.pending_total, lane));
+
+        // let the fifth wait for a slot, then offer a new flow of the other lane
+        model.expect_core_for[key_index(moved[4])] = -1;
+        send_work(lane, moved[4]);
+        clocks(60);
+        key = stim.key_in_lane(other);
+        model.expect_core_for[key_index(key)] = core_b;
+        sent = cycle;
+        send_work(other, key);
+        wait_flow(key, sent, TURN_LIMIT, $sformatf("T7: lane %0d flow beside a lane %0d flow that waits for a slot",
+                                                   other, lane));
+
+        // Judge the core only within the limit, since a late flow may find core A free again.
+        if (model.pending[key_index(key)].size() != 0)
+          model.pending[key_index(key)][0].expect_core = -1;
+
+        // complete the work of core A and drain the parked descriptors
+        release_holds();
+        wait_idle();
+        for (trial = 0; trial < 5; trial++)
+          model.expect_core_for[key_index(moved[trial])] = -1;
+        model.expect_core_for[key_index(key)] = -1;
+      end
       write_enables(0, '1);
       wait_config();
       finish_run();

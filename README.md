@@ -22,12 +22,12 @@ changed by hand, and gave **SIGNOFF PASS** (28 groups pass; lock, frozen, antenn
 passing. The hand-off was written from run 15's final database in that
 checkout (`make handoff-views`, then `make handoff-ir` and
 `make handoff-manifest` once sign-off had ended). The signed-off
-database holds the RTL of bb3d0a2, which is also the RTL of every later
-commit. The turn logic is built only above 32 leaves, so with the design's 32
-leaves that RTL synthesises to the netlist of aa3512c, and run 15's
-databases equal run 14's byte for byte through detailed routing, with every
-later figure equal too. Later commits change only the tag change's bench
-patch, the README and the run records. The figures of the table below are run 15's. The
+database holds the RTL of bb3d0a2. The turn logic is built only above 32
+leaves, so with the design's 32 leaves that RTL synthesises to the netlist of
+aa3512c, and run 15's databases equal run 14's byte for byte through detailed
+routing, with every later figure equal too. Commit 1f396d3 changes the turn
+logic for DR31, again only above 32 leaves: with 32 leaves the canonical
+netlist that synthesis starts from equals bb3d0a2's (source attributes aside). The figures of the table below are run 15's. The
 flow-table tag change stays outside the build (below), so the flow table still
 writes its tag as zero.
 
@@ -105,10 +105,10 @@ The test command is `make ci`. It runs two parts side by side, the first on
 the cores that the flow's 12 threads leave free, and prints the time of each:
 
 1. `signoff run signoff/dromore.toml --only lock,design,bench,coverage,mutants`,
-   then the testbench at 64 tree leaves (`make bench-leaves`,
-   `scripts/bench_leaves.sh`: a copy of the RTL with `TREE_LEAVES` set to 64,
-   where both lanes search every core and the credit turn is built, and the
-   runs `turn`, `workload`, `latency`, `config` and `random` on it);
+   then the testbench at 48 and 64 tree leaves (`make bench-leaves`,
+   `scripts/bench_leaves.sh`: copies of the RTL with `TREE_LEAVES` set to 48
+   and to 64, where the lanes share cores and the credit turn is built, and
+   the runs `turn`, `workload`, `latency`, `config` and `random` on each);
 2. the flow through global placement, scan stitching included, and then the
    checks of the placed design, which run side by side: the flow's checks in
    the flow, functional and capture modes (`make global_place`), which stop on
@@ -127,7 +127,7 @@ left to `make signoff`, which runs the estimate right after the floorplan.
 | Command | What it does |
 |---|---|
 | `make bench` | the twelve testbench runs on the RTL |
-| `make bench-leaves` | the testbench on a copy of the RTL with 64 tree leaves (`scripts/bench_leaves.sh`), where both lanes search every core and the credit turn is built |
+| `make bench-leaves` | the testbench on copies of the RTL with 48 and 64 tree leaves (`scripts/bench_leaves.sh`), where the lanes share cores and the credit turn is built |
 | `make synth`, `floorplan`, `global_place`, `place`, `cts`, `grt`, `route`, `eco`, `final` | the flow stages, each saved under `build/flow/` and redone when the content of its inputs changes, on 12 threads (global placement, and with it the scan stitching and the shift port groups, repeats exactly only at one thread count); `eco` is the post-route repair (`flow/eco.tcl`), and `FLOW_ECO=skip` passes the routed database on without it |
 | `make signoff` | the flow to GDS, `signoff run signoff/dromore.toml`, then the project's own scripts |
 | `make own-checks` | the project's own scripts on the final database |
@@ -210,8 +210,12 @@ own configuration (`signoff/dromore_tag.toml`, outside the build); no check of
     are left out, since they can only improve a core.
   - The turn and leaf-liveness repairs are built only above 32 leaves, so
     the signed-off database (32 leaves) does not contain them; they are
-    checked by `make bench-leaves` at 64 leaves (`+test=turn`, phases T1 to
-    T5), and no 64-leaf design has been laid out. The leaf liveness and the
+    checked by `make bench-leaves` at 48 and 64 leaves (`+test=turn`, phases
+    T1 to T7, of which T6 applies only where each lane has cores of its own,
+    so not at 64), and no design above 32 leaves has been laid out. The
+    bench's placement check accepts a core with one or two credits for either
+    lane, so it does not judge that a core that one lane alone searches needs
+    only one; T6 checks that through the placement count. The leaf liveness and the
     search's credit flag read the turn at S1, so they can be a cycle out of
     step when the turn is kept.
   - Setup at SS passes by 9.0 ps, on release 1.0's path from the
