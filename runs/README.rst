@@ -307,10 +307,21 @@ final layout. Area is the standard-cell area with taps.
      - +6.2 ps (shift FF), +9.7 ps (func FF)
      - 0
      - 0 (router); SIGNOFF PASS in ``make signoff`` itself
+   * - route-16
+     - every stage from a clean checkout of 7efd82e (RTL of 1f396d3: the credit turn for shared cores only, built only above 32 leaves), ``make signoff`` alone, then the hand-off; every figure equals run 15's
+     - 216.0 x 256.5
+     - 118,436
+     - 14,442
+     - 56.1%
+     - +9.0 (sign-off, func SS); shift +1,334
+     - 0 (func)
+     - +6.2 ps (shift FF), +9.7 ps (func FF)
+     - 0
+     - 0 (router); SIGNOFF PASS in ``make signoff`` itself
 
 Records: ``synth-01-first.rst``, ``place-02.rst``, ``place-03.rst``,
 ``cts-04.rst``, ``route-05.rst``, ``route-06.rst``, ``route-07.rst``,
 ``route-08.rst``, ``synth-09-core-state.rst``, ``route-09.rst``, ``route-10.rst``, ``route-11.rst``,
-``route-12.rst``, ``route-14.rst``, run 15 and its hand-off in ``route-15.rst``; the hand-off of run 8 in ``handoff-08.rst``, of run 10c in ``handoff-10.rst``, of run
+``route-12.rst``, ``route-14.rst``, run 15 and its hand-off in ``route-15.rst``, run 16 and its hand-off in ``route-16.rst``; the hand-off of run 8 in ``handoff-08.rst``, of run 10c in ``handoff-10.rst``, of run
 12 in ``handoff-12.rst``, run 13 and its hand-off in ``handoff-13.rst``, the synthesis of the tag ECO in ``eco-tag-01.rst``, its layout runs in ``eco-tag-02.rst``, ``eco-tag-03.rst``, ``eco-tag-04.rst`` and ``eco-tag-05.rst``, and the testability of run 8 in
 ``testability-08.rst``.

@@ -8,28 +8,30 @@ flat ASAP7 block at 900 MHz with 14 SRAM macros and 32 scan chains in four
 stagger groups, built with OpenROAD-flow-scripts and the project's own hook
 scripts.
 
-![Runs 14 and 15, routed: standard cells coloured by unit, SRAM macros outlined, signal wires](runs/layout-14.png)
+![Runs 14 to 16, routed: standard cells coloured by unit, SRAM macros outlined, signal wires](runs/layout-14.png)
 
 **The current design** is release 1.0's RTL with the repairs of design review
-DR28 to DR30 (commits aa3512c and bb3d0a2, `runs/route-14.rst`,
-`runs/route-15.rst`): configuration packets no longer wait behind stalled
+DR28 to DR31 (commits aa3512c, bb3d0a2 and 1f396d3, `runs/route-14.rst` to
+`runs/route-16.rst`): configuration packets no longer wait behind stalled
 work, each decision scores its candidates with every earlier dispatch, and
-above 32 tree leaves a lane keeps the credit turn only while it waits for a
-core's credit, which includes a search that passed over a core for want of
-credit. Run 15 built it from a clean checkout of bb3d0a2 with
-`make signoff JOBS=12` on an empty build folder, with nothing restarted or
-changed by hand, and gave **SIGNOFF PASS** (28 groups pass; lock, frozen, antenna, rebuilt, levels and faults not applicable), with every own script
-passing. The hand-off was written from run 15's final database in that
+above 32 tree leaves a lane keeps the credit turn only while it waits for the
+credit of a core that both lanes search, which includes a search that passed
+over such a core for want of credit; on a core that one lane alone searches
+that lane needs one credit. Run 16 built it from a clean checkout of 7efd82e
+with `make signoff JOBS=12` on an empty build folder, with nothing restarted
+or changed by hand, and gave **SIGNOFF PASS** (28 groups pass; lock, frozen,
+antenna, rebuilt, levels and faults not applicable), with every own script
+passing. The hand-off was written from run 16's final database in that
 checkout (`make handoff-views`, then `make handoff-ir` and
-`make handoff-manifest` once sign-off had ended). The signed-off
-database holds the RTL of bb3d0a2. The turn logic is built only above 32
-leaves, so with the design's 32 leaves that RTL synthesises to the netlist of
-aa3512c, and run 15's databases equal run 14's byte for byte through detailed
-routing, with every later figure equal too. Commit 1f396d3 changes the turn
-logic for DR31, again only above 32 leaves: with 32 leaves the canonical
-netlist that synthesis starts from equals bb3d0a2's (source attributes aside). The figures of the table below are run 15's. The
-flow-table tag change stays outside the build (below), so the flow table still
-writes its tag as zero.
+`make handoff-manifest` once sign-off had ended). The signed-off database
+holds the RTL of 1f396d3: 7efd82e adds the tests and documents, and the later
+commits change only the README and the run records, so no RTL or flow input
+has changed since. The turn logic is built only above 32 leaves, so with the
+design's 32 leaves that RTL synthesises to the netlist of aa3512c (the
+canonical netlist that synthesis starts from equals bb3d0a2's, source
+attributes aside), and every figure of run 16 equals run 15's. The figures
+of the table below are run 16's. The flow-table tag change stays outside
+the build (below), so the flow table still writes its tag as zero.
 
 **Release 1.0** is the design of commit 4f6b566 as run 12 built it: a clean
 checkout of that commit, `make signoff JOBS=12` on an empty build folder, with
@@ -60,35 +62,36 @@ tag v1.0.1 marks the commit that records this release.
 
 **RTL freeze:** the RTL was frozen at commit `eb42763` ("Build the two-winner
 update and the credit turn only above 32 leaves", `runs/synth-09-core-state.rst`)
-and changed twice since, at aa3512c for the three faults of DR28 to DR30 and
-at bb3d0a2 for a credit-turn case that aa3512c left (DR30), each shown by a
-failing test (`runs/route-14.rst`, `runs/route-15.rst`). A later RTL change needs a
+and changed three times since, at aa3512c for the three faults of DR28 to
+DR30, at bb3d0a2 for a credit-turn case that aa3512c left (DR30) and at
+1f396d3 for the two credit-turn faults of DR31, each shown by a failing test
+(`runs/route-14.rst` to `runs/route-16.rst`). A later RTL change needs a
 reason from a report, a review or a failing test, and is recorded in `runs/`.
 
 ## Targets and measured results
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Sustained placements, uniform workload | at least 1.5 a cycle | 1.816 | sign-off's bench group in run 15 (bench `+test=workload` at bb3d0a2) |
-| Idle ingress-to-dispatch latency | at most 14 cycles | 12 | sign-off's bench group in run 15 (bench `+test=latency`) |
-| Configuration rate | the interface's Rate paragraph | at most 8 cycles take to take and 21 take to response, reached; 3 cycles for reads behind waiting placements | sign-off's bench group in run 15 (bench `+test=config`) |
-| Core clock, setup at SS with OCV | 1.111 ns | sign-off: func and capture +9.0 ps at SS (+158.1 at TT, +231.0 at FF); shift mode +1,334 ps | route-15 at bb3d0a2 |
-| Hold, all modes and corners | no violation | sign-off: func and capture +11.1 ps at SS, +16.0 at TT, +9.7 at FF; shift +11.1, +15.3, +6.2 | route-15 at bb3d0a2 |
-| Shift clock, four copies 2.5 ns apart, 25% (±2%) of the flops each | | four groups of 2,467, 2,468, 2,468 and 2,468 flops (24.99 to 25.00%), bands of the core from west to east | route-15 at bb3d0a2, `scripts/check_scan.tcl` |
-| Scan, 32 chains balanced within 2% | | 308 to 309 cells (0.32%); shift simulation passes on the final netlist (325 cycles) | route-15 at bb3d0a2, own scripts `scan_balance` and `scan_shift` |
-| Input and output delay | ingress 500 ps, completion 445 ps, dispatch 555 ps, scan 40% | set in the SDC from the mean clock arrival, and in shift mode against each port's stagger-group clock; sdc, constrained and clocks checks pass, port skew 44.3 ps at SS (limit 55.6 ps) | route-15 at bb3d0a2 |
-| Clock-pin slew | at most 60 ps at TT | 47.1 ps | route-15 at bb3d0a2 |
-| Slew, capacitance, port buffers | Liberty and SDC limits; a buffer at every port | electrical passes: no slew or capacitance miss (worst slew 0.314 ns against 0.32 at SS), every port buffered | route-15 at bb3d0a2 |
-| Utilization, aspect ratio | 56%, 1.0 to 1.3 | 56.1% routed, 1.19 (core 216.0 x 256.5 um, die 220.32 x 260.82 um; standard cells with taps 14,442 um2, macros 16,357 um2) | route-15 at bb3d0a2, sign-off and `scripts/check_floorplan.py` |
-| Die area | at most 58,100 um2 (goal) | 57,464 um2 | route-15 at bb3d0a2 sign-off goals |
-| Pin edges | ingress west, dispatch east, completion north, test south | met | route-15 at bb3d0a2, `scripts/check_floorplan.py` (own check `floorplan`) |
-| Layers | signals M1 to M7, power M8 and M9 | signal wires on M2 to M7 (1,000,421 um), none above; routing check passes | route-15 at bb3d0a2 |
-| Static IR drop | at most 2.4% at the load | 2.08% (14.6 mV) at 132.7 mW, fed at the bump pads | route-15 at bb3d0a2 sign-off |
-| SLVT share | at most 25% of cells | 2.3% of 118,436 cells | route-15 at bb3d0a2, `scripts/slvt_share.py` |
-| Hold buffers | under 10% of cell area | 5,668 buffers, 416.6 um2, 2.88% of the standard-cell area | route-15 at bb3d0a2, `scripts/hold_buffer_area.tcl` |
-| Cell count | about 50,000 (estimate) | 109,871 at synthesis; 118,436 cells in the final database | route-15 at bb3d0a2 |
-| Shift load against peak functional load | shift-mode drop if larger | 16.9 mW in shift over the simulated shift window against 132.7 mW at the functional peak, so the functional load sets the drop limit | route-15 at bb3d0a2, `scripts/shift_load.tcl` |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS from `make signoff` on a clean checkout of bb3d0a2 with nothing changed by hand, 28 groups pass, `record` among them | route-15 at bb3d0a2 |
+| Sustained placements, uniform workload | at least 1.5 a cycle | 1.816 | sign-off's bench group in run 16 (bench `+test=workload` at 7efd82e) |
+| Idle ingress-to-dispatch latency | at most 14 cycles | 12 | sign-off's bench group in run 16 (bench `+test=latency`) |
+| Configuration rate | the interface's Rate paragraph | at most 8 cycles take to take and 21 take to response, reached; 3 cycles for reads behind waiting placements | sign-off's bench group in run 16 (bench `+test=config`) |
+| Core clock, setup at SS with OCV | 1.111 ns | sign-off: func and capture +9.0 ps at SS (+158.1 at TT, +231.0 at FF); shift mode +1,334 ps | route-16 at 7efd82e |
+| Hold, all modes and corners | no violation | sign-off: func and capture +11.1 ps at SS, +16.0 at TT, +9.7 at FF; shift +11.1, +15.3, +6.2 | route-16 at 7efd82e |
+| Shift clock, four copies 2.5 ns apart, 25% (±2%) of the flops each | | four groups of 2,467, 2,468, 2,468 and 2,468 flops (24.99 to 25.00%), bands of the core from west to east | route-16 at 7efd82e, `scripts/check_scan.tcl` |
+| Scan, 32 chains balanced within 2% | | 308 to 309 cells (0.32%); shift simulation passes on the final netlist (325 cycles) | route-16 at 7efd82e, own scripts `scan_balance` and `scan_shift` |
+| Input and output delay | ingress 500 ps, completion 445 ps, dispatch 555 ps, scan 40% | set in the SDC from the mean clock arrival, and in shift mode against each port's stagger-group clock; sdc, constrained and clocks checks pass, port skew 44.3 ps at SS (limit 55.6 ps) | route-16 at 7efd82e |
+| Clock-pin slew | at most 60 ps at TT | 47.1 ps | route-16 at 7efd82e |
+| Slew, capacitance, port buffers | Liberty and SDC limits; a buffer at every port | electrical passes: no slew or capacitance miss (worst slew 0.314 ns against 0.32 at SS), every port buffered | route-16 at 7efd82e |
+| Utilization, aspect ratio | 56%, 1.0 to 1.3 | 56.1% routed, 1.19 (core 216.0 x 256.5 um, die 220.32 x 260.82 um; standard cells with taps 14,442 um2, macros 16,357 um2) | route-16 at 7efd82e, sign-off and `scripts/check_floorplan.py` |
+| Die area | at most 58,100 um2 (goal) | 57,464 um2 | route-16 at 7efd82e sign-off goals |
+| Pin edges | ingress west, dispatch east, completion north, test south | met | route-16 at 7efd82e, `scripts/check_floorplan.py` (own check `floorplan`) |
+| Layers | signals M1 to M7, power M8 and M9 | signal wires on M2 to M7 (1,000,421 um), none above; routing check passes | route-16 at 7efd82e |
+| Static IR drop | at most 2.4% at the load | 2.08% (14.6 mV) at 132.7 mW, fed at the bump pads | route-16 at 7efd82e sign-off |
+| SLVT share | at most 25% of cells | 2.3% of 118,436 cells | route-16 at 7efd82e, `scripts/slvt_share.py` |
+| Hold buffers | under 10% of cell area | 5,668 buffers, 416.6 um2, 2.88% of the standard-cell area | route-16 at 7efd82e, `scripts/hold_buffer_area.tcl` |
+| Cell count | about 50,000 (estimate) | 109,871 at synthesis; 118,436 cells in the final database | route-16 at 7efd82e |
+| Shift load against peak functional load | shift-mode drop if larger | 16.9 mW in shift over the simulated shift window against 132.7 mW at the functional peak, so the functional load sets the drop limit | route-16 at 7efd82e, `scripts/shift_load.tcl` |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS from `make signoff` on a clean checkout of 7efd82e with nothing changed by hand, 28 groups pass, `record` among them | route-16 at 7efd82e |
 
 Figures that involve the SRAMs rest on their typical-only timing views and the
 assigned macro power, so they are estimates.
@@ -193,9 +196,10 @@ integration notes describe its keys.
 
 `signoff/pending` holds one row, the rerouted-nets goal of the tag change's
 own configuration (`signoff/dromore_tag.toml`, outside the build); no check of
-`signoff/dromore.toml` fails on run 15. What stays open or weak:
+`signoff/dromore.toml` fails on run 16. What stays open or weak:
 
-- The repairs of aa3512c and bb3d0a2 (`runs/route-14.rst`, `runs/route-15.rst`):
+- The repairs of aa3512c, bb3d0a2 and 1f396d3 (`runs/route-14.rst` to
+  `runs/route-16.rst`):
   - A stream takes its words in order, so a configuration packet queued
     behind work for a lane that cannot take it is taken only after that work
     moves. With work for a lane whose cores are all disabled queued on both
@@ -208,11 +212,16 @@ own configuration (`signoff/dromore_tag.toml`, outside the build); no check of
   - The correction at F0 lowers each registered load for the dispatches made
     since it was taken; completions and credit returns of the cycle before
     are left out, since they can only improve a core.
-  - The turn and leaf-liveness repairs are built only above 32 leaves, so
-    the signed-off database (32 leaves) does not contain them; they are
-    checked by `make bench-leaves` at 48 and 64 leaves (`+test=turn`, phases
-    T1 to T7, of which T6 applies only where each lane has cores of its own,
-    so not at 64), and no design above 32 leaves has been laid out. The
+  - The turn and leaf-liveness repairs (bb3d0a2, 1f396d3) are built only
+    above 32 leaves, so the signed-off database (32 leaves) does not contain
+    them; they are checked by `make bench-leaves` at 48 and 64 leaves
+    (`+test=turn`, phases T1 to T7, of which T6 applies only where each lane
+    has cores of its own, so not at 64), and no design above 32 leaves has
+    been laid out. The tag change is benched at 32 leaves only: with its
+    patches applied, the runs of `scripts/bench_leaves.sh` pass at 48 and 64
+    leaves, but its own run `+test=tag`, which no check runs there, fails at
+    48 leaves (79 errors, on bb3d0a2's RTL as on 1f396d3's) and passes at 64;
+    the cause was not traced (`runs/route-16.rst`). The
     bench's placement check accepts a core with one or two credits for either
     lane, so it does not judge that a core that one lane alone searches needs
     only one; T6 checks that through the placement count. The leaf liveness and the
@@ -228,7 +237,11 @@ own configuration (`signoff/dromore_tag.toml`, outside the build); no check of
   with the same violation counts and, after the repair, the same figures. What
   differs was not traced (`runs/route-12.rst`). Run 15 equals run 14 byte for
   byte from synthesis through detailed routing; its post-route repair's
-  database differs in content but not in size, with the same figures.
+  database differs in content but not in size, with the same figures. Run
+  16's databases could not be compared with run 15's, which are no longer on
+  this machine; every stage figure and every sign-off figure equals run 15's,
+  its final database's sha256 differs from run 15's, and its layout picture
+  equals run 14's byte for byte (`runs/route-16.rst`).
 - The scan_in ports are buffered by the post-route repair, not at stitching
   (run 10's placement was kept so that it repeats), and after the repair the
   clock-pin slew is 50.2 ps against 42.1 in run 9a, because the rerouted clock
@@ -241,7 +254,7 @@ own configuration (`signoff/dromore_tag.toml`, outside the build); no check of
   that sign-off does not choose, and buffers scan_in ports that still reach a
   flop directly.
 - Port skew passes by 11.2 ps (44.3 against 55.6), setup at SS by 9.0 ps and
-  hold by 6.2 ps (shift mode at FF; runs 14 and 15); clock-pin slew is 47.1 ps
+  hold by 6.2 ps (shift mode at FF; runs 14 to 16); clock-pin slew is 47.1 ps
   against 60. In run 12 the figures were 50.8, 10.6, 8.6 and 50.2.
   The tree builder balances gated branches against free ones only coarsely:
   after the tree, group 1's flops spread over 136 ps at TT (estimated).
@@ -280,12 +293,17 @@ own configuration (`signoff/dromore_tag.toml`, outside the build); no check of
   the turn test added, `.ci/run` in a fresh clone of a55911b took 22 min 21 s
   (1,341 s, function checks 405 s) beside run 15's global and detailed
   placement and its clock trees, 00:36 to 00:58 UTC on 27 December 2026; its
-  global placement equals run 15's byte for byte.
+  global placement equals run 15's byte for byte. With phases T6 and T7 and
+  the bench at 48 leaves added, `.ci/run` in a fresh clone of 7efd82e, held
+  to four cores (so its function part ran on two), took 21 min 45 s (1,305 s,
+  function checks 552 s) beside run 16's synthesis and global placement,
+  07:14 to 07:36 UTC on 27 December 2026; its databases through global
+  placement equal run 16's byte for byte.
 - The hand-off's Liberty views are never kinder than the block (the trial
-  fails where one is), but they cost the parent some margin: in run 15's
+  fails where one is), but they cost the parent some margin: in run 16's
   trial the outputs read 33 to 70 ps worse than the block in setup and hold,
   since a view cannot carry the clock reconvergence credit
-  (`doc/integration.rst`, `runs/route-15.rst`). With the boundary SDC,
+  (`doc/integration.rst`, `runs/route-16.rst`). With the boundary SDC,
   `dispatch out` hold then reads -11.3 ps at TT and -19.8 ps at FF in the
   black box (+31.1 and +13.2 ps in the block). Their check values assume the
   sign-off driving cell at every input.
@@ -298,7 +316,7 @@ own configuration (`signoff/dromore_tag.toml`, outside the build); no check of
   apply to `rtl/` and `tb/` of this commit, and `make eco-bench` passes on
   them (it did not build from commit 099d2b0 until the bench patch gave the
   tag to the one-credit stay check of `+test=limits`); its layout ECO ran on release 1.0's final database at commit
-  f447857 and needs that commit's `rtl/`. Runs 14 and 15 use no ECO. The tag
+  f447857 and needs that commit's `rtl/`. Runs 14 to 16 use no ECO. The tag
   ECO's frozen-placement exceptions (`signoff/dromore_tag_frozen.toml`) are
   written from the ECO's own final database (`flow/eco_tag_frozen.py`), so
   `make eco-frozen-check` only compares that list with the committed copy
