@@ -524,8 +524,9 @@ credit. A lane that waits for the credit of a shared core keeps the turn until
 it gets one, and neither lane can starve on a core with a single credit.
 
 The leaf liveness of the search follows the turn. ``core_state`` registers
-``eligible_spare`` (enabled, two credits or more) beside ``eligible``, and a
-lane's leaves count a core with one credit only while the lane holds the turn.
+``eligible_spare`` (enabled, and on a shared core two credits or more) beside
+``eligible``, and a lane's leaves count a shared core with one credit only
+while the lane holds the turn.
 Without that, a core with one credit that F then refuses to the lane without
 the turn could win its group of 16 and hide every eligible core of the group.
 The turn is read at S1 and may have moved by the time the descriptor reaches F,
